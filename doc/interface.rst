@@ -1,0 +1,375 @@
+Dunnage-WDMA interface
+======================
+
+Dunnage-WDMA writes result tiles from the compute array of one cluster into shared virtual memory. Each of its four channels takes a stream of 64-byte beats, places each beat at the next line address of a four-dimensional tile walk, translates the address, combines bytes per line, and writes the lines to the fabric over its own AXI4 write port. When every data write of a tile has been acknowledged, the channel writes the tile's commit flag. Descriptors arrive on the command link, translations come from the IOMMU link, and configuration and status travel on a register ring in its own clock domain.
+
+This document states what is seen at the ports and registers of the top level ``wdma``. The channel partition ``wdma_channel`` has the same stream and AXI ports without the channel number; its other ports are listed in the Dunnage-WDMA specification, section Channel partition ports.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 1.2 GHz (0.833 ns). Every port except the ring is synchronous to its rising edge.
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous assertion. It is also ARESETn of the four AXI partners and the reset of the IOMMU partner, the command sender and the four stream senders.
+   * - ``ring_clk``
+     - in
+     - register ring clock, 200 MHz (5 ns), asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - ring reset, active low, asynchronous assertion.
+   * - ``test_mode``
+     - in
+     - 0 in functional operation. 1 selects the reset ports in place of the internal reset synchronizers.
+   * - ``scan_en``
+     - in
+     - scan shift enable, 0 in functional operation.
+   * - ``scan_in[33:0]``, ``scan_out[33:0]``
+     - in, out
+     - scan chains, 8 for each channel and 2 for the top. ``scan_out`` is held low while ``scan_en`` is 0.
+
+Each reset is synchronized inside the block (assertion is immediate, release takes two edges of the domain's clock). While a domain is in reset, every ``ready`` and ``valid`` output of that domain is low, so no port accepts or offers a transfer while the logic behind it is in reset.
+
+A core reset (``rst_n`` alone) clears every descriptor, buffer line, write in flight, translation, commit and counter in the core domain. Because the AXI, IOMMU, command and stream partners are reset with it, nothing that was in flight before the reset is seen after it: no B response, no IOMMU response and no remainder of a descriptor or tile. The ring domain keeps its state and goes on passing frames. A write to a core register that arrives while the core is in reset is not acknowledged (see Register ring), and status reads return the values last reported before the reset until the core reports again, within 16 ring cycles of the release.
+
+A ring reset (``ring_rst_n`` alone) clears the ring nodes and any frame in them. The core domain keeps every register, including the address space identifiers, and the traffic goes on. A register write whose crossing had not completed at the reset is lost. After the release the ring side reads the core values again within 16 ring cycles.
+
+The first transfer after a reset can be offered in the first cycle after the release. The block raises ``cmd_ready``, ``streamN_ready``, ``axiN_bready`` and ``iommu_resp_ready`` no later than the fourth ``clk`` edge after ``rst_n`` rises.
+
+Compute streams
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``streamN_valid``
+     - in
+     - a beat is offered
+   * - ``streamN_ready``
+     - out
+     - the channel accepts the beat in this cycle
+   * - ``streamN_data[511:0]``
+     - in
+     - one 64-byte line, byte k in bits 8k+7 to 8k
+   * - ``streamN_strb[63:0]``
+     - in
+     - byte enables, bit k for byte k
+
+Beat n of a tile is written to line address n of that tile's walk (see Descriptors). Only bytes with their enable set are written. A beat with no enable set is accepted and writes nothing. The sender must hold a beat with its valid asserted until it is accepted, and must not offer a beat before the channel has a tile that it belongs to; the channel holds ``streamN_ready`` low while it has no open tile with beats still to come. Beats follow the descriptors of their channel in command-link order, with no gap or marker between tiles.
+
+A channel accepts one beat in every cycle while its buffer has room, its translations hit, and the fabric round trip (from the AW handshake of a write to the B handshake of its response) is below ``TRACKER_DEPTH`` (96) cycles. After a translation fault or an error response, the channel goes on accepting beats until its buffer is full.
+
+Descriptors
+-----------
+
+The command link carries one 184-bit descriptor in two beats of 128 bits. Beat 0 carries descriptor bits 127 to 0, and beat 1 carries bits 183 to 128 in its bits 55 to 0. Bits 127 to 56 of beat 1 are reserved, must be driven as zeros and are ignored. A descriptor is taken when both of its beats have been accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 1:0
+     - ``channel``
+     - the channel that runs the tile
+   * - 45:2
+     - ``base``
+     - virtual address bits 47 to 4 of the first byte of the tile
+   * - 54:46
+     - ``row_len_m1``
+     - row length in 16-byte units, minus one (16 bytes to 8 KB)
+   * - 62:55
+     - ``count1_m1``
+     - rows in dimension 1, minus one
+   * - 70:63
+     - ``count2_m1``
+     - planes in dimension 2, minus one
+   * - 78:71
+     - ``count3_m1``
+     - blocks in dimension 3, minus one
+   * - 98:79
+     - ``stride1``
+     - distance between rows, in 16-byte units
+   * - 118:99
+     - ``stride2``
+     - distance between planes, in 16-byte units
+   * - 138:119
+     - ``stride3``
+     - distance between blocks, in 16-byte units
+   * - 183:139
+     - ``flag``
+     - virtual address bits 47 to 3 of the tile's 8-byte commit flag
+
+The walk visits the rows in the order of the loop below, outermost first. Addresses wrap at 48 bits.
+
+.. code-block:: text
+
+   for i3 in 0 .. count3_m1
+     for i2 in 0 .. count2_m1
+       for i1 in 0 .. count1_m1
+         start = base*16 + i1*stride1*16 + i2*stride2*16 + i3*stride3*16
+         end   = start + (row_len_m1 + 1)*16 - 1
+         for line in start/64 .. end/64 (integer division)
+           emit line address line*64
+
+A row of 48 bytes at a stride of 48 bytes therefore gives the line addresses 0, 0, 64, 64, 128, and so on, and the sender sets the enables of each beat to the row's bytes within that line. Strides of zero, and strides shorter than a row, are legal. They make several beats write one byte, and the value written last in beat order is the one that memory keeps.
+
+The command link accepts a descriptor while the queue of 32 descriptors has room. Descriptors are dispatched to their channels in link order for each channel. A channel holds up to four tiles at once, from the one being streamed to the one waiting for its commit, and takes the next descriptor from the queue as soon as it has a free slot, so a tile boundary costs no stream cycle.
+
+Fabric write ports
+------------------
+
+Each channel has an AXI4 write port. Read channels are absent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``axiN_awvalid``, ``axiN_awready``
+     - out, in
+     - write address handshake
+   * - ``axiN_awid[6:0]``
+     - out
+     - write ID, 0 to 99 for data writes, 127 for the commit write
+   * - ``axiN_awaddr[47:0]``
+     - out
+     - physical address, 64-byte aligned
+   * - ``axiN_awlen[7:0]``, ``axiN_awsize[2:0]``, ``axiN_awburst[1:0]``
+     - out
+     - always 0, 6 and 1 (single beat of 64 bytes, INCR)
+   * - ``axiN_wvalid``, ``axiN_wready``
+     - out, in
+     - write data handshake
+   * - ``axiN_wdata[511:0]``, ``axiN_wstrb[63:0]``
+     - out
+     - data and byte strobes
+   * - ``axiN_wlast``
+     - out
+     - always 1
+   * - ``axiN_bvalid``, ``axiN_bready``
+     - in, out
+     - write response handshake
+   * - ``axiN_bid[6:0]``, ``axiN_bresp[1:0]``
+     - in
+     - response ID and status
+
+Every write is a single 64-byte beat with a nonzero strobe. W beats follow the order of their AW requests, and a W beat may be offered before, with or after its AW request. Responses may return in any order. ``axiN_bready`` is high whenever the core is out of reset, and each response is merged into the line state in the cycle after its handshake, so responses can arrive in every cycle, two of them for one line in consecutive cycles.
+
+A write ID is not used again until its response has been received, so at most one write with a given ID is in flight. Writes that are in flight at the same time never carry a common byte of one line address, so their order in the fabric is free. A data write to a byte and a later data write to the same byte are never both in flight: the later one is issued only after the earlier one's OKAY response.
+
+Only ``bresp`` = OKAY (00) acknowledges a write. SLVERR and DECERR acknowledge nothing and stop the channel (see Faults and errors); EXOKAY is treated as an error, because the block issues no exclusive access. A response whose ID has no write in flight is ignored.
+
+Commit flags
+------------
+
+When every byte of a tile has been acknowledged with OKAY, and every earlier tile of the same channel has had its commit flag acknowledged, the channel writes the tile's commit flag. It is one write with ID 127, at the line of the flag's physical address, with the 8-byte lane ``flag[2:0]`` (address bits 5 to 3) enabled. The value is the tile's sequence number within its channel, starting at 1 for the first descriptor after a core reset, zero-extended to 64 bits and little-endian.
+
+The flag's virtual address is translated before the tile drains, like the tile's own lines. A flush (see Translation flush) translates it again. A commit waits while its translation is missing or has faulted.
+
+A commit write that gets an error response stops the channel. Its address and data are kept, and resume writes it again. Later commits of the channel wait until it has been acknowledged with OKAY. Each channel has at most one commit write in flight.
+
+With no contention, the commit write's ``awvalid`` rises at most 12 ``clk`` cycles after the B handshake of the tile's last data acknowledgment. No contention means that the AW channel is free (``awready`` high, no data write waiting to be issued in that cycle), the flag's translation is present, and the previous tile of the channel has been committed. Where the previous tile's commit is acknowledged after the last data acknowledgment, the 12 cycles count from the B handshake of that commit.
+
+Translation
+-----------
+
+Pages are 4 KB. A translation maps (address space identifier, virtual page number) to a physical page number. Each channel has its own address space identifier, set over the ring (register ``ASID``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``iommu_req_valid``, ``iommu_req_ready``
+     - out, in
+     - translation request handshake
+   * - ``iommu_req_tag[1:0]``
+     - out
+     - request tag, returned with the response
+   * - ``iommu_req_asid[19:0]``
+     - out
+     - address space identifier
+   * - ``iommu_req_vpn[35:0]``
+     - out
+     - virtual page number (address bits 47 to 12)
+   * - ``iommu_resp_valid``, ``iommu_resp_ready``
+     - in, out
+     - translation response handshake
+   * - ``iommu_resp_tag[1:0]``
+     - in
+     - tag of the request answered
+   * - ``iommu_resp_ppn[35:0]``
+     - in
+     - physical page number
+   * - ``iommu_resp_fault``
+     - in
+     - the page has no valid translation (``iommu_resp_ppn`` is ignored)
+
+At most four requests are outstanding, each with its own tag, and responses may return in any order. A response whose tag has no request outstanding is ignored. Successful translations are kept in the shared translation cache (256 entries, four ways, 64 sets indexed by address bits 17 to 12) and in each channel's micro-TLB (16 entries). Faults are never cached: each retry asks the IOMMU again.
+
+When two channels miss on two pages of one set, both translations are kept. When two channels miss on the same page, the cache may send one request or two, and holds one entry for the page in either case.
+
+Translation flush
+-----------------
+
+A write of 1 to ``FLUSH`` in the top node flushes the translation cache and every micro-TLB while traffic goes on. From the flush on, every address that a channel still has to write (resident buffer lines with bytes not yet issued, lookahead line addresses, and commit flags not yet written) is translated again before it is written, and a response to a request that was sent before the flush is dropped and the request sent again. ``FLUSH_STATUS.busy`` stays 1 until every write issued with a translation from before the flush has its response. When busy falls, no later write of the block uses a translation from before the flush. A flush written while one is busy starts when the first completes.
+
+A channel that is stopped by a fault or error takes part in a flush as well: it has nothing in flight once its responses are in, so the flush completes without a resume.
+
+Faults and errors
+-----------------
+
+A translation fault on a line address marks that line as faulted and stops the channel from issuing writes. An error response stops it too. A stopped channel keeps every buffer line and both byte masks, goes on accepting beats until its buffer is full, and reports ``STATUS.fault`` or ``STATUS.error`` with the virtual line address in ``FAULT_VA``. Writes that were in flight complete normally.
+
+A write of 1 to ``COMMAND.resume`` restarts the channel. Resume waits until every write in flight has its response, translates the faulted addresses again, and then issues only the bytes that are written and not yet acknowledged, including a commit flag that got an error. Replay is therefore idempotent: a byte acknowledged with OKAY is never written again, and a byte is never written with a value older than one already acknowledged. If the translation faults again, the channel stops again. A resume written while the channel is not stopped has no effect.
+
+A tile whose line has faulted, or whose write ended in an error, stays open until resume and the final OKAY. The other channels go on and commit their own tiles.
+
+Register ring
+-------------
+
+The ring is a chain of five nodes on ``ring_clk``: the top node, then channels 0 to 3. A frame enters on ``ring_in_valid`` and ``ring_in_data[44:0]``, takes one ``ring_clk`` cycle in each node, and leaves on ``ring_out_valid`` and ``ring_out_data[44:0]`` five cycles later. A frame can enter in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 31:0
+     - ``data``
+     - write data, or read data in the returned frame
+   * - 39:32
+     - ``address``
+     - register address in the node
+   * - 42:40
+     - ``hop``
+     - node to address, counted from the top node (0) to channel 3 (4)
+   * - 43
+     - ``write``
+     - 1 for a write, 0 for a read
+   * - 44
+     - ``ack``
+     - 0 when sent, set by the node that carried out the access
+
+A node passes a frame whose ``ack`` is 1 unchanged. A frame whose ``ack`` is 0 and whose ``hop`` is not 0 leaves the node with ``hop`` reduced by one. A frame whose ``ack`` and ``hop`` are both 0 is for this node: a read returns the register in ``data``, a write is carried out, and ``ack`` is set. A write to a register of the core domain is not carried out, and leaves with ``ack`` 0, while the node's previous core write has not yet been taken by the core (about four ring cycles, and for the whole of a core reset), so the sender must resend a frame that returns with ``ack`` 0. Reads of unlisted addresses return 0, and writes to them or to read-only registers are ignored; both are acknowledged.
+
+Channel registers (hop 1 to 4 for channels 0 to 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - description
+   * - 0x00
+     - ``STATUS``
+     - read
+     - bit 0 idle (no open tile, no write in flight), bit 1 fault, bit 2 error, bit 3 resume in progress, bits 10 to 8 open tiles
+   * - 0x01
+     - ``ASID``
+     - read, write
+     - bits 19 to 0 address space identifier, 0 after core reset
+   * - 0x02
+     - ``COMMAND``
+     - write
+     - bit 0 resume
+   * - 0x03
+     - ``FAULT_VA_LOW``
+     - read
+     - virtual line address bits 31 to 6 of the first fault or error since the last resume (bits 5 to 0 read 0)
+   * - 0x04
+     - ``FAULT_VA_HIGH``
+     - read
+     - bits 15 to 0 virtual address bits 47 to 32
+   * - 0x05
+     - ``TILES_COMMITTED``
+     - read
+     - commit flags acknowledged with OKAY since core reset
+   * - 0x06
+     - ``WRITES_ISSUED``
+     - read
+     - data writes whose AW handshake completed since core reset, modulo 2\ :sup:`32`
+
+Top registers (hop 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - description
+   * - 0x00
+     - ``IDENT``
+     - read
+     - 0x57444D41
+   * - 0x01
+     - ``FLUSH``
+     - write
+     - bit 0 starts a translation flush
+   * - 0x02
+     - ``FLUSH_STATUS``
+     - read
+     - bit 0 busy, bits 11 to 8 flushes completed since core reset, modulo 16
+   * - 0x03
+     - ``QUEUE_STATUS``
+     - read
+     - bits 5 to 0 descriptors held in the queue
+
+Every read register except ``IDENT`` holds a value of the core domain. The core sends a fresh copy of its registers to the ring side at least once every 16 ring cycles, so a read returns a value at most 16 ring cycles old. A write to ``ASID`` is seen in a read once it has crossed and the next copy has arrived.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two beats of one tile to one line address
+     - they merge into one buffer line, and the line leaves as one write when no byte of the second beat had already been issued
+   * - a beat that writes a byte whose earlier value has already been issued
+     - the earlier write completes first; the new value is written by a later write, issued only after every byte of the older line has been acknowledged with OKAY
+   * - beats of two tiles to one line address
+     - the bytes of each tile leave in their own writes, the older tile's first, and each tile drains and commits on its own bytes
+   * - two writes to one line address in flight
+     - their strobes are disjoint, so their order in the fabric is free
+   * - two responses for one line in consecutive cycles
+     - both are merged, in consecutive cycles
+   * - two responses in one cycle
+     - not possible on one port; the four ports are independent
+   * - one write ID
+     - never reused before its response
+   * - two channels missing on one set of the translation cache
+     - both translations are kept
+   * - two channels missing on one page
+     - one entry is kept, and both channels get the translation
+   * - a flush while a translation request is outstanding
+     - its response is dropped and the request is sent again
+   * - a flush while a channel is stopped by a fault
+     - the flush completes once the channel's writes in flight have their responses; the faulted line is translated on resume
+   * - a fault or an error on a channel
+     - the other channels are not affected, and go on committing their own tiles
+   * - a core reset during traffic
+     - every transfer of the core domain ends (see Clocks and resets)
+   * - a ring reset during traffic
+     - the traffic goes on; a ring write not yet taken by the core is lost
+   * - commit flags of one channel
+     - written in descriptor order; commits of different channels are independent

@@ -1,0 +1,25 @@
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic first_stage_q;
+  logic second_stage_q;
+
+  // asynchronous assertion, release after two edges
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first_stage_q <= 1'b0;
+      second_stage_q <= 1'b0;
+    end else begin
+      first_stage_q <= 1'b1;
+      second_stage_q <= first_stage_q;
+    end
+  end
+
+  // the tester drives the reset directly in test mode
+  assign rst_n_out = test_mode ? rst_n_in : second_stage_q;
+
+endmodule

@@ -1,0 +1,49 @@
+# Dunnage-WDMA channel partition, limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 140000                     # twice the partition's estimate of 70,000
+
+# setup and hold at SS 0.63 V 100 C, hold also at FF
+[[corner]]
+name = "SS"
+role = "slow"
+[[corner]]
+name = "TT"
+role = "typical"
+[[corner]]
+name = "FF"
+role = "fast"
+
+# the partition's share of the drop: 0.5% at the virus power, from its own pins
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+
+# each SRAM at 2.5 mW at full rate
+[power]
+macro_mw.fakeregfile_128x64 = 2.5
+
+# clocks by mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.025]
