@@ -32,9 +32,9 @@ Clocks and resets
    * - ``scan_en``
      - in
      - scan shift enable, 0 in functional operation.
-   * - ``scan_in[33:0]``, ``scan_out[33:0]``
+   * - ``scan_in[32:0]``, ``scan_out[32:0]``
      - in, out
-     - scan chains, 8 for each channel and 2 for the top. ``scan_out`` is held low while ``scan_en`` is 0.
+     - scan chains, 8 for each channel (channel k on bits 8k+7 to 8k) and 1 for the top (bit 32). ``scan_out`` is held low while ``scan_en`` is 0.
 
 Each reset is synchronized inside the block (assertion is immediate, release takes two edges of the domain's clock). While a domain is in reset, every ``ready`` and ``valid`` output of that domain is low, so no port accepts or offers a transfer while the logic behind it is in reset.
 
@@ -42,7 +42,7 @@ A core reset (``rst_n`` alone) clears every descriptor, buffer line, write in fl
 
 A ring reset (``ring_rst_n`` alone) clears the ring nodes and any frame in them. The core domain keeps every register, including the address space identifiers, and the traffic goes on. A register write whose crossing had not completed at the reset is lost. After the release the ring side reads the core values again within 16 ring cycles.
 
-The first transfer after a reset can be offered in the first cycle after the release. The block raises ``cmd_ready``, ``streamN_ready``, ``axiN_bready`` and ``iommu_resp_ready`` no later than the fourth ``clk`` edge after ``rst_n`` rises.
+A domain's reset ends when its synchronized reset is released, at the second edge of its clock after the reset port rises. From then on the block can take a transfer in every cycle: it raises ``cmd_ready``, ``axiN_bready`` and ``iommu_resp_ready`` no later than the fourth ``clk`` edge after ``rst_n`` rises, and ``streamN_ready`` as soon as the channel has an open tile. The ring has no flow control, so a frame that enters before the ring's reset has ended (before the third ``ring_clk`` edge after ``ring_rst_n`` rises) is dropped, and a frame that enters at that edge or later is carried.
 
 Compute streams
 ---------------
@@ -68,10 +68,23 @@ Compute streams
 
 Beat n of a tile is written to line address n of that tile's walk (see Descriptors). Only bytes with their enable set are written. A beat with no enable set is accepted and writes nothing. The sender must hold a beat with its valid asserted until it is accepted, and must not offer a beat before the channel has a tile that it belongs to; the channel holds ``streamN_ready`` low while it has no open tile with beats still to come. Beats follow the descriptors of their channel in command-link order, with no gap or marker between tiles.
 
-A channel accepts one beat in every cycle while its buffer has room, its translations hit, and the fabric round trip (from the AW handshake of a write to the B handshake of its response) is below ``TRACKER_DEPTH`` (96) cycles. After a translation fault or an error response, the channel goes on accepting beats until its buffer is full.
+A channel accepts one beat in every cycle while its buffer has room, its translations hit, and the fabric round trip (from the AW handshake of a write to the B handshake of its response) is below ``TRACKER_DEPTH`` (16) cycles. After a translation fault or an error response, the channel goes on accepting beats until its buffer is full.
 
 Descriptors
 -----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``cmd_valid``, ``cmd_ready``
+     - in, out
+     - command-link beat handshake
+   * - ``cmd_data[127:0]``
+     - in
+     - one beat of a descriptor
 
 The command link carries one 184-bit descriptor in two beats of 128 bits. Beat 0 carries descriptor bits 127 to 0, and beat 1 carries bits 183 to 128 in its bits 55 to 0. Bits 127 to 56 of beat 1 are reserved, must be driven as zeros and are ignored. A descriptor is taken when both of its beats have been accepted.
 
@@ -144,7 +157,7 @@ Each channel has an AXI4 write port. Read channels are absent.
      - write address handshake
    * - ``axiN_awid[6:0]``
      - out
-     - write ID, 0 to 99 for data writes, 127 for the commit write
+     - write ID, 0 to 19 for data writes, 127 for the commit write
    * - ``axiN_awaddr[47:0]``
      - out
      - physical address, 64-byte aligned
@@ -171,18 +184,18 @@ Every write is a single 64-byte beat with a nonzero strobe. W beats follow the o
 
 A write ID is not used again until its response has been received, so at most one write with a given ID is in flight. Writes that are in flight at the same time never carry a common byte of one line address, so their order in the fabric is free. A data write to a byte and a later data write to the same byte are never both in flight: the later one is issued only after the earlier one's OKAY response.
 
-Only ``bresp`` = OKAY (00) acknowledges a write. SLVERR and DECERR acknowledge nothing and stop the channel (see Faults and errors); EXOKAY is treated as an error, because the block issues no exclusive access. A response whose ID has no write in flight is ignored.
+Only ``bresp`` = OKAY (00) acknowledges a write. SLVERR and DECERR acknowledge nothing and stop the channel (see Faults and errors); EXOKAY is treated as an error, because the block issues no exclusive access. A response whose ID has no write in flight (no AW handshake with that ID since its last response) is ignored, even when the ID has already been given to a write that has not yet been offered or accepted.
 
 Commit flags
 ------------
 
 When every byte of a tile has been acknowledged with OKAY, and every earlier tile of the same channel has had its commit flag acknowledged, the channel writes the tile's commit flag. It is one write with ID 127, at the line of the flag's physical address, with the 8-byte lane ``flag[2:0]`` (address bits 5 to 3) enabled. The value is the tile's sequence number within its channel, starting at 1 for the first descriptor after a core reset, zero-extended to 64 bits and little-endian.
 
-The flag's virtual address is translated before the tile drains, like the tile's own lines. A flush (see Translation flush) translates it again. A commit waits while its translation is missing or has faulted.
+The flag's virtual address is translated before the tile drains, like the tile's own lines. A flush (see Translation flush) translates it again. A commit waits while its translation is missing. A fault on the flag's page stops the channel like any translation fault, with the flag's address in ``FAULT_VA``, and resume translates it again.
 
 A commit write that gets an error response stops the channel. Its address and data are kept, and resume writes it again. Later commits of the channel wait until it has been acknowledged with OKAY. Each channel has at most one commit write in flight.
 
-With no contention, the commit write's ``awvalid`` rises at most 12 ``clk`` cycles after the B handshake of the tile's last data acknowledgment. No contention means that the AW channel is free (``awready`` high, no data write waiting to be issued in that cycle), the flag's translation is present, and the previous tile of the channel has been committed. Where the previous tile's commit is acknowledged after the last data acknowledgment, the 12 cycles count from the B handshake of that commit.
+With no contention, the commit write's ``awvalid`` rises at most 12 ``clk`` cycles after the B handshake of the tile's last data acknowledgment. No contention means that the AW channel is free (``awready`` high, no data write waiting to be issued in that cycle), the flag's translation is present, and the previous tile of the channel has been committed. Where the previous tile's commit is acknowledged after the last data acknowledgment, the 12 cycles count from the B handshake of that commit, and where the tile's last beat is accepted after its last data acknowledgment (a last beat with no byte enabled), they count from that beat's handshake.
 
 Translation
 -----------
@@ -234,7 +247,7 @@ A channel that is stopped by a fault or error takes part in a flush as well: it 
 Faults and errors
 -----------------
 
-A translation fault on a line address marks that line as faulted and stops the channel from issuing writes. An error response stops it too. A stopped channel keeps every buffer line and both byte masks, goes on accepting beats until its buffer is full, and reports ``STATUS.fault`` or ``STATUS.error`` with the virtual line address in ``FAULT_VA``. Writes that were in flight complete normally.
+A translation fault on a line address marks that line, and every later line address of the same page, as faulted, and stops the channel from issuing writes. The channel asks the IOMMU for that page again only on resume. An error response stops it too. A stopped channel keeps every buffer line and both byte masks, goes on accepting beats until its buffer is full, and reports ``STATUS.fault`` or ``STATUS.error`` with the virtual line address in ``FAULT_VA``. Writes that were in flight complete normally.
 
 A write of 1 to ``COMMAND.resume`` restarts the channel. Resume waits until every write in flight has its response, translates the faulted addresses again, and then issues only the bytes that are written and not yet acknowledged, including a commit flag that got an error. Replay is therefore idempotent: a byte acknowledged with OKAY is never written again, and a byte is never written with a value older than one already acknowledged. If the translation faults again, the channel stops again. A resume written while the channel is not stopped has no effect.
 
@@ -267,7 +280,7 @@ The ring is a chain of five nodes on ``ring_clk``: the top node, then channels 0
      - ``ack``
      - 0 when sent, set by the node that carried out the access
 
-A node passes a frame whose ``ack`` is 1 unchanged. A frame whose ``ack`` is 0 and whose ``hop`` is not 0 leaves the node with ``hop`` reduced by one. A frame whose ``ack`` and ``hop`` are both 0 is for this node: a read returns the register in ``data``, a write is carried out, and ``ack`` is set. A write to a register of the core domain is not carried out, and leaves with ``ack`` 0, while the node's previous core write has not yet been taken by the core (about four ring cycles, and for the whole of a core reset), so the sender must resend a frame that returns with ``ack`` 0. Reads of unlisted addresses return 0, and writes to them or to read-only registers are ignored; both are acknowledged.
+A node passes a frame whose ``ack`` is 1 unchanged. A frame whose ``ack`` and ``hop`` are both 0 is for this node: a read returns the register in ``data``, a write is carried out, and ``ack`` is set. Every other frame whose ``ack`` is 0 leaves the node with ``hop`` reduced by one, modulo 8. A write to a register of the core domain is refused while the node's previous core write has not yet been taken by the core (about four ring cycles, and for the whole of a core reset). A refused frame is also passed on with ``hop`` reduced by one (it leaves the node with ``hop`` 7), so no later node carries it out, and it leaves the ring with ``ack`` 0. The sender must resend a frame that returns with ``ack`` 0. Reads of unlisted addresses return 0, and writes to them or to read-only registers are ignored; both are acknowledged.
 
 Channel registers (hop 1 to 4 for channels 0 to 3):
 

@@ -29,7 +29,25 @@ The partition is hardened once and placed four times, R0 in the west column and 
 Sizing
 ------
 
-``TRACKER_DEPTH`` is the number of writes that a channel can hold between the AW handshake and the B handshake at its pins. A channel sustains one line per cycle while the fabric round trip stays below it. The architects accept a depth from 16 to 112. It is 96, which keeps the partition near its estimate of 70,000 cells (the count of each synthesis is recorded in the runs table). The tracker holds ``TRACKER_STAGE_ENTRIES`` more entries than the depth, one for each cycle that a write ID is held by the tracker's own stages outside that window, as derived in the channel part of this specification.
+``TRACKER_DEPTH`` is the number of writes that a channel can hold between the AW handshake and the B handshake at its pins. A channel sustains one line per cycle while the fabric round trip stays below it. The architects accept a depth from 16 to 112, set by trial synthesis to bring the partition nearest its estimate of 70,000 cells. The partition's trial syntheses gave the counts below, about 120 cells for each tracker entry, so no depth in the range reaches 70,000 and the depth is 16, the nearest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRACKER_DEPTH``
+     - cells
+     - registers
+   * - 96
+     - 86,526
+     - 29,684
+   * - 48
+     - 81,405
+     - 25,988
+   * - 16
+     - 77,554
+     - 23,524
+
+With a depth of 16 a channel keeps one line per cycle up to a fabric round trip of 15 cycles. At a longer round trip R the tracker's 20 entries allow 20 writes in R + 5 cycles (60.6% at R = 28, 20% at R = 95), as derived in the channel part of this specification. The tracker holds ``TRACKER_STAGE_ENTRIES`` (4) more entries than the depth, one for each cycle that a write ID is held by the tracker's own stages outside the AW-to-B window.
 
 Clocks, resets and modes
 ------------------------

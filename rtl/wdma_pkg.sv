@@ -15,7 +15,7 @@ package wdma_pkg;
   localparam int ASID_W = 20;
 
   // channel sizing
-  localparam int TRACKER_DEPTH = 96;
+  localparam int TRACKER_DEPTH = 16;
   localparam int TRACKER_STAGE_ENTRIES = 4;
   localparam int TRACKER_ENTRIES = TRACKER_DEPTH + TRACKER_STAGE_ENTRIES;
   localparam int ID_W = 7;
@@ -27,6 +27,8 @@ package wdma_pkg;
   localparam int TILE_SLOTS = 4;
   localparam int TILE_SLOT_W = 2;
   localparam int EPOCH_W = 4;
+  localparam int SEQUENCE_W = 32;
+  localparam int PRESSURE_LINES = 8;
 
   // top sizing
   localparam int CHANNELS = 4;
@@ -50,7 +52,7 @@ package wdma_pkg;
 
   // scan chains per level
   localparam int SCAN_CHAINS_CHANNEL = 8;
-  localparam int SCAN_CHAINS_TOP = 2;
+  localparam int SCAN_CHAINS_TOP = 1;
   localparam int SCAN_PORTS = CHANNELS * SCAN_CHAINS_CHANNEL + SCAN_CHAINS_TOP;
 
   // AXI constants
