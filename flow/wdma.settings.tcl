@@ -1,0 +1,69 @@
+# run
+set threads 4
+set seed 1
+set top wdma
+
+# libraries
+set vts {L R SL}
+set macro_masters {fakeram7_64x256 fakeram_32x46}
+set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG* *xp33_ASAP7_75t_*}
+
+# floorplan: partitions two by two around the spine
+set partitions {u_channel0 {NW R0} u_channel1 {NE MY} u_channel2 {SW R0} u_channel3 {SE MY}}
+set spine_width 70.0
+set channel_height 10.0
+set edge_strip 5.0
+set core_margin 0.54
+set tap_distance 20
+set macro_halo 1.0
+
+# the monitor's keep-out, centred on the south edge
+set keepout_size {30.0 40.0}
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# spine memories: translation cache above the keep-out, facing the IOMMU pins; queue west of it
+set cache_macros {u_translation_cache.u_tag_ram.u_macro u_translation_cache.u_data_ram.u_macro}
+set cache_offset_x 3.0
+set queue_pattern {u_descriptor_queue.u_queue_ram([0-3]).u_macro}
+set macro_gap 2.0
+
+# pins
+set stream_layers {near M5 far M7}
+set side_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+set clock_pin_layer M5
+set south_reach 60.0
+
+# power grid
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
+set macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
+set bump_pitch 50.0
+set bump_first_row 25.0
+set bump_pad 16.0
+set monitor_clearance 2.0
+set top_strap_width 2.0
+set top_strap_spacing 1.2
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_chains 1
+set scan_first_port 32
+set scan_excluded {(^|\.)u_(reset_)?sync_[^.]*\.}
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_output_gate AND2x2_ASAP7_75t_L
+
+# placement
+set place_density 0.60
+set place_pad 0
+
+# repair
+set setup_margin 0
+set max_utilization 85

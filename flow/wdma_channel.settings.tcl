@@ -1,0 +1,60 @@
+# run
+set threads 4
+set seed 1
+set top wdma_channel
+
+# libraries
+set vts {L R SL}
+set macro_masters {fakeregfile_128x64}
+set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG* *xp33_ASAP7_75t_*}
+
+# floorplan: outline from the placed area at the target utilization
+set utilization_target 0.63
+set first_outline {185.0 149.0}
+# placed area over synthesized standard-cell area (scan, repair, hold, taps)
+set placed_growth 1.20
+set core_margin 0.54
+set tap_distance 20
+set macro_halo 1.0
+
+# macro row along the north edge, west to east: mask macros, then data lanes 0 to 7
+set macro_row_order {written_mask acked_mask data0 data1 data2 data3 data4 data5 data6 data7}
+set macro_patterns {
+  written_mask {u_written_mask}
+  acked_mask   {u_acked_mask}
+  data         {u_data_?([0-7])\M}
+}
+set pair_channel 10.0
+set pair_gap 2.0
+set macro_north_margin 1.5
+
+# pins
+set north_pin_layer M5
+set side_pin_layers {M4 M6}
+set clock_pin_layer M6
+
+# power grid
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set scan_chains 8
+set scan_first_port 0
+set scan_excluded {(^|\.)u_(reset_)?sync_[^.]*\.}
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_output_gate AND2x2_ASAP7_75t_L
+set scan_enable_buffer BUFx12f_ASAP7_75t_L
+
+# placement
+set place_density 0.70
+set place_pad 0
+
+# repair
+set setup_margin 0
+set max_utilization 85
