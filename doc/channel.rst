@@ -19,13 +19,13 @@ The partition contains seven units and the control that joins them.
    * - ``combine_buffer``
      - two-stage line lookup, merge stage, line state, the ten macros, issue eligibility, line release and allocation
    * - ``write_tracker``
-     - line selection, write IDs, issue pipeline, 100 tracker entries, response lookup and merge, commit write, tile drain, resume scan
+     - line selection, write IDs, issue pipeline, 20 tracker entries, response lookup and merge, commit write, tile drain, resume scan
    * - ``axi_write_port``
      - AW and W output registers with skid registers, commit arbitration, B input register
    * - ``channel_ring_node``
      - ring node on ``ring_clk`` and both crossings between ``ring_clk`` and ``clk``
 
-Every register except the synchronizers is reset synchronously by the channel's own synchronized reset (``u_reset_sync_core`` for ``clk``, ``u_reset_sync_ring`` for ``ring_clk``). Data registers that a valid bit guards have no reset. Every output is driven from a register, except ``axi_awlen``, ``axi_awsize``, ``axi_awburst`` and ``axi_wlast``, which are constants, and ``scan_out``, which is tied low because the chains are stitched in layout.
+Every register except the synchronizers is reset synchronously by the channel's own synchronized reset (``u_reset_sync_core`` for ``clk``, ``u_reset_sync_ring`` for ``ring_clk``). Data registers that a valid bit guards have no reset. Every output is driven from a register, except ``axi_awlen``, ``axi_awsize``, ``axi_awburst`` and ``axi_wlast``, which are constants, and ``scan_out``, which is tied low because the chains are stitched in layout. ``stream_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are their registers ANDed with the synchronized core reset, and ``ring_out_valid`` its register ANDed with the synchronized ring reset, so they fall as soon as the reset is asserted.
 
 Buffer lines
 ------------
@@ -178,7 +178,7 @@ Acknowledgment merge
      - ``axi_bvalid`` and ``axi_bready`` high, ID and response captured
    * - b+1
      - lookup
-     - tracker entry selected by ID (only if its entry is busy), the write ID freed, on OKAY a masked write of the acknowledged-mask macro at the line: ones under the strobe, or the strobe under an all-ones mask while ``ack_clean`` is set
+     - tracker entry selected by ID (only if its address handshake is recorded), the write ID freed, on OKAY a masked write of the acknowledged-mask macro at the line: ones under the strobe, or the strobe under an all-ones mask while ``ack_clean`` is set
    * - b+2
      - line update
      - ``in_flight`` cleared, ``ack_clean`` cleared on OKAY, ``error`` set and the channel stopped on SLVERR, DECERR or EXOKAY
@@ -186,7 +186,9 @@ Acknowledgment merge
      - 
      - release and drain checks see the new state
 
-The merge needs no read of the mask and writes one row per cycle. A response in cycle b+1 merges in cycle b+2 whatever its line, so two responses for one line in consecutive cycles merge in consecutive cycles. Note that the ordering rules never put two data writes of one line in flight together. A response whose ID has no busy entry is ignored.
+The merge needs no read of the mask and writes one row per cycle. A response in cycle b+1 merges in cycle b+2 whatever its line, so two responses for one line in consecutive cycles merge in consecutive cycles. Note that the ordering rules never put two data writes of one line in flight together.
+
+A write ID is taken at selection, three or more cycles before the AW handshake. Each entry therefore records its AW handshake separately. The AW port registers the ID of every address handshake, and the entry's flag is set in the cycle after that register (cycle a+1 for a handshake in cycle a) and cleared when its response is taken. A response is used only if the flag is set in cycle b+1, that is, if the AW handshake came at least one cycle before the B handshake. Any other response, including one whose ID has been taken by a write that has not yet been offered or accepted, is ignored and frees nothing. The commit write keeps the same flag for ID 127.
 
 Tracker size
 ------------
@@ -207,12 +209,14 @@ An ID is taken in the selection cycle x and is free for selection again in cycle
    * - response lookup, merge and free
      - 1
 
-One line per cycle needs R+5 IDs. At R = ``TRACKER_DEPTH`` - 1 this is ``TRACKER_DEPTH`` + 4, so ``TRACKER_STAGE_ENTRIES`` is 4 and the tracker has 100 entries with IDs 0 to 99. A longer round trip R gives a rate of (``TRACKER_DEPTH`` + 4)/(R+5) lines per cycle. The commit write uses ID 127 (``COMMIT_ID``). Each entry has two clock gates, ``u_gate_epoch`` for the flush count written at selection and ``u_gate_entry`` for the line, strobe and clean flag written when the write reaches the pins.
+One line per cycle needs R+5 IDs. At R = ``TRACKER_DEPTH`` - 1 this is ``TRACKER_DEPTH`` + 4, so ``TRACKER_STAGE_ENTRIES`` is 4 and the tracker has 20 entries with IDs 0 to 19. A longer round trip R gives a rate of (``TRACKER_DEPTH`` + 4)/(R+5) lines per cycle. The commit write uses ID 127 (``COMMIT_ID``). Each entry has two clock gates, ``u_gate_epoch`` for the flush count written at selection and ``u_gate_entry`` for the line, strobe and clean flag written when the write reaches the pins.
 
 Translation
 -----------
 
-The walker runs ahead of the stream by up to 16 lines. Each emitted line address is looked up in the micro-TLB (first port) in the cycle after it is emitted and written into the lookahead queue as translated or pending. The miss engine takes one target at a time, in this order: the oldest pending lookahead entry, a pending commit flag, a buffer line that needs translation. It reads the target's address in the cycle after the choice (a buffer line through the shared tag read port), looks the page up in the second port in the next cycle and finishes a hit in the cycle after that, and on a miss sends one request on ``xlat_req`` (at most one outstanding) and waits. A response with the channel's flush count fills the micro-TLB (round-robin replacement, one clock gate per entry), translates the target and every pending lookahead entry of the same page. A response with another count is dropped and the page is looked up and requested again. A fault marks only the target as faulted and is never cached. An ``ASID`` write clears the micro-TLB.
+The walker runs ahead of the stream by up to 16 lines. Each emitted line address is looked up in the micro-TLB (first port) in the cycle after it is emitted and written into the lookahead queue as translated or pending. The miss engine takes one target at a time, in this order: the oldest pending lookahead entry, a pending commit flag, a buffer line that needs translation. It reads the target's address in the cycle after the choice (a buffer line through the shared tag read port), looks the page up in the second port in the next cycle and finishes a hit in the cycle after that, and on a miss sends one request on ``xlat_req`` (at most one outstanding) and waits. A response with the channel's flush count fills the micro-TLB (round-robin replacement, one clock gate per entry), translates the target and every pending lookahead entry of the same page. A response with another count is dropped and the page is looked up and requested again. An ``ASID`` write clears the micro-TLB.
+
+A fault is never cached. It marks the target as faulted and records the target's page in a faulted-page register until resume. From the next cycle, every pending lookahead entry of that page is marked faulted at once, and a walker line of that page that misses the first port is written as faulted, so the lookahead keeps one line per cycle and the stream fills the buffer at full rate. A buffer line or flag on that page that reaches the miss engine finishes as faulted in the check cycle without a request. Other pages translate normally. A fault on a second page before resume sets a defer flag, after which every target that misses the micro-TLB finishes as faulted without a request, so no faulted page is requested twice before resume. Resume clears the register and the flag in the cycle in which it marks the faulted addresses as untranslated.
 
 A beat pairs only with a lookahead entry that is translated or faulted. A faulted entry marks its new line as faulted. The flag address of every tile is translated from the allocation of its slot.
 
@@ -273,7 +277,7 @@ A ``COMMAND.resume`` write while the channel is stopped starts this sequence:
 
 1. Wait until no write ID is busy, no commit is in flight and the issue pipeline is empty.
 2. Scan the 128 lines, reading both mask macros of one line per cycle. For a line with ``error`` set, ``dirty`` becomes (written AND NOT acknowledged) non-zero and ``error`` is cleared.
-3. In the cycle after the last line, clear the fault and error flags, mark every faulted line, lookahead entry and flag as untranslated, and arm the commit again if it had failed.
+3. In the cycle after the last line, clear the fault and error flags, mark every faulted line, lookahead entry and flag as untranslated (including a faulted beat in the lookup stages), clear the faulted-page register, and arm the commit again if it had failed. A fault answered in that cycle sets the fault flag again and becomes the new ``FAULT_VA``.
 
 The miss engine then translates the faulted addresses again, and the lines issue their written and unacknowledged bytes. A byte acknowledged with OKAY is never issued again. A new fault stops the channel again. ``STATUS.resume`` is high from the write to the end of the scan.
 
@@ -300,6 +304,10 @@ The node takes one ``ring_clk`` cycle for every frame, as the Dunnage-WDMA inter
      - a new copy reaches the ring side about every 8 ring cycles
    * - register write, ``ring_clk`` to ``clk``
      - address bit (ASID or COMMAND) and 20 data bits, captured when a write frame is accepted
-     - a write arriving while the previous one is not complete leaves with ``ack`` 0
+     - a write arriving while the previous one is not complete is refused
+
+A refused write leaves the node with ``ack`` 0 and ``hop`` 7 (its hop 0 reduced by one, modulo 8), so no later node carries it out. Frames for later nodes leave with ``hop`` reduced by one, modulo 8, and acknowledged frames pass unchanged.
+
+The ring side of the node runs on the synchronized ring reset, which rises at the second ``ring_clk`` edge after ``ring_rst_n`` rises. A frame sampled at that edge or earlier is dropped, and a frame sampled at the third edge or later is carried. The write crossing takes no frame while the ring reset is low, so a write frame that arrives during the reset changes neither the request nor the held data.
 
 The held data registers have no reset, so a reset of the source side cannot change them while the other side may capture them. A core reset drops the snapshot request and holds the write acknowledge low, so core writes are refused with ``ack`` 0 for the whole reset, and the ring side keeps the last copy until the first copy after the release. A write whose crossing started before a core reset is carried out once the core is out of reset. A ring reset clears the ring node, its copy of the core values and a write not yet taken by the core. The core side finishes its half of the handshake, and after the release the next copy arrives within 16 ring cycles.

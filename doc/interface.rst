@@ -38,7 +38,7 @@ Clocks and resets
 
 Each reset is synchronized inside the block (assertion is immediate, release takes two edges of the domain's clock). While a domain is in reset, every ``ready`` and ``valid`` output of that domain is low, so no port accepts or offers a transfer while the logic behind it is in reset.
 
-A core reset (``rst_n`` alone) clears every descriptor, buffer line, write in flight, translation, commit and counter in the core domain. Because the AXI, IOMMU, command and stream partners are reset with it, nothing that was in flight before the reset is seen after it: no B response, no IOMMU response and no remainder of a descriptor or tile. The ring domain keeps its state and goes on passing frames. A write to a core register that arrives while the core is in reset is not acknowledged (see Register ring), and status reads return the values last reported before the reset until the core reports again, within 16 ring cycles of the release.
+A core reset (``rst_n`` alone) clears every descriptor, buffer line, write in flight, translation, commit and counter in the core domain. Because the AXI, IOMMU, command and stream partners are reset with it, nothing that was in flight before the reset is seen after it: no B response, no IOMMU response and no remainder of a descriptor or tile. The ring domain keeps its state and goes on passing frames. A write to a core register that arrives while the core is in reset is refused with ``ack`` 0 (see Register ring), a core write acknowledged before the reset and not yet taken by the core is dropped, and status reads return the values last reported before the reset until the core reports again, within 16 ring cycles of the release.
 
 A ring reset (``ring_rst_n`` alone) clears the ring nodes and any frame in them. The core domain keeps every register, including the address space identifiers, and the traffic goes on. A register write whose crossing had not completed at the reset is lost. After the release the ring side reads the core values again within 16 ring cycles.
 
@@ -68,7 +68,7 @@ Compute streams
 
 Beat n of a tile is written to line address n of that tile's walk (see Descriptors). Only bytes with their enable set are written. A beat with no enable set is accepted and writes nothing. The sender must hold a beat with its valid asserted until it is accepted, and must not offer a beat before the channel has a tile that it belongs to; the channel holds ``streamN_ready`` low while it has no open tile with beats still to come. Beats follow the descriptors of their channel in command-link order, with no gap or marker between tiles.
 
-A channel accepts one beat in every cycle while its buffer has room, its translations hit, and the fabric round trip (from the AW handshake of a write to the B handshake of its response) is below ``TRACKER_DEPTH`` (16) cycles. After a translation fault or an error response, the channel goes on accepting beats until its buffer is full.
+A channel accepts one beat in every cycle while its buffer has room, its translations hit, the fabric round trip R (from the AW handshake of a write to the B handshake of its response) is below ``TRACKER_DEPTH`` (16) cycles, and its tiles are at least R + 7 lines long. The last condition holds because a channel writes one commit flag at a time and the next one leaves 7 cycles after the previous one's response, so it commits at most one tile every R + 7 cycles. After a translation fault or an error response, the channel goes on accepting beats until its buffer is full.
 
 Descriptors
 -----------
@@ -180,9 +180,9 @@ Each channel has an AXI4 write port. Read channels are absent.
      - in
      - response ID and status
 
-Every write is a single 64-byte beat with a nonzero strobe. W beats follow the order of their AW requests, and a W beat may be offered before, with or after its AW request. Responses may return in any order. ``axiN_bready`` is high whenever the core is out of reset, and each response is merged into the line state in the cycle after its handshake, so responses can arrive in every cycle, two of them for one line in consecutive cycles.
+Every write is a single 64-byte beat with a nonzero strobe. W beats follow the order of their AW requests, and a W beat may be offered before, with or after its AW request. Responses may return in any order. ``axiN_bready`` is high whenever the core is out of reset, and each response is merged into the line state in the cycle after its handshake, so a response can arrive in every cycle.
 
-A write ID is not used again until its response has been received, so at most one write with a given ID is in flight. Writes that are in flight at the same time never carry a common byte of one line address, so their order in the fabric is free. A data write to a byte and a later data write to the same byte are never both in flight: the later one is issued only after the earlier one's OKAY response.
+A write ID is not used again until its response has been received, so at most one write with a given ID is in flight. A buffer line leaves as one write and takes no further beat once it has been chosen for issue, so two data writes to one line address are never in flight together, and a later write to the same address is issued only after every byte of the earlier one has been acknowledged with OKAY. The order of writes in the fabric is therefore free. A commit flag is not compared with the data lines: software must not place a tile's flag in bytes that a later tile of the same channel writes, and if it does, the order of the flag write and that data write is free.
 
 Only ``bresp`` = OKAY (00) acknowledges a write. SLVERR and DECERR acknowledge nothing and stop the channel (see Faults and errors); EXOKAY is treated as an error, because the block issues no exclusive access. A response whose ID has no write in flight (no AW handshake with that ID since its last response) is ignored, even when the ID has already been given to a write that has not yet been offered or accepted.
 
@@ -251,7 +251,7 @@ A translation fault on a line address marks that line, and every later line addr
 
 A write of 1 to ``COMMAND.resume`` restarts the channel. Resume waits until every write in flight has its response, translates the faulted addresses again, and then issues only the bytes that are written and not yet acknowledged, including a commit flag that got an error. Replay is therefore idempotent: a byte acknowledged with OKAY is never written again, and a byte is never written with a value older than one already acknowledged. If the translation faults again, the channel stops again. A resume written while the channel is not stopped has no effect.
 
-A tile whose line has faulted, or whose write ended in an error, stays open until resume and the final OKAY. The other channels go on and commit their own tiles.
+A tile whose line has faulted, or whose write ended in an error, stays open until resume and the final OKAY. A stopped channel still writes the commit flags of its earlier tiles that are fully acknowledged, unless the stop came from an error on a commit write. The other channels go on and commit their own tiles.
 
 Register ring
 -------------
@@ -357,15 +357,15 @@ Requests that meet
    * - case
      - outcome
    * - two beats of one tile to one line address
-     - they merge into one buffer line, and the line leaves as one write when no byte of the second beat had already been issued
+     - they merge into one buffer line if the line has not yet been chosen for issue, and leave as one write; otherwise the second beat opens a new line for the address, written after the first write's OKAY
    * - a beat that writes a byte whose earlier value has already been issued
      - the earlier write completes first; the new value is written by a later write, issued only after every byte of the older line has been acknowledged with OKAY
    * - beats of two tiles to one line address
      - the bytes of each tile leave in their own writes, the older tile's first, and each tile drains and commits on its own bytes
    * - two writes to one line address in flight
-     - their strobes are disjoint, so their order in the fabric is free
-   * - two responses for one line in consecutive cycles
-     - both are merged, in consecutive cycles
+     - never, as stated in Fabric write ports
+   * - responses in consecutive cycles
+     - each is merged in the cycle after its handshake, whatever its line
    * - two responses in one cycle
      - not possible on one port; the four ports are independent
    * - one write ID
@@ -379,7 +379,7 @@ Requests that meet
    * - a flush while a channel is stopped by a fault
      - the flush completes once the channel's writes in flight have their responses; the faulted line is translated on resume
    * - a fault or an error on a channel
-     - the other channels are not affected, and go on committing their own tiles
+     - the other channels go on committing their own tiles; the stopped channel still commits its earlier tiles that are fully acknowledged; the queue's 32 rows are shared, so descriptors for a stopped channel can fill it and hold the command link for every channel until resume
    * - a core reset during traffic
      - every transfer of the core domain ends (see Clocks and resets)
    * - a ring reset during traffic

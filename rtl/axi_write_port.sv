@@ -18,6 +18,8 @@ module axi_write_port
   output logic              commit_take,
 
   output logic              data_aw_fire,
+  output logic              aw_done_valid,
+  output logic [ID_W-1:0]   aw_done_id,
   output logic              b_valid,
   output logic [ID_W-1:0]   b_id,
   output logic [1:0]        b_resp,
@@ -180,6 +182,26 @@ module axi_write_port
     end
   end
 
+  // address handshakes, registered for the tracker
+  logic              aw_done_valid_q;
+  logic [ID_W-1:0]   aw_done_id_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_done_valid_q <= 1'b0;
+    end else begin
+      aw_done_valid_q <= aw_valid_q & axi_awready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_valid_q && axi_awready) begin
+      aw_done_id_q <= aw_id_q;
+    end
+  end
+
+  assign aw_done_valid = aw_done_valid_q;
+  assign aw_done_id = aw_done_id_q;
   assign b_valid = b_valid_q;
   assign b_id = b_id_q;
   assign b_resp = b_resp_q;

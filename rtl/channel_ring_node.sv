@@ -131,7 +131,7 @@ module channel_ring_node
   assign frame_data = ring_in_data[RING_DATA_LSB +: ASID_W];
   assign frame_here = ring_in_valid & !frame_ack & (frame_hop == 3'd0);
   assign core_write = frame_here & frame_write & ((frame_address == ADDR_ASID) | (frame_address == ADDR_COMMAND));
-  assign core_write_taken = core_write & !write_busy;
+  assign core_write_taken = core_write & !write_busy & ring_rst_n;
 
   always_comb begin
     case (frame_address)
@@ -153,8 +153,11 @@ module channel_ring_node
       end else if (!frame_write) begin
         frame_out[RING_DATA_LSB +: 32] = read_value;
         frame_out[RING_ACK_BIT] = 1'b1;
+      end else if (core_write && !core_write_taken) begin
+        // a refused write leaves with hop 7, so no later node takes it as its own
+        frame_out[RING_HOP_LSB +: 3] = 3'd7;
       end else begin
-        frame_out[RING_ACK_BIT] = !core_write | core_write_taken;
+        frame_out[RING_ACK_BIT] = 1'b1;
       end
     end
   end

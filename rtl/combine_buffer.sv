@@ -200,7 +200,17 @@ module combine_buffer
       l2_ppn_q <= head_ppn;
       l2_slot_q <= head_slot;
       l2_last_q <= head_last;
-      l2_fault_q <= head_fault;
+    end
+  end
+
+  // resume turns a faulted beat in lookup into an untranslated one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_fault_q <= 1'b0;
+    end else if (pair) begin
+      l2_fault_q <= head_fault & !resume_clear;
+    end else if (resume_clear) begin
+      l2_fault_q <= 1'b0;
     end
   end
 
@@ -431,7 +441,7 @@ module combine_buffer
         full_q[line] <= 1'b0;
         in_flight_q[line] <= 1'b0;
         error_q[line] <= 1'b0;
-        faulted_q[line] <= l2_fault_q;
+        faulted_q[line] <= l2_fault_q & !resume_clear;
         xlat_valid_q[line] <= l2_xlat_q & !flush;
         has_older_q[line] <= link;
         ack_clean_q[line] <= 1'b1;

@@ -248,6 +248,16 @@ module micro_tlb
     end
   end
 
+  // faulted pages, held until resume
+  logic              fault_page_valid_q;
+  logic [VPN_W-1:0]  fault_page_q;
+  logic              fault_defer_all_q;
+
+  // the first faulted page is compared; after a fault on a second page every miss waits for resume
+  function automatic logic page_deferred(input logic [VPN_W-1:0] vpn);
+    return fault_defer_all_q | (fault_page_valid_q & (vpn == fault_page_q));
+  endfunction
+
   // miss engine
   engine_state_e     engine_state_q;
   target_kind_e      target_kind_q;
@@ -281,6 +291,10 @@ module micro_tlb
     end
   end
 
+  logic              engine_defer;
+
+  assign engine_defer = (engine_state_q == ENGINE_CHECK) & !lookup_hit_q & !flush & !resume_clear
+                        & page_deferred(target_vpn);
   assign response_taken = (engine_state_q == ENGINE_WAIT) & resp_valid_q;
   assign response_current = response_taken & (resp_epoch_q == epoch) & !flush;
 
@@ -291,6 +305,10 @@ module micro_tlb
     result_fault = 1'b0;
     if ((engine_state_q == ENGINE_CHECK) && lookup_hit_q && !flush) begin
       result_valid = 1'b1;
+    end
+    if (engine_defer) begin
+      result_valid = 1'b1;
+      result_fault = 1'b1;
     end
     if (response_current) begin
       result_valid = 1'b1;
@@ -320,7 +338,7 @@ module micro_tlb
           engine_state_q <= flush ? ENGINE_IDLE : ENGINE_CHECK;
         end
         ENGINE_CHECK: begin
-          if (flush || lookup_hit_q) begin
+          if (flush || lookup_hit_q || engine_defer) begin
             engine_state_q <= ENGINE_IDLE;
           end else begin
             engine_state_q <= ENGINE_REQUEST;
@@ -388,23 +406,60 @@ module micro_tlb
   assign line_result_fault = result_fault;
 
   assign fault_valid = result_valid & result_fault;
+
+  logic              fault_page_first;
+
+  // a fault in the cycle of resume starts a new record
+  assign fault_page_first = fault_valid & !engine_defer & (resume_clear | !fault_page_valid_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_page_valid_q <= 1'b0;
+      fault_defer_all_q <= 1'b0;
+    end else if (fault_page_first) begin
+      fault_page_valid_q <= 1'b1;
+      fault_defer_all_q <= 1'b0;
+    end else if (resume_clear) begin
+      fault_page_valid_q <= 1'b0;
+      fault_defer_all_q <= 1'b0;
+    end else if (fault_valid && !engine_defer && (target_vpn != fault_page_q)) begin
+      fault_defer_all_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fault_page_first) begin
+      fault_page_q <= target_vpn;
+    end
+  end
   assign fault_line = target_line_q;
 
   // lookahead state
   logic [LOOKAHEAD_LINES-1:0] la_same_page;
+  logic [LOOKAHEAD_LINES-1:0] la_faulted_page;
+  logic              walk_faulted_page;
 
   always_comb begin
     for (int entry = 0; entry < LOOKAHEAD_LINES; entry++) begin
       la_same_page[entry] = la_line_q[entry][LINE_ADDR_W-1:PAGE_LINE_W] == target_vpn;
+      la_faulted_page[entry] = page_deferred(la_line_q[entry][LINE_ADDR_W-1:PAGE_LINE_W]);
     end
   end
+
+  assign walk_faulted_page = page_deferred(line_address[LINE_ADDR_W-1:PAGE_LINE_W]);
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < LOOKAHEAD_LINES; entry++) begin
       if (!rst_n) begin
         la_state_q[entry] <= STATE_PENDING;
       end else if (line_valid && (la_write_ptr_q == LA_W'(entry))) begin
-        la_state_q[entry] <= (walk_hit && !flush) ? STATE_READY : STATE_PENDING;
+        if (walk_hit && !flush) begin
+          la_state_q[entry] <= STATE_READY;
+        end else if (walk_faulted_page && !flush && !resume_clear) begin
+          la_state_q[entry] <= STATE_FAULTED;
+        end else begin
+          la_state_q[entry] <= STATE_PENDING;
+        end
         la_ppn_q[entry] <= walk_ppn;
       end else if (flush) begin
         if (la_state_q[entry] == STATE_READY) begin
@@ -420,6 +475,8 @@ module micro_tlb
       end else if (fill && la_same_page[entry] && (la_state_q[entry] == STATE_PENDING)) begin
         la_state_q[entry] <= STATE_READY;
         la_ppn_q[entry] <= resp_ppn_q;
+      end else if (la_faulted_page[entry] && (la_state_q[entry] == STATE_PENDING)) begin
+        la_state_q[entry] <= STATE_FAULTED;
       end
     end
   end

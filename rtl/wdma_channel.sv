@@ -7,7 +7,10 @@ module wdma_channel
   input  logic                      ring_rst_n,
   input  logic                      test_mode,
   input  logic                      scan_en,
+  // scan_in reaches the flops only when layout stitches the chains
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS_CHANNEL-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS_CHANNEL-1:0] scan_out,
 
   // compute stream
@@ -81,6 +84,19 @@ module wdma_channel
 
   // chains are stitched in layout
   assign scan_out = '0;
+
+  // handshake outputs fall with the reset itself, before the first edge of the clock
+  logic stream_ready_q;
+  logic axi_awvalid_q;
+  logic axi_wvalid_q;
+  logic axi_bready_q;
+  logic ring_out_valid_q;
+
+  assign stream_ready = stream_ready_q & core_rst_n;
+  assign axi_awvalid = axi_awvalid_q & core_rst_n;
+  assign axi_wvalid = axi_wvalid_q & core_rst_n;
+  assign axi_bready = axi_bready_q & core_rst_n;
+  assign ring_out_valid = ring_out_valid_q & ring_domain_rst_n;
 
   // spine input registers
   logic                   flush_q;
@@ -199,6 +215,8 @@ module wdma_channel
   logic [STRB_W-1:0]      commit_write_strb;
   logic                   commit_write_take;
   logic                   data_aw_fire;
+  logic                   aw_done_valid;
+  logic [ID_W-1:0]        aw_done_id;
   logic                   b_valid;
   logic [ID_W-1:0]        b_id;
   logic [1:0]             b_resp;
@@ -295,7 +313,7 @@ module wdma_channel
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .stream_valid (stream_valid),
-    .stream_ready (stream_ready),
+    .stream_ready (stream_ready_q),
     .stream_data  (stream_data),
     .stream_strb  (stream_strb),
     .walker_busy  (walker_busy),
@@ -396,6 +414,8 @@ module wdma_channel
     .commit_write_data    (commit_write_data),
     .commit_write_strb    (commit_write_strb),
     .commit_write_take    (commit_write_take),
+    .aw_done_valid        (aw_done_valid),
+    .aw_done_id           (aw_done_id),
     .b_valid              (b_valid),
     .b_id                 (b_id),
     .b_resp               (b_resp),
@@ -444,23 +464,25 @@ module wdma_channel
     .commit_strb    (commit_write_strb),
     .commit_take    (commit_write_take),
     .data_aw_fire   (data_aw_fire),
+    .aw_done_valid  (aw_done_valid),
+    .aw_done_id     (aw_done_id),
     .b_valid        (b_valid),
     .b_id           (b_id),
     .b_resp         (b_resp),
-    .axi_awvalid    (axi_awvalid),
+    .axi_awvalid    (axi_awvalid_q),
     .axi_awready    (axi_awready),
     .axi_awid       (axi_awid),
     .axi_awaddr     (axi_awaddr),
     .axi_awlen      (axi_awlen),
     .axi_awsize     (axi_awsize),
     .axi_awburst    (axi_awburst),
-    .axi_wvalid     (axi_wvalid),
+    .axi_wvalid     (axi_wvalid_q),
     .axi_wready     (axi_wready),
     .axi_wdata      (axi_wdata),
     .axi_wstrb      (axi_wstrb),
     .axi_wlast      (axi_wlast),
     .axi_bvalid     (axi_bvalid),
-    .axi_bready     (axi_bready),
+    .axi_bready     (axi_bready_q),
     .axi_bid        (axi_bid),
     .axi_bresp      (axi_bresp)
   );
@@ -519,10 +541,14 @@ module wdma_channel
         end
       endcase
 
+      // a fault answered in the cycle of resume stops the channel again
       if (resume_clear) begin
-        fault_q <= 1'b0;
+        fault_q <= fault_valid;
         error_q <= 1'b0;
-        record_armed_q <= 1'b1;
+        record_armed_q <= !fault_valid;
+        if (fault_valid) begin
+          fault_va_q <= fault_line;
+        end
       end else begin
         if (fault_valid) begin
           fault_q <= 1'b1;
@@ -589,7 +615,7 @@ module wdma_channel
     .rst_n           (core_rst_n),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
-    .ring_out_valid  (ring_out_valid),
+    .ring_out_valid  (ring_out_valid_q),
     .ring_out_data   (ring_out_data),
     .status          (status),
     .asid            (asid_q),

@@ -44,6 +44,8 @@ module write_tracker
   output logic [DATA_W-1:0]       commit_write_data,
   output logic [STRB_W-1:0]       commit_write_strb,
   input  logic                    commit_write_take,
+  input  logic                    aw_done_valid,
+  input  logic [ID_W-1:0]         aw_done_id,
   input  logic                    b_valid,
   input  logic [ID_W-1:0]         b_id,
   input  logic [1:0]              b_resp,
@@ -97,6 +99,7 @@ module write_tracker
 
   // selection
   logic [ENTRIES-1:0] busy_q;
+  logic [ENTRIES-1:0] aw_done_q;
   logic [IW-1:0]    round_robin_q;
   logic             i1_valid_q;
   logic [IW-1:0]    i1_index_q;
@@ -279,7 +282,7 @@ module write_tracker
   always_comb begin
     b_onehot = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      b_onehot[entry] = b_valid & (b_id == ID_W'(entry)) & busy_q[entry];
+      b_onehot[entry] = b_valid & (b_id == ID_W'(entry)) & aw_done_q[entry];
     end
     b_entry = |b_onehot;
     b_line = '0;
@@ -334,9 +337,23 @@ module write_tracker
     end
   end
 
+  // a response counts only after the address handshake of its write, one cycle or more before it
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (!rst_n) begin
+        aw_done_q[entry] <= 1'b0;
+      end else if (b_onehot[entry]) begin
+        aw_done_q[entry] <= 1'b0;
+      end else if (aw_done_valid && (aw_done_id == ID_W'(entry))) begin
+        aw_done_q[entry] <= 1'b1;
+      end
+    end
+  end
+
   // commit write
   logic             commit_armed_q;
   logic             commit_in_flight_q;
+  logic             commit_aw_done_q;
   logic [EPOCH_W-1:0] commit_epoch_q;
   logic             commit_ready_q;
   logic [PA_W-1:0]  commit_address_q;
@@ -348,8 +365,8 @@ module write_tracker
   logic [VA_W-4:0]  commit_flag;
 
   assign commit_flag = slot_flag_word[commit_slot];
-  assign commit_okay = b_commit & commit_in_flight_q & b_okay;
-  assign commit_error = b_commit & commit_in_flight_q & !b_okay;
+  assign commit_okay = b_commit & commit_aw_done_q & b_okay;
+  assign commit_error = b_commit & commit_aw_done_q & !b_okay;
 
   always_ff @(posedge clk) begin
     commit_ready_q <= flag_ready[commit_slot];
@@ -368,6 +385,7 @@ module write_tracker
     if (!rst_n) begin
       commit_armed_q <= 1'b0;
       commit_in_flight_q <= 1'b0;
+      commit_aw_done_q <= 1'b0;
       commit_done_q <= 1'b0;
     end else begin
       if (commit_write_take) begin
@@ -381,6 +399,11 @@ module write_tracker
         commit_in_flight_q <= 1'b0;
       end
       commit_done_q <= commit_okay;
+      if (commit_okay || commit_error) begin
+        commit_aw_done_q <= 1'b0;
+      end else if (aw_done_valid && (aw_done_id == COMMIT_ID)) begin
+        commit_aw_done_q <= 1'b1;
+      end
     end
   end
 
