@@ -7,7 +7,7 @@ CFLAGS := -std=c11 -O2 -mcx16
 LDLIBS := -lpthread
 LIMIT := 300
 
-MODELS := message pipeline
+MODELS := message message_three pipeline
 BROKEN := $(basename $(notdir $(wildcard broken/*.sed)))
 
 .PHONY: all broken clean $(MODELS) $(BROKEN:%=broken-%)
@@ -17,6 +17,14 @@ all: $(MODELS)
 
 $(BUILD):
 	mkdir -p $@
+
+# three tiles of one beat each, the smallest case of an empty line between two
+$(BUILD)/wdma_message_three.m: wdma_message.m | $(BUILD)
+	sed -e 's/^  TILES: 2;/  TILES: 3;/' -e 's/^  BEATS: 2;/  BEATS: 1;/' $< > $@
+	! cmp -s $@ $<
+
+$(BUILD)/message_three.c: $(BUILD)/wdma_message_three.m
+	$(RUMUR) $(RUMURFLAGS) --output $@ $<
 
 # generated verifiers
 $(BUILD)/%.c: wdma_%.m | $(BUILD)
@@ -32,26 +40,31 @@ $(BUILD)/broken_%.c: $(BUILD)/broken_%.m
 $(BUILD)/%.verifier: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< $(LDLIBS)
 
-# a model passes only when it finishes within the limit and reports no error
+# a model passes only when it finishes within the limit, reports no error and
+# hits every cover property
 $(MODELS): %: $(BUILD)/%.verifier
-	@timeout $(LIMIT) $< > $(BUILD)/$*.log; status=$$?; \
+	@start=$$(date +%s); timeout $(LIMIT) $< > $(BUILD)/$*.log; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
 	grep -E '^[[:space:]]+[0-9]+ states, ' $(BUILD)/$*.log | tail -n 1 | sed 's/^[[:space:]]*/$*: /'; \
+	echo "$*: $$seconds s wall"; \
 	if [ $$status -eq 124 ]; then echo "$*: not finished in $(LIMIT) s"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(BUILD)/$*.log; then \
 	  echo "$*: error found, trace in $(BUILD)/$*.log"; exit 1; fi; \
+	grep -E '^[[:space:]]+cover ' $(BUILD)/$*.log | sed 's/^[[:space:]]*/$*: /'; \
 	echo "$*: no error found"
 
 # each variant breaks one rule and must be caught
 broken: $(BROKEN:%=broken-%)
 
 $(BROKEN:%=broken-%): broken-%: $(BUILD)/broken_%.verifier
-	@timeout $(LIMIT) $< > $(BUILD)/broken_$*.log; status=$$?; \
+	@start=$$(date +%s); timeout $(LIMIT) $< > $(BUILD)/broken_$*.log; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
 	if [ $$status -eq 124 ]; then echo "$*: not finished in $(LIMIT) s"; exit 1; fi; \
 	if [ $$status -ne 1 ] || ! grep -q 'error(s) found' $(BUILD)/broken_$*.log; then \
 	  echo "$*: broken rule not caught"; exit 1; fi; \
 	reason=$$(grep -A2 -E 'error trace for|liveness property' $(BUILD)/broken_$*.log \
 	  | grep -v -E '^[[:space:]]*$$|error trace for' | head -n 1 | sed 's/^[[:space:]]*//'); \
-	echo "$*: caught ($$reason)"
+	echo "$*: caught in $$seconds s ($$reason)"
 
 clean:
 	rm -rf $(BUILD)

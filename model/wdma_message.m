@@ -1,7 +1,7 @@
--- every beat goes to one virtual line address, so two tiles share the line
+-- every beat goes to one virtual line address, so all tiles share the line
 
 const
-  LINES: 2;
+  LINES: 3;
   IDS: 2;
   BYTES: 2;
   TILES: 2;
@@ -16,11 +16,10 @@ type
   tile_t: 0..TILES-1;
   tile_count_t: 0..TILES;
   beat_t: 0..BEATS-1;
-  strobe_code_t: 1..3;
+  strobe_code_t: 0..3;
   value_t: 0..VALUES;
   page_t: 0..1;
   epoch_t: 0..1;
-  count_t: 0..IDS;
   mask_t: array[byte_t] of boolean;
   data_t: array[byte_t] of value_t;
 
@@ -42,13 +41,14 @@ type
     valid: boolean;
     tile: tile_t;
     open: boolean;
-    issued: mask_t;
-    written_clean: boolean;
-    acked_clean: boolean;
-    data: data_t;
-    in_flight: count_t;
+    tail: boolean;
+    dirty: boolean;
+    in_flight: boolean;
+    failed: boolean;
+    ack_clean: boolean;
     has_older: boolean;
     older: line_t;
+    data: data_t;
   end;
 
   entry_t: record
@@ -80,12 +80,14 @@ var
   commit_tile: tile_count_t;
   stream_tile: tile_count_t;
   stream_beat: beat_t;
-  stopped: boolean;
+  fault_stop: boolean;
+  data_error_stop: boolean;
+  commit_error_stop: boolean;
   flush_count: epoch_t;
   flushing: boolean;
   flush_done: boolean;
 
-  -- iommu and fabric
+  -- iommu, fabric and software
   fill: array[client_t] of fill_t;
   page_map: page_t;
   faults_left: 0..1;
@@ -93,6 +95,7 @@ var
   flushes_left: 0..1;
   memory: data_t;
   flag: array[tile_t] of boolean;
+  resume_allowed: boolean;
 
   -- reference values
   last_value: data_t;
@@ -112,51 +115,29 @@ begin
   return exists b: byte_t do m[b] end;
 end;
 
-function overlaps(a: mask_t; b: mask_t): boolean;
-begin
-  return exists k: byte_t do a[k] & b[k] end;
-end;
-
-function written_mask(l: line_t): mask_t;
-var m: mask_t;
-begin
-  for b: byte_t do
-    m[b] := !line[l].written_clean & written_row[l][b];
-  end;
-  return m;
-end;
-
 function acked_mask(l: line_t): mask_t;
 var m: mask_t;
 begin
   for b: byte_t do
-    m[b] := !line[l].acked_clean & acked_row[l][b];
+    m[b] := !line[l].ack_clean & acked_row[l][b];
   end;
   return m;
 end;
 
-function unissued(l: line_t): mask_t;
-var m: mask_t; w: mask_t;
+function unacked(l: line_t): mask_t;
+var m: mask_t; a: mask_t;
 begin
-  w := written_mask(l);
-  for b: byte_t do
-    m[b] := w[b] & !line[l].issued[b];
-  end;
-  return m;
-end;
-
-function fully_acked(l: line_t): boolean;
-var w: mask_t; a: mask_t;
-begin
-  w := written_mask(l);
   a := acked_mask(l);
-  return forall b: byte_t do w[b] -> a[b] end;
+  for b: byte_t do
+    m[b] := written_row[l][b] & !a[b];
+  end;
+  return m;
 end;
 
-function open_line(): line_or_none_t;
+function tail_line(): line_or_none_t;
 begin
   for l: line_t do
-    if line[l].valid & line[l].open then
+    if line[l].valid & line[l].tail then
       return l;
     end;
   end;
@@ -173,28 +154,26 @@ begin
   return LINES;
 end;
 
-function merges(l: line_or_none_t; m: mask_t): boolean;
+function merges(l: line_or_none_t): boolean;
 begin
   if l = LINES then
     return false;
   end;
-  return line[l].tile = stream_tile
-         & forall b: byte_t do !(m[b] & line[l].issued[b]) end;
+  return line[l].open & line[l].tile = stream_tile;
 end;
 
-function older_ready(l: line_t): boolean;
+function stopped(): boolean;
 begin
-  if !line[l].has_older then
-    return true;
-  end;
-  return fully_acked(line[l].older);
+  return fault_stop | data_error_stop | commit_error_stop;
 end;
 
 function drained(t: tile_t): boolean;
 begin
   return stream_tile > t
          & forall l: line_t do
-             (line[l].valid & line[l].tile = t) -> fully_acked(l)
+             (line[l].valid & line[l].tile = t)
+             -> !(line[l].dirty | line[l].in_flight | line[l].failed
+                  | translation[l].state = TR_FAULT)
            end;
 end;
 
@@ -213,35 +192,6 @@ begin
   return n;
 end;
 
--- masked write of ones, whole row while clean
-procedure write_written(l: line_t; m: mask_t);
-begin
-  if line[l].written_clean then
-    written_row[l] := m;
-    line[l].written_clean := false;
-  else
-    for b: byte_t do
-      if m[b] then
-        written_row[l][b] := true;
-      end;
-    end;
-  end;
-end;
-
-procedure write_acked(l: line_t; m: mask_t);
-begin
-  if line[l].acked_clean then
-    acked_row[l] := m;
-    line[l].acked_clean := false;
-  else
-    for b: byte_t do
-      if m[b] then
-        acked_row[l][b] := true;
-      end;
-    end;
-  end;
-end;
-
 procedure clear_translation(c: client_t);
 begin
   translation[c].state := TR_NONE;
@@ -256,117 +206,100 @@ begin
   end;
 end;
 
-procedure release_if_done(l: line_t);
-begin
-  if line[l].valid & !line[l].open & line[l].in_flight = 0 & fully_acked(l)
-     & translation[l].state != TR_PENDING then
-    for k: line_t do
-      if line[k].valid & line[k].has_older & line[k].older = l then
-        line[k].has_older := false;
-        undefine line[k].older;
+ruleset allowed: boolean do
+  startstate
+  begin
+    for l: line_t do
+      undefine line[l];
+      line[l].valid := false;
+      -- power-up contents of the mask rows are taken as ones
+      for b: byte_t do
+        written_row[l][b] := true;
+        acked_row[l][b] := true;
       end;
     end;
-    undefine line[l];
-    line[l].valid := false;
-    clear_translation(l);
+    for c: client_t do
+      undefine translation[c];
+      translation[c].state := TR_NONE;
+      undefine fill[c];
+      fill[c].valid := false;
+    end;
+    for i: id_t do
+      undefine entry[i];
+      entry[i].busy := false;
+    end;
+    undefine commit_entry;
+    commit_entry.busy := false;
+    for t: tile_t do
+      commit_state[t] := C_WAIT;
+      flag[t] := false;
+      for b: byte_t do
+        pending[t][b] := false;
+      end;
+      undefine pending_value[t];
+    end;
+    commit_tile := 0;
+    stream_tile := 0;
+    stream_beat := 0;
+    fault_stop := false;
+    data_error_stop := false;
+    commit_error_stop := false;
+    flush_count := 0;
+    flushing := false;
+    flush_done := false;
+    page_map := 0;
+    faults_left := 1;
+    errors_left := 1;
+    flushes_left := 1;
+    resume_allowed := allowed;
+    for b: byte_t do
+      memory[b] := 0;
+      last_value[b] := 0;
+    end;
   end;
 end;
 
-startstate
-begin
-  for l: line_t do
-    undefine line[l];
-    line[l].valid := false;
-    -- power-up contents of the mask rows are taken as ones
-    for b: byte_t do
-      written_row[l][b] := true;
-      acked_row[l][b] := true;
-    end;
-  end;
-  for c: client_t do
-    undefine translation[c];
-    translation[c].state := TR_NONE;
-    undefine fill[c];
-    fill[c].valid := false;
-    if c < LINES then
-      release_if_done(c);
-    end;
-  end;
-  for i: id_t do
-    undefine entry[i];
-    entry[i].busy := false;
-  end;
-  undefine commit_entry;
-  commit_entry.busy := false;
-  for t: tile_t do
-    commit_state[t] := C_WAIT;
-    flag[t] := false;
-    for b: byte_t do
-      pending[t][b] := false;
-    end;
-    undefine pending_value[t];
-  end;
-  commit_tile := 0;
-  stream_tile := 0;
-  stream_beat := 0;
-  stopped := false;
-  flush_count := 0;
-  flushing := false;
-  flush_done := false;
-  page_map := 0;
-  faults_left := 1;
-  errors_left := 1;
-  flushes_left := 1;
-  for b: byte_t do
-    memory[b] := 0;
-    last_value[b] := 0;
-  end;
-end;
-
--- stream beats
+-- stream beats, code 0 has no byte enabled
 ruleset code: strobe_code_t do
   rule "beat"
     stream_tile < TILES
-    & (merges(open_line(), strobe_of(code)) | free_line() != LINES)
+    & (merges(tail_line()) | free_line() != LINES)
   ==>
   var m: mask_t; o: line_or_none_t; l: line_t; v: value_t;
   begin
     m := strobe_of(code);
-    o := open_line();
+    o := tail_line();
     v := stream_tile * BEATS + stream_beat + 1;
 
-    if merges(o, m) then
+    if merges(o) then
       l := o;
+      for b: byte_t do
+        if m[b] then
+          written_row[l][b] := true;
+        end;
+      end;
     else
       l := free_line();
-      if o != LINES then
-        line[o].open := false;
-        release_if_done(o);
-      end;
+      undefine line[l];
       line[l].valid := true;
       line[l].tile := stream_tile;
       line[l].open := true;
-      for b: byte_t do
-        line[l].issued[b] := false;
+      line[l].tail := true;
+      line[l].dirty := false;
+      line[l].in_flight := false;
+      line[l].failed := false;
+      line[l].ack_clean := true;
+      line[l].has_older := (o != LINES);
+      if o != LINES then
+        line[l].older := o;
+        line[o].tail := false;
+        line[o].open := false;
       end;
-      line[l].written_clean := true;
-      line[l].acked_clean := true;
-      line[l].in_flight := 0;
-      -- link to the other resident line, which is older
-      line[l].has_older := false;
-      for k: line_t do
-        if k != l & line[k].valid then
-          line[l].has_older := true;
-          line[l].older := k;
-        end;
-      end;
-      if !line[l].has_older then
-        undefine line[l].older;
-      end;
+      -- the allocating beat writes the whole row
+      written_row[l] := m;
       clear_translation(l);
     end;
 
-    write_written(l, m);
     for b: byte_t do
       if m[b] then
         line[l].data[b] := v;
@@ -375,8 +308,16 @@ ruleset code: strobe_code_t do
         pending_value[stream_tile][b] := v;
       end;
     end;
+    if any(m) then
+      line[l].dirty := true;
+    end;
 
     if stream_beat = BEATS - 1 then
+      for k: line_t do
+        if line[k].valid & line[k].tile = stream_tile then
+          line[k].open := false;
+        end;
+      end;
       stream_tile := stream_tile + 1;
       stream_beat := 0;
     else
@@ -389,7 +330,7 @@ end;
 function wants_translation(c: client_t): boolean;
 begin
   if c < LINES then
-    return line[c].valid;
+    return line[c].valid & line[c].dirty;
   end;
   return commit_tile < TILES & commit_state[commit_tile] != C_FLIGHT;
 end;
@@ -431,38 +372,32 @@ ruleset c: client_t do
     elsif fill[c].fault then
       translation[c].state := TR_FAULT;
       undefine translation[c].page;
-      stopped := true;
+      fault_stop := true;
     else
       translation[c].state := TR_VALID;
       translation[c].page := fill[c].page;
     end;
     undefine fill[c];
     fill[c].valid := false;
-    if c < LINES then
-      release_if_done(c);
-    end;
   end;
 end;
 
--- data write issue
+-- selection closes the line and sends written and not acknowledged bytes
 ruleset l: line_t; i: id_t do
   rule "issue"
-    line[l].valid & translation[l].state = TR_VALID & !stopped
-    & !entry[i].busy & any(unissued(l)) & older_ready(l)
+    line[l].valid & line[l].dirty & !line[l].in_flight & !line[l].has_older
+    & translation[l].state = TR_VALID & !stopped() & !entry[i].busy
   ==>
   var m: mask_t;
   begin
-    m := unissued(l);
+    m := unacked(l);
+    if !any(m) then
+      error "write issued with an empty strobe";
+    end;
     for j: id_t do
-      if j != i & entry[j].busy then
-        if entry[j].line = l & overlaps(m, entry[j].strobe) then
-          error "writes in flight from one line with overlapping strobes";
-        end;
-        for b: byte_t do
-          if m[b] & entry[j].strobe[b] & entry[j].data[b] != line[l].data[b] then
-            error "byte written twice with different data in flight";
-          end;
-        end;
+      if entry[j].busy
+         & exists b: byte_t do m[b] & entry[j].strobe[b] end then
+        error "two writes in flight share a byte";
       end;
     end;
 
@@ -478,13 +413,10 @@ ruleset l: line_t; i: id_t do
       end;
     end;
     entry[i].page := translation[l].page;
-    entry[i].epoch := translation[l].epoch;
-    for b: byte_t do
-      if m[b] then
-        line[l].issued[b] := true;
-      end;
-    end;
-    line[l].in_flight := line[l].in_flight + 1;
+    entry[i].epoch := flush_count;
+    line[l].open := false;
+    line[l].dirty := false;
+    line[l].in_flight := true;
   end;
 end;
 
@@ -494,11 +426,20 @@ var l: line_t; t: tile_t;
 begin
   l := entry[i].line;
   t := entry[i].tile;
-  if !line[l].valid | line[l].in_flight = 0 then
+  if !line[l].valid | !line[l].in_flight then
     error "response for a line with no write in flight";
   end;
   if okay then
-    write_acked(l, entry[i].strobe);
+    if line[l].ack_clean then
+      acked_row[l] := entry[i].strobe;
+      line[l].ack_clean := false;
+    else
+      for b: byte_t do
+        if entry[i].strobe[b] then
+          acked_row[l][b] := true;
+        end;
+      end;
+    end;
     for b: byte_t do
       if entry[i].strobe[b] & pending[t][b] & pending_value[t][b] = entry[i].data[b] then
         pending[t][b] := false;
@@ -506,12 +447,12 @@ begin
       end;
     end;
   else
-    stopped := true;
+    line[l].failed := true;
+    data_error_stop := true;
   end;
-  line[l].in_flight := line[l].in_flight - 1;
+  line[l].in_flight := false;
   undefine entry[i];
   entry[i].busy := false;
-  release_if_done(l);
 end;
 
 ruleset i: id_t do
@@ -540,20 +481,39 @@ ruleset i: id_t do
   end;
 end;
 
+-- release, oldest line of a chain first
+ruleset l: line_t do
+  rule "release"
+    line[l].valid & !line[l].open & !line[l].dirty & !line[l].in_flight
+    & !line[l].failed & translation[l].state != TR_FAULT & !line[l].has_older
+  ==>
+  begin
+    for k: line_t do
+      if line[k].valid & line[k].has_older & line[k].older = l then
+        line[k].has_older := false;
+        undefine line[k].older;
+      end;
+    end;
+    undefine line[l];
+    line[l].valid := false;
+    clear_translation(l);
+  end;
+end;
+
 -- commit flags
 rule "commit issue"
   commit_tile < TILES & commit_state[commit_tile] = C_WAIT
   & drained(commit_tile) & translation[LINES].state = TR_VALID
-  & !stopped & !commit_entry.busy
+  & !commit_error_stop & !commit_entry.busy
 ==>
 begin
-  if stream_tile <= commit_tile | exists b: byte_t do pending[commit_tile][b] end then
+  if exists b: byte_t do pending[commit_tile][b] end then
     error "commit before every data write of its tile has an okay";
   end;
   commit_entry.busy := true;
   commit_entry.tile := commit_tile;
   commit_entry.page := translation[LINES].page;
-  commit_entry.epoch := translation[LINES].epoch;
+  commit_entry.epoch := flush_count;
   commit_state[commit_tile] := C_FLIGHT;
 end;
 
@@ -570,7 +530,7 @@ begin
     clear_translation(LINES);
   else
     commit_state[t] := C_ERROR;
-    stopped := true;
+    commit_error_stop := true;
   end;
   undefine commit_entry;
   commit_entry.busy := false;
@@ -588,8 +548,9 @@ begin
   take_commit_response(true);
 end;
 
+-- without resume only data writes fail, so every drained tile must commit
 rule "fabric answers commit error"
-  commit_entry.busy & errors_left > 0
+  commit_entry.busy & errors_left > 0 & resume_allowed
 ==>
 begin
   errors_left := errors_left - 1;
@@ -599,12 +560,13 @@ end;
 -- register commands
 -- a resume written while writes are in flight waits for the tracker to empty
 rule "resume"
-  stopped & flight_count() = 0
+  resume_allowed & stopped() & flight_count() = 0
 ==>
 begin
   for l: line_t do
-    if line[l].valid then
-      line[l].issued := acked_mask(l);
+    if line[l].valid & line[l].failed then
+      line[l].dirty := any(unacked(l));
+      line[l].failed := false;
     end;
   end;
   for c: client_t do
@@ -617,7 +579,9 @@ begin
       commit_state[t] := C_WAIT;
     end;
   end;
-  stopped := false;
+  fault_stop := false;
+  data_error_stop := false;
+  commit_error_stop := false;
 end;
 
 rule "software remaps the page and flushes"
@@ -629,7 +593,7 @@ begin
   flushing := true;
   flushes_left := 0;
   for c: client_t do
-    if translation[c].state = TR_VALID | translation[c].state = TR_FAULT then
+    if translation[c].state = TR_VALID then
       clear_translation(c);
     end;
   end;
@@ -650,30 +614,40 @@ invariant "every byte ends with its last written value"
   (commit_tile = TILES & flight_count() = 0)
   -> forall b: byte_t do memory[b] = last_value[b] end;
 
-function writes_of(l: line_t): 0..IDS;
-var n: 0..IDS;
-begin
-  n := 0;
-  for i: id_t do
-    if entry[i].busy & entry[i].line = l then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
-invariant "every write in flight is counted by its own line"
-  forall l: line_t do
-    line[l].valid -> line[l].in_flight = writes_of(l)
+invariant "one write in flight per line, counted by its line"
+  forall i: id_t do
+    entry[i].busy
+    -> (line[entry[i].line].valid & line[entry[i].line].in_flight
+        & forall j: id_t do
+            (j != i & entry[j].busy) -> entry[j].line != entry[i].line
+          end)
   end
-  & forall i: id_t do
-      entry[i].busy -> line[entry[i].line].valid
+  & forall l: line_t do
+      (line[l].valid & line[l].in_flight)
+      -> exists i: id_t do entry[i].busy & entry[i].line = l end
     end;
 
-invariant "at most one open line"
-  forall k: line_t do forall l: line_t do
-    (k != l & line[k].valid & line[l].valid) -> !(line[k].open & line[l].open)
-  end end;
+invariant "only the tail line is open, and there is one tail"
+  forall l: line_t do
+    (line[l].valid & line[l].open) -> line[l].tail
+  end
+  & forall k: line_t do forall l: line_t do
+      (k != l & line[k].valid & line[l].valid) -> !(line[k].tail & line[l].tail)
+    end end;
 
 liveness "quiescent with every commit written"
-  commit_tile = TILES & flight_count() = 0;
+  resume_allowed -> (commit_tile = TILES & flight_count() = 0);
+
+-- a fault or data error on a later tile must not hold a drained tile's commit
+liveness "drained tile commits without a resume"
+  !resume_allowed
+  -> !(commit_tile < TILES & drained(commit_tile)
+       & commit_state[commit_tile] != C_ERROR
+       & translation[LINES].state != TR_FAULT);
+
+cover "empty line released between two linked lines"
+  exists l: line_t do
+    line[l].valid & !line[l].dirty & !line[l].in_flight & !line[l].open
+    & line[l].has_older & !any(written_row[l])
+    & exists k: line_t do line[k].valid & line[k].has_older & line[k].older = l end
+  end;

@@ -1,2 +1,2 @@
-# newer line issues without waiting for the older line
-s/^  return fully_acked(line\[l\]\.older);/  return true;/
+# a line issues without waiting for its older line
+s/^    line\[l\]\.valid & line\[l\]\.dirty & !line\[l\]\.in_flight & !line\[l\]\.has_older$/    line[l].valid \& line[l].dirty \& !line[l].in_flight/

@@ -1,2 +1,2 @@
-# resume keeps the issued record, so nothing is replayed
-s/^      line\[l\]\.issued := acked_mask(l);/      line[l].issued := line[l].issued;/
+# resume does not reissue the line that got an error
+s/^      line\[l\]\.dirty := any(unacked(l));/      line[l].dirty := false;/

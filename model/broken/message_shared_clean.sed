@@ -1,3 +1,2 @@
-# one clean flag for both mask rows
-s/^    line\[l\]\.written_clean := false;/&\n    line[l].acked_clean := false;/
-s/^    line\[l\]\.acked_clean := false;$/&\n    line[l].written_clean := false;/
+# one clean flag for both rows, cleared by the allocating beat
+s/^      written_row\[l\] := m;$/&\n      line[l].ack_clean := false;/

@@ -1,2 +1,2 @@
-# no forward of the allocation in the second lookup stage
-/^  if merge_allocates() & merge\.addr = lookup\.addr then/,+2d
+# no forward of the target in lookup 2
+s/^      next_lookup2\.forward := lookup2\.beat\.valid & lookup2\.beat\.addr = lookup1\.addr;/      next_lookup2.forward := false;/

@@ -1,2 +1,2 @@
-# older line counted ready while it holds unissued bytes
-s/^  return !line\[k\]\.pending & line\[k\]\.in_flight = 0/  return line[k].in_flight = 0/
+# the eligible vector ignores the link to the older line
+s/^                          & !line\[k\]\.has_older & !targeted(k);/                          \& !targeted(k);/

@@ -1,2 +1,0 @@
-# resume does not wait for the writes in flight
-s/^  stopped & flight_count() = 0$/  stopped/

@@ -1,0 +1,2 @@
+# the acknowledgment write ignores the clean flag of a reused line
+s/^      if line\[l\]\.ack_clean then$/      if false then/

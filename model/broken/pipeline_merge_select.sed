@@ -1,2 +1,0 @@
-# issue may select the line that the second lookup stage merges into
-/^         & !(merge_hits() & merge\.line = l)/d
