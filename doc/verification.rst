@@ -1,0 +1,204 @@
+Verification
+============
+
+The top-level testbench ``wdma_tb`` drives every port of ``wdma`` (instance ``dut``) and checks what the block does against a reference model written from the Dunnage-WDMA interface. It reaches no signal inside the design, so the same bench runs on the RTL and on the netlists. Partners on every link are models in the bench, and every rule below is checked as the traffic runs. At the end of each run the bench waits until nothing is in flight, reads the status registers over the ring and compares the memory that the fabric holds with the memory that the model expects.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - file
+     - what it does
+   * - reference model
+     - ``tb/wdma_model_pkg.sv``
+     - tile walk, expected memory image, commit flags, page table and reverse map, error rules, the checks on every write and response
+   * - testbench
+     - ``tb/wdma_tb.sv``
+     - clocks and resets, partner models, drivers, assertions, runs, watchdog
+
+The bench contains these partner models:
+
+* Command sender. It sends each descriptor as two 128-bit beats, with optional gaps between descriptors, and restarts at a descriptor boundary when ``rst_n`` falls.
+* Four stream senders. A sender knows the walk of every tile whose descriptor has been taken on the command link, and offers no beat before that. Its enables follow the walk, or a subset chosen by the run, and it restarts at a tile boundary with ``rst_n``.
+* Four fabric models. Each has its own round trip (fixed, or drawn from a range, which returns responses out of order), its own ``awready`` and ``wready`` back-pressure (so W beats are taken before, with or after their AW), error responses chosen by address, by strobe, by count or by commit sequence number, and responses for IDs with no write in flight. Most of those name the ID of an AW request that is waiting for ``awready``. A burst mode holds responses until eighteen are due and then returns them in consecutive cycles in random order. The fabric writes memory only for writes it answers with OKAY, and drops every write in flight when ``rst_n`` falls.
+* IOMMU model. It looks the page table up when it takes a request, answers after a latency drawn from a range in any order, and can fault a page for a number of requests or until the bench mends it. It can also answer tags that have no request outstanding. It drops every request when ``rst_n`` falls.
+* Ring driver. It sends a frame in every ``ring_clk`` cycle while it has work, resends a write that returns with ``ack`` 0, and sends again the frames that a ring reset lost. After a ring reset its first frame enters at the third ``ring_clk`` edge after ``ring_rst_n`` rises. On request it sends one probe frame at the second edge, which may be dropped.
+* Supervisor, one per channel. When ``STATUS`` shows a fault or an error it reads ``FAULT_VA``, mends the faulted page if the run says so, and writes ``COMMAND.resume``.
+
+Clocks are ``clk`` with the period of ``+period_ns`` (0.833 ns by default) and ``ring_clk`` at 5 ns, whose phase against ``clk`` is set by the seed. Both resets are asserted asynchronously, between clock edges. Every partner samples the design's outputs at the rising edge and drives its own after it.
+
+Reference model
+---------------
+
+The model walks each descriptor into line addresses and byte enables exactly as the loop in the Dunnage-WDMA interface, section Descriptors, with wrap at 48 bits. The expected memory image takes every accepted beat in beat order, so the last value written to a byte is the one kept, and adds each tile's commit flag (its sequence number in its channel, from 1 after a core reset) at the flag's address.
+
+The page table maps (address space identifier, virtual page) to a physical page, and a reverse map gives each physical page the one virtual page and the channels that own it. Every write that reaches the fabric is taken back to its virtual line through the reverse map, so a remapped page is checked in virtual terms and the later of two writes to a byte wins wherever it went. A core reset marks the bytes and flags of every tile not yet committed as undetermined, because parts of them may have reached memory.
+
+For each tile and line the model keeps the bytes that have been written and not yet acknowledged with their latest value. An OKAY response clears the bytes whose value it carried. A tile is drained when all its beats have been accepted and none of its bytes is left. Beat data change with every beat of a channel in each byte lane, so a rewritten byte differs from its earlier value and an older write never clears a newer value.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - checked
+   * - ``awlen``, ``awsize``, ``awburst`` and ``wlast`` are 0, 6, 1 and 1; ``awaddr`` is 64-byte aligned; the strobe is not empty
+     - every AW and W handshake
+   * - data IDs are 0 to 19 and the commit ID is 127; no ID is used again while its write is in flight
+     - every AW handshake
+   * - no two data writes to one line address are in flight together, and no two responses for one data line come in consecutive cycles
+     - every AW and B handshake
+   * - no byte is carried by a write whose AW handshake comes before the response of an earlier write that carries it
+     - every write, when AW and W are paired
+   * - every byte written is one that an accepted beat wrote and that has not been acknowledged since, so no byte is written again after its OKAY or after its tile's commit
+     - every data write
+   * - every write goes to a physical page that the bench mapped for that channel, and no write whose AW handshake follows the end of a flush goes to a page that the flush retired
+     - every write
+   * - a commit is issued only once its tile is drained, carries the oldest uncommitted tile's sequence number in its 8-byte lane at the flag's line, and at most one commit of a channel is in flight
+     - every commit write
+   * - the commit's ``awvalid`` rises at most 12 uncontended cycles after the latest of the B handshake of the tile's last data acknowledgment, the B handshake of the previous tile's commit, and the handshake of the tile's last beat
+     - every commit
+   * - AW, W and IOMMU requests hold their valid and payload until taken, and no valid or ready is unknown after reset
+     - every ``clk`` edge
+   * - at most four IOMMU requests are outstanding, each with its own tag, and each carries an address space identifier that a channel holds (or 0, as after a core reset)
+     - every IOMMU request
+   * - a page that faulted is not requested again before its channel is resumed
+     - every IOMMU request
+   * - every ``ready`` and ``valid`` output of a domain is low from the first edge after its reset port falls to the second edge after it rises; ``axiN_bready``, ``cmd_ready`` and ``iommu_resp_ready`` are high from the fourth ``clk`` edge after ``rst_n`` rises, and ``axiN_bready`` stays high while the core is out of reset; ``streamN_ready`` is low until a descriptor of its channel has been taken
+     - every edge
+   * - ``scan_out`` is low while ``scan_en`` is 0
+     - every ``clk`` edge
+   * - a frame returns five ``ring_clk`` cycles after it entered, unchanged but for ``hop``, ``ack`` and read data; reads are acknowledged; a frame that no node carried out (refused, or past the last node) returns with ``ack`` 0, its data unchanged and ``hop`` reduced by five, modulo 8; a frame sent before a ring reset ended returns intact or not at all
+     - every frame
+   * - a write to ``ASID``, ``COMMAND`` or ``FLUSH`` that reaches its node from the third ring cycle after ``rst_n`` falls until ``rst_n`` rises is refused, and a read of a core register in that time returns the value reported before the reset
+     - every such frame in ``core_reset``
+   * - ``FAULT_VA`` is a line that got an error response, or lies in a page that faulted, since the last resume
+     - every stop seen by a supervisor
+   * - a channel stopped by a fault or a data error has committed its oldest tile if that tile has been fully acknowledged, and its previous commit answered, for more than 50 cycles
+     - every resume written by a supervisor
+   * - a stopped channel that refuses an offered beat for 100 cycles has at least 126 buffer lines holding unacknowledged bytes, or no free tile slot for the beat
+     - every cycle of a stop, on the channels that a run names
+   * - memory matches the model, no byte was written that no beat wrote, every tile committed, nothing is in flight
+     - end of run
+   * - ``STATUS`` shows idle with no open tile, ``TILES_COMMITTED`` and ``WRITES_ISSUED`` equal the fabric's counts since the last core reset, ``QUEUE_STATUS`` is 0, ``FLUSH_STATUS.busy`` is 0, ``IDENT`` reads 0x57444D41
+     - end of run
+
+The commit bound applies where the Dunnage-WDMA interface, section Commit flags, defines no contention. A cycle in which ``awready`` is low, a data write is offered on AW, or a translation of the flag's page is outstanding at the IOMMU is not counted. A tile is not timed when its channel had a fault, an error or a resume after its first beat, or when a flush overlapped it.
+
+The buffer rule counts the lines of the model that hold written and unacknowledged bytes. It applies only where each line takes a single beat, because elsewhere the design may hold more lines than the model counts.
+
+A watchdog ends a run that has not finished within the run's cycle limit and prints the state of every channel.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``, and ``+seed=N`` changes the random choices and the ring phase. Every run checks memory, commit flags and registers at its end, and every rule above while it runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic
+   * - ``workload``
+     - All four channels at full line rate for 44 tiles of 512 beats. Each beat goes to the next of eight pages, so the micro-TLB is looked up every cycle. Data alternate between two complementary patterns with full enables, so every data bit toggles with every beat. The round trip is fixed at ``TRACKER_DEPTH`` - 1 (15 cycles). Prints ``FIGURE line_rate_pct`` over 4,096 cycles of steady traffic.
+   * - ``deep``
+     - The same traffic with a round trip of 28 cycles. Prints ``FIGURE deep_line_rate_pct`` over 2,048 cycles and checks it within one point of the rate that the Dunnage-WDMA specification, section Sizing, gives: 20 entries for R + 5 cycles, 20/33 (60.6%).
+   * - ``partial``
+     - 48-byte rows at a 48-byte stride, the same at an offset over two planes, 16-byte rows filling a line in four beats (each checked for exactly one AW per line), zero strides, strides shorter than a row, random enables with one empty beat, 80-byte and 16-byte rows over three dimensions, a row across the top of the address space.
+   * - ``rewrite``
+     - 150 half lines that overflow the buffer, then bytes 32 to 47, then whole lines, in two tiles; one line written 24 times; rows rewritten by a later tile. Round trip 60 to 120 cycles with back-pressure.
+   * - ``shared``
+     - Lines shared by two and by three tiles, a line rewritten by a later tile, half lines over a full buffer. Responses out of order and in bursts of consecutive cycles to different lines (at least 16 required), back-pressure on AW and W, gaps in commands and streams, responses to IDs with no write in flight (also to the ID of a waiting AW request) and to IOMMU tags with nothing outstanding.
+   * - ``errors``
+     - SLVERR, DECERR and EXOKAY on data writes by address and by count, SLVERR and EXOKAY on commit writes, a tile whose lines split into two writes after every buffer line had a full earlier use with errors on the upper halves, an error on a tile's last write. On channel 3 the round trip is 12 cycles and commit responses are held back 200 cycles, so an error on the first write of its fourth tile stops the channel while its second and third tiles are acknowledged and wait for their commits, which must be written during the stop. Each stop is resumed over the ring. Channels 0, 1 and 3 are held to the buffer rule.
+   * - ``faults``
+     - A tile whose last line alone is in a faulting page, a page that faults again after the first resume, a faulting page inside a long tile, a faulting flag page (which must stop the channel with the flag's line in ``FAULT_VA``), a resume to a running channel. Meanwhile channel 0 runs one 1,024-line tile, channel 1 sixteen 64-line tiles and channel 3 four 256-line tiles. Checks five fault stops, the buffer rule, that the faulted channel takes at least 48 beats after a fault, and that channel 1 commits while channel 2 is stopped.
+   * - ``flush``
+     - Two data pages and the flag page of channel 0 and two pages of channel 1 are remapped, then ``FLUSH`` is written during traffic, with IOMMU latencies of 30 to 70 cycles so that requests are outstanding. Channel 3 is stopped by a fault and is resumed only after the flush has completed. Then two more remaps and two ``FLUSH`` writes in consecutive ring cycles, so the second is refused and sent again.
+   * - ``sets``
+     - Channels 0 and 1 miss on two pages of one set, all four channels on four pages of another, and channels 2 and 3 (one address space) on one page, at the same time. Twenty more pages in other sets evict the micro-TLBs, then the first pages are written again. Checks one IOMMU request for each page, and one or two for the shared page.
+   * - ``core_reset``
+     - ``rst_n`` alone for 60 cycles in mid-traffic, in the cycle after beat 0 of a descriptor was taken, with writes outstanding. Descriptors are offered from the first cycle after the release. The address space identifiers are written while the core is in reset, and those writes must be refused until the release. ``TILES_COMMITTED`` of every channel is read during the reset and after it. After the traffic, eight short core resets follow at offsets of 1 to 50 cycles from the last ``ASID`` report, so one of them meets each phase of the status copy, and every ``ASID`` read during them must return the value reported before the reset. Memory and commits of the new traffic and of the tiles committed before are then checked.
+   * - ``ring_reset``
+     - ``ring_rst_n`` alone for three ring cycles with frames in the ring and traffic on all channels. A probe frame enters at the second ``ring_clk`` edge after the release (it may be dropped), and an ``IDENT`` read enters at the third and must be carried. Also checks an unlisted address, a write to a read-only register, frames with hop 5, 6 and 7, and core writes to one node in consecutive ring cycles, which must be refused and return with the hop above. After the reset the address space identifiers and ``TILES_COMMITTED`` are read.
+
+Findings are named as in the Dunnage-WDMA design review, and the cases of the second review of the plan as "second review, case N".
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - runs
+   * - DR-1, tracker depth and line rate
+     - ``workload`` (at ``TRACKER_DEPTH`` - 1), ``deep`` (above the depth)
+   * - DR-2, consecutive partial beats to one line
+     - ``partial``
+   * - DR-3, rewritten and in-flight bytes, lines shared by tiles
+     - ``rewrite``, ``shared``, and the byte rules in every run
+   * - DR-4, mask macros at full rate
+     - ``workload``, ``shared`` (responses in consecutive cycles), ``errors`` (reused lines)
+   * - DR-5, core and ring reset in mid-traffic
+     - ``core_reset``, ``ring_reset``
+   * - DR-6, remap and flush during traffic
+     - ``flush``
+   * - DR-7, commit after a fault or error on the last line
+     - ``errors``, ``faults``
+   * - DR-8, commit order per channel and the 12-cycle bound
+     - ``faults``, ``errors`` (commits of a stopped channel), and the commit bound in every run
+   * - DR-9, two misses to one set, fills across a flush
+     - ``sets``, ``flush``
+   * - DR-10 to DR-13, power grid, utilization, gate simulation and cell count
+     - not covered by the testbench; ``workload`` is the activity for power
+   * - second review, case 1 (stale acknowledged bits on a reused line)
+     - ``errors``
+   * - second review, case 2 (a newer line issued before the older line's bytes)
+     - ``rewrite``
+   * - second review, case 3 (command link and streams across a core reset)
+     - ``core_reset``
+   * - second review, case 4 (flag translation and flush)
+     - ``flush``, ``faults`` (faulting flag page)
+   * - second review, case 5 (commit write with an error response)
+     - ``errors``
+
+Running
+-------
+
+From the project root, with ``$FLOW_HOME`` set, build with the files of ``design.json`` in its order and then the bench:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 -Wno-fatal --top-module wdma_tb -Mdir build/tb/obj \
+     $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") models/*.v \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+     tb/wdma_model_pkg.sv tb/wdma_tb.sv
+   build/tb/obj/Vwdma_tb +test=workload +seed=1
+
+The kit's cell model supplies ``ICGx1_ASAP7_75t_R``. The simulator takes the same files and plusargs (see tools/). The eleven runs take about 18 s together in Verilator. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
+
+Interpretations
+---------------
+
+The bench reads these points of the Dunnage-WDMA interface as follows:
+
+* A response with no write in flight is one whose ID has had no AW handshake since its last response. The fabric model sends such responses only in cycles in which it holds ``awready`` low, so none can meet an AW handshake of its ID in the same cycle.
+* The ring domain is in reset until the second ``ring_clk`` edge after ``ring_rst_n`` rises, the core domain until the second ``clk`` edge after ``rst_n`` rises. A frame that enters at the second edge may be dropped or carried, and is only checked to come back intact if it comes back.
+* A core write counts as arriving during a core reset when it reaches its node at least three ring cycles after ``rst_n`` falls and before ``rst_n`` rises, which allows two ring cycles for the reset to cross.
+* A frame on ``ring_in`` in cycle n is on ``ring_out`` in cycle n + 5.
+
+Not covered
+-----------
+
+* Scan shift and ``test_mode`` at 1 (``scan_in`` is held at 0).
+* A ``FLUSH`` write lost in a ring reset, and an ``ASID`` write lost in a core or ring reset.
+* A core reset during a flush, and a ring reset during a resume.
+* Descriptor queue full with one channel stalled (head-of-line blocking between channels).
+* Whether a shared-cache entry is held once for a page that two channels missed on (not visible at the ports).
+* The commit bound for tiles of a stopped channel: they are only checked to commit before the resume.
+* That a later write to a line address waits for OKAY on every byte of the earlier one after an error response: the bench checks only that the two are never in flight together and that no byte overlaps.
+* The rate condition on tile length (R + 7 lines): every full-rate run uses tiles of 512 lines.
+* ``streamN_ready`` rising as soon as a channel has an open tile: it is checked only to stay low before the channel's first descriptor.
