@@ -90,6 +90,8 @@ Ordering rules
 
 A line belongs to one tile and one virtual line address. A beat merges into the tail line of its address when that line is open and belongs to the beat's tile. In every other case the beat allocates a new line. If a tail line exists, the new line is linked to it (``has_older``, ``older``), and the old line loses ``tail`` and ``open``.
 
+A beat with no enabled byte neither allocates nor closes a line. It takes its lookahead entry and passes the lookup and merge stages without a macro write, a state change or a forwarded target, and when it is the last beat of its tile it closes that tile's open lines like any last beat. Every line therefore holds at least one written byte from its allocation on.
+
 A line is closed when it is selected for issue, when the last beat of its tile has merged, or when a newer line of its address is opened. Because selection closes the line, an open line never holds an issued byte, and a beat never merges into a line that has a write in flight. A beat that would rewrite an issued byte therefore always lands in a newer, linked line. Each line issues once (and again only after a resume), so two data writes of one line are never in flight together, and the issue strobe is the written mask AND NOT the acknowledged mask (with the acknowledged row read as zeros while ``ack_clean`` is set).
 
 A line with ``has_older`` set is not issued. ``has_older`` is cleared when the older line is released, which needs every byte written in it to be issued and acknowledged with OKAY. A closed line with unissued bytes is eligible for issue at once. A line is eligible when it is valid, dirty, translated for the current flush count, not faulted, not linked to an older line and not in flight, and when it is also full, closed or under buffer pressure.
@@ -98,7 +100,7 @@ Buffer pressure is asserted while fewer than ``PRESSURE_LINES`` (8) lines are fr
 
 The ``full`` flag is set in the merge stage for a line whose bytes are all covered by its allocating beat and the beats that merged into it directly after. A line written in any other pattern stays partial and issues at tile end or under pressure, which costs time but never correctness.
 
-A line is released (``valid`` cleared) when it is closed, not dirty, not in flight, not in error, not faulted and not the target of a beat in the lookup or merge stage. One line is chosen per cycle and released in the next cycle if it still qualifies, so a beat that reaches the line in between keeps it, and the link that the beat makes stays valid. Releasing a line clears ``has_older`` of the line linked to it. The allocation head register holds the next free line, found by a priority encoder over the free lines that excludes the head itself.
+A line is released (``valid`` cleared) when it is closed, not dirty, not in flight, not in error, not faulted and not the target of a beat in the lookup or merge stage. Because a line is dirty from its allocation until it is selected, and a line with ``has_older`` set is never selected, a line is released only after its older line has been released, so the lines of one address are released oldest first. One line is chosen per cycle and released in the next cycle if it still qualifies, so a beat that reaches the line in between keeps it, and the link that the beat makes stays valid. Releasing a line clears ``has_older`` of the line linked to it. The allocation head register holds the next free line, found by a priority encoder over the free lines that excludes the head itself.
 
 Beat path
 ---------
@@ -214,7 +216,9 @@ One line per cycle needs R+5 IDs. At R = ``TRACKER_DEPTH`` - 1 this is ``TRACKER
 Translation
 -----------
 
-The walker runs ahead of the stream by up to 16 lines. Each emitted line address is looked up in the micro-TLB (first port) in the cycle after it is emitted and written into the lookahead queue as translated or pending. The miss engine takes one target at a time, in this order: the oldest pending lookahead entry, a pending commit flag, a buffer line that needs translation. It reads the target's address in the cycle after the choice (a buffer line through the shared tag read port), looks the page up in the second port in the next cycle and finishes a hit in the cycle after that, and on a miss sends one request on ``xlat_req`` (at most one outstanding) and waits. A response with the channel's flush count fills the micro-TLB (round-robin replacement, one clock gate per entry), translates the target and every pending lookahead entry of the same page. A response with another count is dropped and the page is looked up and requested again. An ``ASID`` write clears the micro-TLB.
+The walker runs ahead of the stream by up to 16 lines. Each emitted line address is looked up in the micro-TLB (first port) in the cycle after it is emitted and written into the lookahead queue as translated or pending. The miss engine takes one target at a time: the oldest pending lookahead entry, or a pending commit flag, or a buffer line that needs translation, in that order of preference among the last two. When both a lookahead entry and another target are waiting, the engine alternates between the lookahead and the others, so continuous lookahead misses never hold back a flag or a line by more than one page lookup. It reads the target's address in the cycle after the choice (a buffer line through the shared tag read port), looks the page up in the second port in the next cycle and finishes a hit in the cycle after that, and on a miss sends one request on ``xlat_req`` (at most one outstanding) and waits. A response with the channel's flush count fills the micro-TLB (round-robin replacement, one clock gate per entry), translates the target and every pending lookahead entry of the same page. A response with another count is dropped and the page is looked up and requested again.
+
+An ``ASID`` write clears the micro-TLB and, in the cycle in which the core takes it, ends every lookup of the old contents as a flush does: a walker line is written as pending, a second-port lookup is aborted and a response is dropped. A miss whose request is waiting for ``xlat_req_ready`` or for its response is marked stale, its response is dropped, and the page is looked up and requested again with the new identifier. Translations already held in the lookahead queue, in buffer lines and for flags are kept, so lines of tiles that are open at the write may still use the old address space. ``ASID`` is therefore written while the channel is idle.
 
 A fault is never cached. It marks the target as faulted and records the target's page in a faulted-page register until resume. From the next cycle, every pending lookahead entry of that page is marked faulted at once, and a walker line of that page that misses the first port is written as faulted, so the lookahead keeps one line per cycle and the stream fills the buffer at full rate. A buffer line or flag on that page that reaches the miss engine finishes as faulted in the check cycle without a request. Other pages translate normally. A fault on a second page before resume sets a defer flag, after which every target that misses the micro-TLB finishes as faulted without a request, so no faulted page is requested twice before resume. Resume clears the register and the flag in the cycle in which it marks the faulted addresses as untranslated.
 
@@ -225,9 +229,9 @@ Tile drain and commit
 
 A tile has drained when its last beat has merged and no valid line of its slot is dirty, in flight, in error or faulted. ``drain_valid`` is a one-cycle pulse with ``drain_slot``, once for each tile, the oldest first when several drain together.
 
-``commit_valid`` asks for the commit of the oldest uncommitted slot. The channel writes the flag when its translation is present, the channel is not stopped and no commit is in flight: awaddr is the flag's line, the strobe is the 8-byte lane ``flag[2:0]``, and the data is the tile's sequence number (from 1 after core reset) in every lane. The commit goes ahead of a waiting data write. Its address and data stay in the slot until OKAY, which pulses ``commit_done``, frees the slot and counts ``TILES_COMMITTED``. An error stops the channel, and resume writes the commit again.
+``commit_valid`` asks for the commit of the oldest uncommitted slot. The channel writes the flag when its translation is present, no commit is in flight and no commit error is waiting for resume: awaddr is the flag's line, the strobe is the 8-byte lane ``flag[2:0]``, and the data is the tile's sequence number (from 1 after core reset) in every lane. The commit goes ahead of a waiting data write. Its address and data stay in the slot until OKAY, which pulses ``commit_done``, frees the slot and counts ``TILES_COMMITTED``. An error stops the channel, and resume writes the commit again.
 
-The commit path below counts from the B handshake of the tile's last data acknowledgment, with one register cycle each way in the top and one sequencer cycle.
+The commit path below counts from the B handshake of the tile's last data acknowledgment. The top adds two register cycles, its input register and the sequencer's ``commit_valid`` register.
 
 .. list-table::
    :header-rows: 1
@@ -249,49 +253,50 @@ The commit path below counts from the B handshake of the tile's last data acknow
      - drain detected, ``drain_valid`` register loaded
    * - b+4
      - channel pins
-     - ``drain_valid`` high
+     - ``drain_valid`` high, sequencer input register loaded
    * - b+5
      - top
-     - input register
+     - sequencer decision, ``commit_valid`` register loaded
    * - b+6
-     - top
-     - sequencer register
-   * - b+7
      - channel pins
-     - ``commit_valid`` high from the top's output register
-   * - b+8
+     - ``commit_valid`` high, channel input register loaded
+   * - b+7
      - channel
-     - ``commit_valid`` input register, commit enters the AW and W output registers
-   * - b+9
+     - commit enters the AW and W output registers
+   * - b+8
      - channel pins
      - ``axi_awvalid`` high with ID 127
 
-The commit's ``axi_awvalid`` rises in cycle b+9, 9 cycles after the handshake against the specification's 12, with 4 cycles in the channel before the top and 2 after it. When the previous commit is acknowledged after the last data acknowledgment, the path from its B handshake is: ``commit_done`` high in b+2, the top's three register cycles, the input register in b+6 and ``axi_awvalid`` in b+7.
+The commit's ``axi_awvalid`` rises in cycle b+8, 8 cycles after the handshake against the specification's 12, with 4 cycles in the channel before the top and 2 after it. When the previous commit is acknowledged after the last data acknowledgment, the path from its B handshake is: ``commit_done`` high in b+2, ``commit_valid`` high in b+4, and ``axi_awvalid`` in b+6.
 
 Faults, errors and resume
 -------------------------
 
-A translation fault (on a lookahead address, a buffer line or a flag) or an error response sets the channel's fault or error flag and stops selection and commits. Writes in flight complete, the walker, the lookahead and the stream go on until the buffer is full, and the first fault or error since the last resume is kept as ``FAULT_VA`` (the line's tag is read when the miss engine leaves the shared tag read port).
+A translation fault (on a lookahead address, a buffer line or a flag) or an error response sets the channel's fault or error flag and stops the selection of data lines. Writes in flight complete, the walker, the lookahead and the stream go on until the buffer is full, and the first fault or error since the last resume is kept as ``FAULT_VA``. A tile that drains while the channel is stopped is committed as usual, on the same path and within the same cycle count. Only an error on a commit write holds the commits: it sets a commit error flag, and no commit is written until resume clears it.
+
+For a data error, ``FAULT_VA`` takes the line's tag when the miss engine leaves the shared tag read port, one or two cycles after the error flag is set. The fault and error bits of ``STATUS`` are held at 0 while that read is pending, so every copy that shows a fault or an error also carries its ``FAULT_VA``.
 
 A ``COMMAND.resume`` write while the channel is stopped starts this sequence:
 
 1. Wait until no write ID is busy, no commit is in flight and the issue pipeline is empty.
 2. Scan the 128 lines, reading both mask macros of one line per cycle. For a line with ``error`` set, ``dirty`` becomes (written AND NOT acknowledged) non-zero and ``error`` is cleared.
-3. In the cycle after the last line, clear the fault and error flags, mark every faulted line, lookahead entry and flag as untranslated (including a faulted beat in the lookup stages), clear the faulted-page register, and arm the commit again if it had failed. A fault answered in that cycle sets the fault flag again and becomes the new ``FAULT_VA``.
+3. In the cycle after the last line, clear the fault, error and commit error flags, mark every faulted line, lookahead entry and flag as untranslated (including a faulted beat in the lookup stages), and clear the faulted-page register. A commit that had failed is still armed and is written again once its flag is translated. A fault or a commit error answered in that cycle sets its flag again and becomes the new ``FAULT_VA``.
+
+Commits go on during the resume sequence. A commit error that arrives before the last step is cleared with the others, and the commit is written again after resume.
 
 The miss engine then translates the faulted addresses again, and the lines issue their written and unacknowledged bytes. A byte acknowledged with OKAY is never issued again. A new fault stops the channel again. ``STATUS.resume`` is high from the write to the end of the scan.
 
 Flush
 -----
 
-``flush_valid`` and ``flush_epoch`` are registered. In the next cycle the channel takes the new flush count, clears the micro-TLB, marks every translated lookahead entry, every flag and every line as untranslated (including the beats in the lookup stages), and aborts a second-port lookup. No line is selected in the cycle after that, because the registered eligible vector still shows the old translations. Each data write records the flush count at selection and the commit write at its issue.
+``flush_valid`` and ``flush_epoch`` are registered. In the next cycle the channel takes the new flush count, clears the micro-TLB, marks every translated lookahead entry, every flag and every line as untranslated (including the beats in the lookup stages), and aborts a second-port lookup. Nothing translated from the old micro-TLB gets through in that cycle: a walker line looked up in the first port is written as pending although it hits, a response that arrives with the old count (the top can send one in the same cycle as ``flush_valid``) is dropped and its page requested again, and the marking takes priority over any translation result of that cycle. No line is selected in the cycle after that, because the registered eligible vector still shows the old translations. Each data write records the flush count at selection and the commit write at its issue.
 
 ``flush_done`` is low from the second cycle after ``flush_valid`` until no busy tracker entry and no commit in flight has an older count. Lines are translated again by the miss engine, one page lookup at a time, before they become eligible. A stopped channel completes its flush the same way.
 
 Register ring node
 ------------------
 
-The node takes one ``ring_clk`` cycle for every frame, as the Dunnage-WDMA interface says. Its registers hold values of the core domain and cross by two four-phase handshakes with held data. Each request and acknowledge passes a ``sync_2ff`` (``u_sync_*``).
+The node takes one ``ring_clk`` cycle for every frame, as the Dunnage-WDMA interface says. Its registers hold values of the core domain and cross by two four-phase handshakes with held data, and a core-up level tells the ring side whether the core is out of reset. Each request, acknowledge and level passes a ``sync_2ff`` (``u_sync_*``) in the receiving domain.
 
 .. list-table::
    :header-rows: 1
@@ -304,10 +309,13 @@ The node takes one ``ring_clk`` cycle for every frame, as the Dunnage-WDMA inter
      - a new copy reaches the ring side about every 8 ring cycles
    * - register write, ``ring_clk`` to ``clk``
      - address bit (ASID or COMMAND) and 20 data bits, captured when a write frame is accepted
-     - a write arriving while the previous one is not complete is refused
+     - a write arriving while the previous one is not complete, or while the core-up level is 0, is refused
+   * - core up, ``clk`` to ``ring_clk``
+     - a register that is 0 in core reset and 1 from the first edge after it
+     - the ring side refuses core writes and drops a write request not yet taken while the synchronized level is 0
 
 A refused write leaves the node with ``ack`` 0 and ``hop`` 7 (its hop 0 reduced by one, modulo 8), so no later node carries it out. Frames for later nodes leave with ``hop`` reduced by one, modulo 8, and acknowledged frames pass unchanged.
 
 The ring side of the node runs on the synchronized ring reset, which rises at the second ``ring_clk`` edge after ``ring_rst_n`` rises. A frame sampled at that edge or earlier is dropped, and a frame sampled at the third edge or later is carried. The write crossing takes no frame while the ring reset is low, so a write frame that arrives during the reset changes neither the request nor the held data.
 
-The held data registers have no reset, so a reset of the source side cannot change them while the other side may capture them. A core reset drops the snapshot request and holds the write acknowledge low, so core writes are refused with ``ack`` 0 for the whole reset, and the ring side keeps the last copy until the first copy after the release. A write whose crossing started before a core reset is carried out once the core is out of reset. A ring reset clears the ring node, its copy of the core values and a write not yet taken by the core. The core side finishes its half of the handshake, and after the release the next copy arrives within 16 ring cycles.
+The held data registers have no reset, so a reset of the source side cannot change them while the other side may capture them. A core reset drops the snapshot request, holds the write acknowledge low and clears the core-up register, and the ring side keeps the last copy until the first copy after the release. The core side loads no copy during the reset and for 24 ``clk`` cycles (four ring cycles) after it, so a request raised just before the reset is captured on the ring side before the held data changes, and the first copy after the release still arrives within 16 ring cycles. The level reaches the ring side two or three ring cycles after the reset is asserted. From then until about two ring cycles after the release, ``ASID`` and ``COMMAND`` writes are refused with ``ack`` 0 and ``hop`` 7, and a write request that the core had not yet taken is dropped, so it is never carried out after the release. A write acknowledged in the first ring cycles of a reset, before the level arrives, is dropped in the same way. A reset shorter than the synchronizer delay may not be seen by the ring side, and a write acknowledged just before it can then still be carried out after the release. A ring reset clears the ring node, its copy of the core values and a write not yet taken by the core. The core side finishes its half of the handshake, and after the release the next copy arrives within 16 ring cycles.

@@ -38,7 +38,7 @@ Clocks and resets
 
 Each reset is synchronized inside the block (assertion is immediate, release takes two edges of the domain's clock). While a domain is in reset, every ``ready`` and ``valid`` output of that domain is low, so no port accepts or offers a transfer while the logic behind it is in reset.
 
-A core reset (``rst_n`` alone) clears every descriptor, buffer line, write in flight, translation, commit and counter in the core domain. Because the AXI, IOMMU, command and stream partners are reset with it, nothing that was in flight before the reset is seen after it: no B response, no IOMMU response and no remainder of a descriptor or tile. The ring domain keeps its state and goes on passing frames. A write to a core register that arrives while the core is in reset is refused with ``ack`` 0 (see Register ring), a core write acknowledged before the reset and not yet taken by the core is dropped, and status reads return the values last reported before the reset until the core reports again, within 16 ring cycles of the release.
+A core reset (``rst_n`` alone) clears every descriptor, buffer line, write in flight, translation, commit and counter in the core domain. Because the AXI, IOMMU, command and stream partners are reset with it, nothing that was in flight before the reset is seen after it: no B response, no IOMMU response and no remainder of a descriptor or tile. The ring domain keeps its state and goes on passing frames. A write to a core register that arrives while the core is in reset is refused with ``ack`` 0 (see Register ring). The ring side learns of the reset through a synchronizer, so a write that arrives in the first three ring cycles of a core reset can still be acknowledged, and it is then dropped like a core write acknowledged before the reset and not yet taken by the core, and status reads return the values last reported before the reset until the core reports again, within 16 ring cycles of the release.
 
 A ring reset (``ring_rst_n`` alone) clears the ring nodes and any frame in them. The core domain keeps every register, including the address space identifiers, and the traffic goes on. A register write whose crossing had not completed at the reset is lost. After the release the ring side reads the core values again within 16 ring cycles.
 
@@ -200,7 +200,7 @@ With no contention, the commit write's ``awvalid`` rises at most 12 ``clk`` cycl
 Translation
 -----------
 
-Pages are 4 KB. A translation maps (address space identifier, virtual page number) to a physical page number. Each channel has its own address space identifier, set over the ring (register ``ASID``).
+Pages are 4 KB. A translation maps (address space identifier, virtual page number) to a physical page number. Each channel has its own address space identifier, set over the ring (register ``ASID``). Software must write ``ASID`` only while the channel is idle (``STATUS.idle``). A write while tiles are open clears the micro-TLB and sends an outstanding miss again with the new identifier, but translations already held for the open tiles are kept.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +249,7 @@ Faults and errors
 
 A translation fault on a line address marks that line, and every later line address of the same page, as faulted, and stops the channel from issuing writes. The channel asks the IOMMU for that page again only on resume. An error response stops it too. A stopped channel keeps every buffer line and both byte masks, goes on accepting beats until its buffer is full, and reports ``STATUS.fault`` or ``STATUS.error`` with the virtual line address in ``FAULT_VA``. Writes that were in flight complete normally.
 
-A write of 1 to ``COMMAND.resume`` restarts the channel. Resume waits until every write in flight has its response, translates the faulted addresses again, and then issues only the bytes that are written and not yet acknowledged, including a commit flag that got an error. Replay is therefore idempotent: a byte acknowledged with OKAY is never written again, and a byte is never written with a value older than one already acknowledged. If the translation faults again, the channel stops again. A resume written while the channel is not stopped has no effect.
+A write of 1 to ``COMMAND.resume`` restarts the channel. Resume waits until every write in flight has its response, translates the faulted addresses again, and then issues only the bytes that are written and not yet acknowledged, including a commit flag that got an error. Replay is therefore idempotent: a byte acknowledged with OKAY is never written again, and a byte is never written with a value older than one already acknowledged. If the translation faults again, the channel stops again. A commit write that gets an error while a resume is in progress is covered by that resume and written again after it. A resume written while the channel is not stopped has no effect.
 
 A tile whose line has faulted, or whose write ended in an error, stays open until resume and the final OKAY. A stopped channel still writes the commit flags of its earlier tiles that are fully acknowledged, unless the stop came from an error on a commit write. The other channels go on and commit their own tiles.
 

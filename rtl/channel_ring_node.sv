@@ -46,19 +46,32 @@ module channel_ring_node
     .sync_out (snap_ack_sync)
   );
 
+  // the first copy after a core reset waits 24 cycles, four ring cycles, so that a request
+  // raised just before the reset has been captured on the ring side before the data changes
+  logic [4:0]        snap_wait_q;
+  logic              snap_load;
+
+  assign snap_load = rst_n & (snap_wait_q == 5'd0) & !snap_req_q & !snap_ack_sync;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      snap_wait_q <= 5'd24;
       snap_req_q <= 1'b0;
-    end else if (!snap_req_q && !snap_ack_sync) begin
-      snap_req_q <= 1'b1;
-    end else if (snap_req_q && snap_ack_sync) begin
-      snap_req_q <= 1'b0;
+    end else begin
+      if (snap_wait_q != 5'd0) begin
+        snap_wait_q <= snap_wait_q - 1'b1;
+      end
+      if (snap_load) begin
+        snap_req_q <= 1'b1;
+      end else if (snap_req_q && snap_ack_sync) begin
+        snap_req_q <= 1'b0;
+      end
     end
   end
 
-  // held data has no reset, so a core reset cannot change it under a capture on the ring side
+  // held data has no reset and is not loaded in reset, so a core reset cannot change it under a capture
   always_ff @(posedge clk) begin
-    if (!snap_req_q && !snap_ack_sync) begin
+    if (snap_load) begin
       snap_data_q <= {status, asid, fault_line, tiles_committed, writes_issued};
     end
   end
@@ -112,6 +125,24 @@ module channel_ring_node
 
   assign write_busy = write_req_q | write_ack_sync;
 
+  // core up, a level that is low while the core is in reset
+  logic              core_up_q;
+  logic              core_up_sync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_up_q <= 1'b0;
+    end else begin
+      core_up_q <= 1'b1;
+    end
+  end
+
+  sync_2ff u_sync_core_up (
+    .clk      (ring_clk),
+    .async_in (core_up_q),
+    .sync_out (core_up_sync)
+  );
+
   // frame handling
   logic              frame_ack;
   logic [2:0]        frame_hop;
@@ -131,7 +162,7 @@ module channel_ring_node
   assign frame_data = ring_in_data[RING_DATA_LSB +: ASID_W];
   assign frame_here = ring_in_valid & !frame_ack & (frame_hop == 3'd0);
   assign core_write = frame_here & frame_write & ((frame_address == ADDR_ASID) | (frame_address == ADDR_COMMAND));
-  assign core_write_taken = core_write & !write_busy & ring_rst_n;
+  assign core_write_taken = core_write & !write_busy & core_up_sync & ring_rst_n;
 
   always_comb begin
     case (frame_address)
@@ -172,8 +203,11 @@ module channel_ring_node
     end
   end
 
+  // a write not yet taken when the core goes into reset is dropped
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
+      write_req_q <= 1'b0;
+    end else if (!core_up_sync) begin
       write_req_q <= 1'b0;
     end else if (core_write_taken) begin
       write_req_q <= 1'b1;

@@ -148,6 +148,11 @@ module micro_tlb
     end
   end
 
+  // a flush or an ASID write ends every lookup and response of the old micro-TLB contents
+  logic              tlb_clear;
+
+  assign tlb_clear = flush | asid_write;
+
   // walker port lookup
   logic              walk_hit;
   logic [PPN_W-1:0]  walk_ppn;
@@ -292,18 +297,19 @@ module micro_tlb
   end
 
   logic              engine_defer;
+  logic              request_stale_q;
 
-  assign engine_defer = (engine_state_q == ENGINE_CHECK) & !lookup_hit_q & !flush & !resume_clear
+  assign engine_defer = (engine_state_q == ENGINE_CHECK) & !lookup_hit_q & !tlb_clear & !resume_clear
                         & page_deferred(target_vpn);
   assign response_taken = (engine_state_q == ENGINE_WAIT) & resp_valid_q;
-  assign response_current = response_taken & (resp_epoch_q == epoch) & !flush;
+  assign response_current = response_taken & (resp_epoch_q == epoch) & !tlb_clear & !request_stale_q;
 
   // a hit on the second port and a current response both finish the target
   always_comb begin
     result_valid = 1'b0;
     result_ppn = lookup_ppn_q;
     result_fault = 1'b0;
-    if ((engine_state_q == ENGINE_CHECK) && lookup_hit_q && !flush) begin
+    if ((engine_state_q == ENGINE_CHECK) && lookup_hit_q && !tlb_clear) begin
       result_valid = 1'b1;
     end
     if (engine_defer) begin
@@ -320,6 +326,34 @@ module micro_tlb
   assign fill = response_current & !resp_fault_q;
   assign fill_vpn = target_vpn;
 
+  // lookahead misses alternate with flags and buffer lines, so neither side waits for the other
+  logic              engine_start;
+  logic              pick_lookahead;
+  logic              other_turn_q;
+
+  assign engine_start = (engine_state_q == ENGINE_IDLE) & !tlb_clear
+                        & (la_pick_valid | flag_pick_valid | retranslate_valid);
+  assign pick_lookahead = la_pick_valid & !(other_turn_q & (flag_pick_valid | retranslate_valid));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      other_turn_q <= 1'b0;
+    end else if (engine_start) begin
+      other_turn_q <= pick_lookahead;
+    end
+  end
+
+  // a request sent with the old ASID is answered, and its answer dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_stale_q <= 1'b0;
+    end else if (response_taken) begin
+      request_stale_q <= 1'b0;
+    end else if (asid_write && ((engine_state_q == ENGINE_REQUEST) || (engine_state_q == ENGINE_WAIT))) begin
+      request_stale_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_state_q <= ENGINE_IDLE;
@@ -327,18 +361,18 @@ module micro_tlb
     end else begin
       case (engine_state_q)
         ENGINE_IDLE: begin
-          if (!flush && (la_pick_valid || flag_pick_valid || retranslate_valid)) begin
+          if (engine_start) begin
             engine_state_q <= ENGINE_READ;
           end
         end
         ENGINE_READ: begin
-          engine_state_q <= flush ? ENGINE_IDLE : ENGINE_LOOKUP;
+          engine_state_q <= tlb_clear ? ENGINE_IDLE : ENGINE_LOOKUP;
         end
         ENGINE_LOOKUP: begin
-          engine_state_q <= flush ? ENGINE_IDLE : ENGINE_CHECK;
+          engine_state_q <= tlb_clear ? ENGINE_IDLE : ENGINE_CHECK;
         end
         ENGINE_CHECK: begin
-          if (flush || lookup_hit_q || engine_defer) begin
+          if (tlb_clear || lookup_hit_q || engine_defer) begin
             engine_state_q <= ENGINE_IDLE;
           end else begin
             engine_state_q <= ENGINE_REQUEST;
@@ -355,7 +389,7 @@ module micro_tlb
           if (response_current) begin
             engine_state_q <= ENGINE_IDLE;
           end else if (response_taken) begin
-            // response of an older flush count: look up again
+            // response of an older flush count or ASID: look up again
             engine_state_q <= ENGINE_LOOKUP;
           end
         end
@@ -367,8 +401,8 @@ module micro_tlb
   end
 
   always_ff @(posedge clk) begin
-    if ((engine_state_q == ENGINE_IDLE) && !flush) begin
-      if (la_pick_valid) begin
+    if (engine_start) begin
+      if (pick_lookahead) begin
         target_kind_q <= TARGET_LOOKAHEAD;
         target_index_q <= LINE_INDEX_W'(la_pick_index);
       end else if (flag_pick_valid) begin
@@ -453,7 +487,7 @@ module micro_tlb
       if (!rst_n) begin
         la_state_q[entry] <= STATE_PENDING;
       end else if (line_valid && (la_write_ptr_q == LA_W'(entry))) begin
-        if (walk_hit && !flush) begin
+        if (walk_hit && !tlb_clear) begin
           la_state_q[entry] <= STATE_READY;
         end else if (walk_faulted_page && !flush && !resume_clear) begin
           la_state_q[entry] <= STATE_FAULTED;

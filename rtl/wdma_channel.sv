@@ -236,6 +236,7 @@ module wdma_channel
   logic                   resume_write;
   logic                   resume_clear;
   logic                   stop;
+  logic                   commit_stop;
 
   tile_walker u_tile_walker (
     .clk                 (clk),
@@ -383,6 +384,7 @@ module wdma_channel
     .scan_en              (scan_en),
     .eligible             (eligible),
     .stop                 (stop),
+    .commit_stop          (commit_stop),
     .flush_block          (flush_block_q),
     .epoch                (epoch_q),
     .issue_valid          (issue_valid),
@@ -497,6 +499,7 @@ module wdma_channel
   resume_state_e          resume_state_q;
   logic                   fault_q;
   logic                   error_q;
+  logic                   commit_error_q;
   logic                   record_armed_q;
   logic [LINE_ADDR_W-1:0] fault_va_q;
   logic                   error_lookup_q;
@@ -504,17 +507,24 @@ module wdma_channel
   logic [31:0]            tiles_committed_q;
   logic [31:0]            writes_issued_q;
   logic                   flush_done_d;
+  logic                   record_armed;
 
+  // only an error on a commit write holds the commits that follow it
   assign stop = fault_q | error_q | (resume_state_q != RESUME_IDLE);
+  assign commit_stop = commit_error_q;
   assign scan_start = (resume_state_q == RESUME_WAIT) & tracker_empty;
   assign resume_clear = (resume_state_q == RESUME_SCAN) & scan_done;
   assign tag_index = tag_request ? engine_line_index : error_index_q;
+
+  // resume starts a new record; a fault or commit error in its last cycle is the first of it
+  assign record_armed = record_armed_q | resume_clear;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       resume_state_q <= RESUME_IDLE;
       fault_q <= 1'b0;
       error_q <= 1'b0;
+      commit_error_q <= 1'b0;
       record_armed_q <= 1'b1;
       fault_va_q <= '0;
       error_lookup_q <= 1'b0;
@@ -541,14 +551,10 @@ module wdma_channel
         end
       endcase
 
-      // a fault answered in the cycle of resume stops the channel again
       if (resume_clear) begin
         fault_q <= fault_valid;
-        error_q <= 1'b0;
-        record_armed_q <= !fault_valid;
-        if (fault_valid) begin
-          fault_va_q <= fault_line;
-        end
+        error_q <= error_valid;
+        commit_error_q <= error_valid & error_commit;
       end else begin
         if (fault_valid) begin
           fault_q <= 1'b1;
@@ -556,18 +562,25 @@ module wdma_channel
         if (error_valid) begin
           error_q <= 1'b1;
         end
-        if (record_armed_q && fault_valid) begin
-          record_armed_q <= 1'b0;
-          fault_va_q <= fault_line;
-        end else if (record_armed_q && error_valid) begin
-          record_armed_q <= 1'b0;
-          if (error_commit) begin
-            fault_va_q <= error_commit_line;
-          end else begin
-            error_lookup_q <= 1'b1;
-            error_index_q <= error_index;
-          end
+        if (error_valid && error_commit) begin
+          commit_error_q <= 1'b1;
         end
+      end
+
+      // first fault or error since the last resume
+      if (record_armed && fault_valid) begin
+        record_armed_q <= 1'b0;
+        fault_va_q <= fault_line;
+      end else if (record_armed && error_valid) begin
+        record_armed_q <= 1'b0;
+        if (error_commit) begin
+          fault_va_q <= error_commit_line;
+        end else begin
+          error_lookup_q <= 1'b1;
+          error_index_q <= error_index;
+        end
+      end else if (resume_clear) begin
+        record_armed_q <= 1'b1;
       end
 
       // the errored line's address is read when the translation engine leaves the tag port
@@ -603,9 +616,14 @@ module wdma_channel
   assign flush_done_d = !flush_q & (flush_recent_q == 2'd0) & !old_epoch_in_flight;
   assign flush_done = flush_done_q;
 
+  // fault and error are reported once FAULT_VA holds the address, so one copy carries both
   logic [31:0] status;
+  logic        status_fault;
+  logic        status_error;
 
-  assign status = {21'd0, open_tiles, 4'd0, resume_state_q != RESUME_IDLE, error_q, fault_q,
+  assign status_fault = fault_q & !error_lookup_q;
+  assign status_error = error_q & !error_lookup_q;
+  assign status = {21'd0, open_tiles, 4'd0, resume_state_q != RESUME_IDLE, status_error, status_fault,
                    (open_tiles == 3'd0) & tracker_empty};
 
   channel_ring_node u_channel_ring_node (

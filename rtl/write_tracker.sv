@@ -7,6 +7,7 @@ module write_tracker
 
   input  logic [BUFFER_LINES-1:0] eligible,
   input  logic                    stop,
+  input  logic                    commit_stop,
   input  logic                    flush_block,
   input  logic [EPOCH_W-1:0]      epoch,
 
@@ -376,7 +377,7 @@ module write_tracker
   end
 
   assign commit_write_valid = (commit_armed_q | commit_request) & commit_ready_q & flag_ready[commit_slot]
-                              & !commit_in_flight_q & !stop & !flush_block;
+                              & !commit_in_flight_q & !commit_stop & !flush_block;
   assign commit_write_address = commit_address_q;
   assign commit_write_data = {8{{(64-SEQUENCE_W){1'b0}}, commit_sequence_q}};
   assign commit_write_strb = commit_strb_q;
