@@ -118,3 +118,103 @@ Second review
      - serious
      - The commit keeps its address and data until its OKAY, resume writes it again, and later commits of the channel wait.
      - run ``errors``
+
+Review of the design's changes
+------------------------------
+
+The design departs from the plan in four places: a line closes when it is chosen for issue (one write per line in flight, strobe written AND NOT acknowledged, no issued-byte record), the written-mask row has no clean flip-flop, the tracker depth is 16 from trial synthesis, and the translation cache's fill takes three cycles on two macro cycles. The review below worked cases through the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - RV-1
+     - Three one-beat tiles to one line, the middle beat with no byte enabled: if the empty beat allocated a line that could be released while linked, the third tile's write would leave while the first's is in flight.
+     - serious
+     - A beat with no byte enabled neither allocates nor closes a line, so a linked line is never released before its older line. The specification now says so.
+     - message model (three-tile configuration) and pipeline model, release property; channel test of the case; run ``partial`` (zero enables)
+   * - RV-2
+     - One commit in flight per channel: short tiles cannot run at one line per cycle, because commits leave at most once every R + 7 cycles.
+     - serious
+     - Not changed: commits stay one at a time, because an error on a commit must hold every later commit of its channel. The interface states the condition (tiles of at least R + 7 lines for full rate).
+     - open: no bench run measures the rate of short tiles
+   * - RV-3
+     - A fault found by the lookahead on a later tile held back the commit of an earlier, fully acknowledged tile.
+     - serious
+     - Only an error on a commit write holds commits; a stop for a fault or a data error does not.
+     - run ``errors`` (commits during a stop); message model, drained-tile liveness
+   * - RV-4
+     - A write refused by a channel's ring node was carried out by the next channel.
+     - serious
+     - Every frame with ``ack`` 0 that a node does not carry out leaves with ``hop`` reduced by one modulo 8, so a refused frame leaves with ``hop`` 7.
+     - runs ``ring_reset`` and ``flush`` (refusals, returned hop)
+   * - RV-5
+     - A ring frame in the first cycle after ``ring_rst_n`` rises was lost.
+     - serious
+     - The interface states when the ring's reset ends (the third ``ring_clk`` edge), and a frame entering from then on is carried.
+     - run ``ring_reset``
+   * - RV-6
+     - The partitions' ready and valid outputs stayed high after ``rst_n`` fell, until the next clock edge.
+     - serious
+     - Every ready and valid output is gated by the asynchronously asserted synchronized reset.
+     - run ``core_reset``; reset assertions in every run
+   * - RV-7
+     - A micro-TLB hit or an old response in the flush cycle could let a pre-flush translation through.
+     - serious
+     - No change needed: the RTL already treats both as pending in the flush cycle. The specification now states it.
+     - run ``flush``; message model, flush property
+   * - RV-8
+     - An ASID write while a miss is outstanding let the old address space's translation fill the micro-TLB.
+     - serious
+     - The ASID write drops the outstanding miss and asks again. ASID is to be written only while the channel is idle.
+     - channel test; interface rule
+   * - RV-9
+     - The protocol models checked the plan's byte rules, not the design's.
+     - serious
+     - Both models were brought to the design, with the RV-1 and RV-3 properties.
+     - ``make model``
+   * - RV-10
+     - Interface rows described cases the design never produces (two writes to one line in flight).
+     - minor
+     - The rows were restated for close at selection.
+     - runs ``shared`` and ``rewrite`` (one write per line in flight)
+   * - RV-11
+     - A stopped channel's descriptors can fill the shared queue and hold the command link for every channel.
+     - minor
+     - Not changed: the queue is shared; the interface states the outcome.
+     - open: no bench run fills the queue behind a stopped channel
+   * - RV-12
+     - A commit flag and a later tile's data write can be in flight with common bytes.
+     - minor
+     - Not changed in hardware: the interface forbids a flag in bytes that a later tile writes, and gives the outcome.
+     - interface rule only
+   * - RV-13
+     - A core write during a core reset was acknowledged and carried out after the release.
+     - minor
+     - The channel's ring node refuses core writes while the core is in reset and drops a pending one.
+     - run ``core_reset``
+   * - RV-14
+     - After a short core reset the status copy could change while the ring side captured it.
+     - minor
+     - The channel's copy is not reloaded during a core reset or for 24 cycles after it. The top ring node's copy has the same window and is not changed yet.
+     - run ``core_reset`` (short resets); open at the top
+   * - RV-15
+     - ``STATUS.error`` could show in one copy before ``FAULT_VA``.
+     - minor
+     - Both change in the same copy.
+     - channel test; run ``faults``
+   * - RV-16
+     - Flag and line translations starved behind continuous lookahead misses.
+     - minor
+     - The miss engine alternates between lookahead misses and other targets.
+     - channel test (one line per page with a flush)
+   * - RV-17
+     - The channel and top parts of the specification differed by one cycle on the commit path.
+     - minor
+     - Recounted from the RTL: ``awvalid`` rises at b+8.
+     - commit-bound assertion in every run
