@@ -37,6 +37,8 @@ module top_ring_node
   // core domain
   logic                        snapshot_request_q;
   logic [STATUS_W-1:0]         snapshot_data_q;
+  logic [4:0]                  snapshot_wait_q;
+  logic                        snapshot_load;
   logic                        flush_ack_q;
   logic                        core_up_q;
   logic                        snapshot_ack_sync;
@@ -149,14 +151,22 @@ module top_ring_node
     end
   end
 
+  // the first copy after a core reset waits 24 cycles, four ring cycles, so that a request raised
+  // just before the reset has been captured and its acknowledge has gone before the held copy changes
+  assign snapshot_load = rst_n && (snapshot_wait_q == 5'd0) && !snapshot_request_q && !snapshot_ack_sync;
+
   // status copy and flush request, core side
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      snapshot_wait_q <= 5'd24;
       snapshot_request_q <= 1'b0;
       flush_ack_q <= 1'b0;
       core_up_q <= 1'b0;
     end else begin
-      if (!snapshot_request_q && !snapshot_ack_sync) begin
+      if (snapshot_wait_q != 5'd0) begin
+        snapshot_wait_q <= snapshot_wait_q - 1'b1;
+      end
+      if (snapshot_load) begin
         snapshot_request_q <= 1'b1;
       end else if (snapshot_request_q && snapshot_ack_sync) begin
         snapshot_request_q <= 1'b0;
@@ -166,9 +176,9 @@ module top_ring_node
     end
   end
 
-  // the held copy keeps its value through a core reset, so the ring side never samples it changing
+  // held copy has no reset and is not loaded in reset, so a core reset cannot change it under a capture
   always_ff @(posedge clk) begin
-    if (rst_n && !snapshot_request_q && !snapshot_ack_sync) begin
+    if (snapshot_load) begin
       snapshot_data_q <= {queue_count, flush_busy, flush_completed};
     end
   end
