@@ -201,8 +201,8 @@ The design departs from the plan in four places: a line closes when it is chosen
    * - RV-14
      - After a short core reset the status copy could change while the ring side captured it.
      - minor
-     - The channel's copy is not reloaded during a core reset or for 24 cycles after it. The top ring node's copy has the same window and is not changed yet.
-     - run ``core_reset`` (short resets); open at the top
+     - Neither ring node's status copy is reloaded during a core reset or for 24 cycles after it.
+     - run ``core_reset`` (short resets of the channels); a sweep of 250 short resets at the top node (not in the bench)
    * - RV-15
      - ``STATUS.error`` could show in one copy before ``FAULT_VA``.
      - minor

@@ -39,36 +39,73 @@ proc read_figure {path pattern} {
   return $value
 }
 
+# a miss is allowed only where the pending list names it under LEVEL_flow_KIND
+proc judge {level stage kind value bad text} {
+  global listed
+  set key ${level}_flow_$kind
+  if {!$bad} {
+    puts "PASS $level $stage $kind $text"
+    if {$key in $listed} {
+      fail "$level $stage: $kind is met, so the pending row $key must be removed"
+    }
+  } elseif {$key in $listed} {
+    puts "OPEN $level $stage $kind $text, listed as $key"
+  } else {
+    fail "$level $stage: $kind $text, and signoff/pending has no row $key"
+  }
+}
+
+proc count_lines {path pattern} {
+  set handle [open $path]
+  set count [regexp -all -line $pattern [read $handle]]
+  close $handle
+  return $count
+}
+
 foreach level {wdma_channel wdma} {
   set reports $build/$level/reports
-  set stages [lsort -dictionary [glob -nocomplain -tails -directory $reports {[0-9]*_wns.txt}]]
-  if {[llength $stages] == 0} {
+  set summaries [lsort -dictionary [glob -nocomplain -tails -directory $reports {[0-9]*_summary.txt}]]
+  set placed [lsort -dictionary [glob -nocomplain -tails -directory $reports {[0-9]*_wns.txt}]]
+  if {[llength $summaries]} {
+    # stages after the clock tree: setup and hold at each corner
+    set stage [string range [lindex $summaries end] 0 end-12]
+    set handle [open $reports/${stage}_summary.txt]
+    set text [read $handle]
+    close $handle
+    set corners 0
+    foreach {line corner setup hold} [regexp -all -inline -line {^corner (\S+): setup wns (-?[0-9.]+) ps tns -?[0-9.]+ ps, hold wns (-?[0-9.]+) ps} $text] {
+      incr corners
+      judge $level $stage setup $setup [expr {$setup < 0}] "slack $setup ps at $corner"
+      judge $level $stage hold $hold [expr {$hold < 0}] "slack $hold ps at $corner"
+    }
+    if {$corners == 0} {
+      fail "$level $stage: no corner line in $reports/${stage}_summary.txt"
+    }
+  } elseif {[llength $placed]} {
+    # before the clock tree: setup with ideal clocks
+    set stage [string range [lindex $placed end] 0 end-8]
+    set slack [read_figure $reports/${stage}_wns.txt {^worst slack max (-?[0-9.]+)}]
+    if {$slack eq ""} {
+      fail "$level $stage: no setup slack in $reports/${stage}_wns.txt"
+      continue
+    }
+    judge $level $stage setup $slack [expr {$slack < 0}] "slack $slack ps"
+    continue
+  } else {
     fail "$level: no stage has reported its slack under $reports"
     continue
   }
-  set last [string range [lindex $stages end] 0 end-8]
 
-  set checks [list setup $reports/${last}_wns.txt {^worst slack max (-?[0-9.]+)}]
-  if {[file exists $reports/${last}_hold.txt]} {
-    lappend checks hold $reports/${last}_hold.txt {^worst slack min (-?[0-9.]+)}
+  # global route overflow and router violations, once those stages have run
+  set congestion [glob -nocomplain $reports/*_groute_congestion.rpt]
+  if {[llength $congestion]} {
+    set count [count_lines [lindex $congestion 0] {^violation type: .*congestion}]
+    judge $level groute overflow $count [expr {$count > 0}] "$count congested cells"
   }
-  foreach {kind path pattern} $checks {
-    set slack [read_figure $path $pattern]
-    if {$slack eq ""} {
-      fail "$level $last: no $kind slack in $path"
-      continue
-    }
-    set key ${level}_flow_$kind
-    if {$slack >= 0} {
-      puts "PASS $level $last $kind slack $slack ps"
-      if {$key in $listed} {
-        fail "$level $last: $kind is met, so the pending row $key must be removed"
-      }
-    } elseif {$key in $listed} {
-      puts "OPEN $level $last $kind slack $slack ps, listed as $key"
-    } else {
-      fail "$level $last: $kind slack $slack ps, and signoff/pending has no row $key"
-    }
+  set violations [glob -nocomplain $reports/*_droute_drc.rpt]
+  if {[llength $violations]} {
+    set count [count_lines [lindex $violations 0] {^violation type:}]
+    judge $level droute drc $count [expr {$count > 0}] "$count router violations"
   }
 }
 

@@ -19,6 +19,15 @@ sdc = ["constraints/wdma_channel_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# the top's memories, simulated only, for the bench that tests the partition in place
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
