@@ -240,7 +240,7 @@ When two channels miss on two pages of one set, both translations are kept. When
 Translation flush
 -----------------
 
-A write of 1 to ``FLUSH`` in the top node flushes the translation cache and every micro-TLB while traffic goes on. From the flush on, every address that a channel still has to write (resident buffer lines with bytes not yet issued, lookahead line addresses, and commit flags not yet written) is translated again before it is written, and a response to a request that was sent before the flush is dropped and the request sent again. ``FLUSH_STATUS.busy`` stays 1 until every write issued with a translation from before the flush has its response. When busy falls, no later write of the block uses a translation from before the flush. A flush written while one is busy starts when the first completes.
+A write of 1 to ``FLUSH`` in the top node flushes the translation cache and every micro-TLB while traffic goes on. From the flush on, every address that a channel still has to write (resident buffer lines with bytes not yet issued, lookahead line addresses, and commit flags not yet written) is translated again before it is written, and a response to a request that was sent before the flush is dropped and the request sent again. ``FLUSH_STATUS.busy`` stays 1 until every write issued with a translation from before the flush has its response and every IOMMU request sent before the flush has been answered. When busy falls, no later write of the block uses a translation from before the flush. A flush written while one is busy starts when the first completes.
 
 A channel that is stopped by a fault or error takes part in a flush as well: it has nothing in flight once its responses are in, so the flush completes without a resume.
 

@@ -35,7 +35,7 @@ Reference model
 
 The model walks each descriptor into line addresses and byte enables exactly as the loop in the Dunnage-WDMA interface, section Descriptors, with wrap at 48 bits. The expected memory image takes every accepted beat in beat order, so the last value written to a byte is the one kept, and adds each tile's commit flag (its sequence number in its channel, from 1 after a core reset) at the flag's address.
 
-The page table maps (address space identifier, virtual page) to a physical page, and a reverse map gives each physical page the one virtual page and the channels that own it. Every write that reaches the fabric is taken back to its virtual line through the reverse map, so a remapped page is checked in virtual terms and the later of two writes to a byte wins wherever it went. A core reset marks the bytes and flags of every tile not yet committed as undetermined, because parts of them may have reached memory.
+The page table maps (address space identifier, virtual page) to a physical page, and a reverse map gives each physical page the one virtual page and the channels that own it. Physical page numbers are drawn through a bijection over all 36 bits, so every bit of a buffer line's page number takes both values in the runs. Every write that reaches the fabric is taken back to its virtual line through the reverse map, so a remapped page is checked in virtual terms and the later of two writes to a byte wins wherever it went. A core reset marks the bytes and flags of every tile not yet committed as undetermined, because parts of them may have reached memory.
 
 For each tile and line the model keeps the bytes that have been written and not yet acknowledged with their latest value. An OKAY response clears the bytes whose value it carried. A tile is drained when all its beats have been accepted and none of its bytes is left. Beat data change with every beat of a channel in each byte lane, so a rewritten byte differs from its earlier value and an older write never clears a newer value.
 
@@ -57,8 +57,14 @@ Checks
      - every write, when AW and W are paired
    * - every byte written is one that an accepted beat wrote and that has not been acknowledged since, so no byte is written again after its OKAY or after its tile's commit
      - every data write
-   * - every write goes to a physical page that the bench mapped for that channel, and no write whose AW handshake follows the end of a flush goes to a page that the flush retired
+   * - every write goes to a physical page that the bench mapped for that channel, and no write whose AW handshake follows the end of a flush, or follows a core reset during which the page table changed, goes to a page that was remapped before it
      - every write
+   * - every IOMMU request is for a page that a walk or a flag of the bench touches
+     - every IOMMU request
+   * - a page whose set has held at most four pages since the last flush or core reset is requested from the IOMMU once, however often the micro-TLB misses it
+     - ``sets`` and ``core_reset``, for one page in each of the 64 sets on every channel
+   * - when ``FLUSH_STATUS`` shows a flush complete, every write whose AW handshake came before the ``FLUSH`` write entered the ring has its response, and every IOMMU request taken before then has been answered
+     - every completed flush
    * - a commit is issued only once its tile is drained, carries the oldest uncommitted tile's sequence number in its 8-byte lane at the flag's line, and at most one commit of a channel is in flight
      - every commit write
    * - the commit's ``awvalid`` rises at most 12 uncontended cycles after the latest of the B handshake of the tile's last data acknowledgment, the B handshake of the previous tile's commit, and the handshake of the tile's last beat
@@ -79,6 +85,8 @@ Checks
      - every such frame in ``core_reset``
    * - ``FAULT_VA`` is a line that got an error response, or lies in a page that faulted, since the last resume
      - every stop seen by a supervisor
+   * - a commit write that got an error response is not issued again before ``COMMAND.resume`` has been written to its channel
+     - every commit AW handshake, for errors that come at least 600 cycles plus the round trip after the channel's last resume
    * - a channel stopped by a fault or a data error has committed its oldest tile if that tile has been fully acknowledged, and its previous commit answered, for more than 50 cycles
      - every resume written by a supervisor
    * - a stopped channel that refuses an offered beat for 100 cycles has at least 126 buffer lines holding unacknowledged bytes, or no free tile slot for the beat
@@ -89,6 +97,8 @@ Checks
      - end of run
 
 The commit bound applies where the Dunnage-WDMA interface, section Commit flags, defines no contention. A cycle in which ``awready`` is low, a data write is offered on AW, or a translation of the flag's page is outstanding at the IOMMU is not counted. A tile is not timed when its channel had a fault, an error or a resume after its first beat, or when a flush overlapped it.
+
+The rule on IOMMU requests before a flush comes from the Dunnage-WDMA specification, section Flush control, which keeps a flush busy while a request that missed before it is outstanding. A commit error that comes while a resume may still be in progress is covered by that resume and written again without another one, so the commit rule waits for the round trip and 600 cycles after each resume, which bounds the wait for writes in flight and the scan of the buffer.
 
 The buffer rule counts the lines of the model that hold written and unacknowledged bytes. It applies only where each line takes a single beat, because elsewhere the design may hold more lines than the model counts.
 
@@ -109,21 +119,21 @@ Each run is selected by ``+test=NAME``, and ``+seed=N`` changes the random choic
    * - ``deep``
      - The same traffic with a round trip of 28 cycles. Prints ``FIGURE deep_line_rate_pct`` over 2,048 cycles and checks it within one point of the rate that the Dunnage-WDMA specification, section Sizing, gives: 20 entries for R + 5 cycles, 20/33 (60.6%).
    * - ``partial``
-     - 48-byte rows at a 48-byte stride, the same at an offset over two planes, 16-byte rows filling a line in four beats (each checked for exactly one AW per line), zero strides, strides shorter than a row, random enables with one empty beat, 80-byte and 16-byte rows over three dimensions, a row across the top of the address space.
+     - 48-byte rows at a 48-byte stride, the same at an offset over two planes, 16-byte rows filling a line in four beats (each checked for exactly one AW per line), zero strides, strides shorter than a row, random enables with one empty beat, 80-byte and 16-byte rows over three dimensions, a row across the top of the address space. Then, from an idle buffer, every channel writes the lower halves of 112 lines and then their upper halves, which must merge into the open lines (one AW per line). Last, six descriptors per channel whose base (address bits 38 to 4), row length, counts and three strides are drawn over their fields, with two blocks each, so the walk of every dimension is checked against the model.
    * - ``rewrite``
      - 150 half lines that overflow the buffer, then bytes 32 to 47, then whole lines, in two tiles; one line written 24 times; rows rewritten by a later tile. Round trip 60 to 120 cycles with back-pressure.
    * - ``shared``
      - Lines shared by two and by three tiles, a line rewritten by a later tile, half lines over a full buffer. Responses out of order and in bursts of consecutive cycles to different lines (at least 16 required), back-pressure on AW and W, gaps in commands and streams, responses to IDs with no write in flight (also to the ID of a waiting AW request) and to IOMMU tags with nothing outstanding.
    * - ``errors``
-     - SLVERR, DECERR and EXOKAY on data writes by address and by count, SLVERR and EXOKAY on commit writes, a tile whose lines split into two writes after every buffer line had a full earlier use with errors on the upper halves, an error on a tile's last write. On channel 3 the round trip is 12 cycles and commit responses are held back 200 cycles, so an error on the first write of its fourth tile stops the channel while its second and third tiles are acknowledged and wait for their commits, which must be written during the stop. Each stop is resumed over the ring. Channels 0, 1 and 3 are held to the buffer rule.
+     - SLVERR, DECERR and EXOKAY on data writes by address and by count, SLVERR and EXOKAY on commit writes, a tile whose lines split into two writes after every buffer line had a full earlier use with errors on the upper halves, an error on a tile's last write. On channel 3 the round trip is 12 cycles and commit responses are held back 200 cycles, so an error on the first write of its fourth tile stops the channel while its second and third tiles are acknowledged and wait for their commits, which must be written during the stop. Each stop is resumed over the ring. Channels 0, 1 and 3 are held to the buffer rule. Then on every channel: the first write of each of 160 consecutive lines fails; errors on the last 16 lines of tiles of 128, 112, ... 16 lines, each started from an idle channel with a round trip of 140 cycles, so the lines take the buffer lines in order and every buffer line gets an error while the line 16 above it holds nothing unacknowledged; and, 900 cycles after the last resume, an error on a commit write, which must not be written again before the resume.
    * - ``faults``
      - A tile whose last line alone is in a faulting page, a page that faults again after the first resume, a faulting page inside a long tile, a faulting flag page (which must stop the channel with the flag's line in ``FAULT_VA``), a resume to a running channel. Meanwhile channel 0 runs one 1,024-line tile, channel 1 sixteen 64-line tiles and channel 3 four 256-line tiles. Checks five fault stops, the buffer rule, that the faulted channel takes at least 48 beats after a fault, and that channel 1 commits while channel 2 is stopped.
    * - ``flush``
-     - Two data pages and the flag page of channel 0 and two pages of channel 1 are remapped, then ``FLUSH`` is written during traffic, with IOMMU latencies of 30 to 70 cycles so that requests are outstanding. Channel 3 is stopped by a fault and is resumed only after the flush has completed. Then two more remaps and two ``FLUSH`` writes in consecutive ring cycles, so the second is refused and sent again.
+     - Two data pages and the flag page of channel 0 and two pages of channel 1 are remapped, then ``FLUSH`` is written during traffic, with IOMMU latencies of 30 to 70 cycles so that requests are outstanding. Channel 3 is stopped by a fault and is resumed only after the flush has completed. Then two more remaps and two ``FLUSH`` writes in consecutive ring cycles, so the second is refused and sent again, while a commit of channel 3 is in flight. Commit responses come 120 cycles late and channel 2 moves to a new page with every row, so commits and translations are outstanding at each flush. Then one flush for each channel while that channel's commit (answered after 400 cycles) is the only write in flight, and one while the only thing outstanding is an IOMMU request answered after 600 cycles. Checks that every channel had a commit in flight at some ``FLUSH`` write.
    * - ``sets``
-     - Channels 0 and 1 miss on two pages of one set, all four channels on four pages of another, and channels 2 and 3 (one address space) on one page, at the same time. Twenty more pages in other sets evict the micro-TLBs, then the first pages are written again. Checks one IOMMU request for each page, and one or two for the shared page.
+     - Channels 0 and 1 miss on two pages of one set, all four channels on four pages of another, and channels 2 and 3 (one address space) on one page, at the same time. Twenty more pages in other sets evict the micro-TLBs, then the first pages are written again. Checks one IOMMU request for each page, and one or two for the shared page. Then, after a flush, every channel writes one page in each of the 64 sets twice, the second time after its micro-TLB has been evicted, and each page must be requested once. All 256 pages are remapped and flushed, and a third pass must write to the new pages, each requested once more.
    * - ``core_reset``
-     - ``rst_n`` alone for 60 cycles in mid-traffic, in the cycle after beat 0 of a descriptor was taken, with writes outstanding. Descriptors are offered from the first cycle after the release. The address space identifiers are written while the core is in reset, and those writes must be refused until the release. ``TILES_COMMITTED`` of every channel is read during the reset and after it. After the traffic, eight short core resets follow at offsets of 1 to 50 cycles from the last ``ASID`` report, so one of them meets each phase of the status copy, and every ``ASID`` read during them must return the value reported before the reset. Memory and commits of the new traffic and of the tiles committed before are then checked.
+     - ``rst_n`` alone for 60 cycles in mid-traffic, in the cycle after beat 0 of a descriptor was taken, with writes outstanding. Descriptors are offered from the first cycle after the release. The address space identifiers are written while the core is in reset, and those writes must be refused until the release. ``TILES_COMMITTED`` of every channel is read during the reset and after it. After the traffic, eight short core resets follow at offsets of 1 to 50 cycles from the last ``ASID`` report, so one of them meets each phase of the status copy, and every ``ASID`` read during them must return the value reported before the reset. Last, every channel writes one page in each of the 64 sets, the core is reset while all 256 pages are remapped, and the same lines written after the release must go to the new pages, each requested once. Memory and commits of the new traffic and of the tiles committed before are then checked.
    * - ``ring_reset``
      - ``ring_rst_n`` alone for three ring cycles with frames in the ring and traffic on all channels. A probe frame enters at the second ``ring_clk`` edge after the release (it may be dropped), and an ``IDENT`` read enters at the third and must be carried. Also checks an unlisted address, a write to a read-only register, frames with hop 5, 6 and 7, and core writes to one node in consecutive ring cycles, which must be refused and return with the hop above. After the reset the address space identifiers and ``TILES_COMMITTED`` are read.
 
@@ -178,7 +188,7 @@ From the project root, with ``$FLOW_HOME`` set, build with the files of ``design
      tb/wdma_model_pkg.sv tb/wdma_tb.sv
    build/tb/obj/Vwdma_tb +test=workload +seed=1
 
-The kit's cell model supplies ``ICGx1_ASAP7_75t_R``. The simulator takes the same files and plusargs (see tools/). The eleven runs take about 18 s together in Verilator. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
+The kit's cell model supplies ``ICGx1_ASAP7_75t_R``. The simulator takes the same files and plusargs (see tools/). The eleven runs take about 11 s together in Verilator, and about as long in the simulator. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
 
 Interpretations
 ---------------
@@ -202,3 +212,21 @@ Not covered
 * That a later write to a line address waits for OKAY on every byte of the earlier one after an error response: the bench checks only that the two are never in flight together and that no byte overlaps.
 * The rate condition on tile length (R + 7 lines): every full-rate run uses tiles of 512 lines.
 * ``streamN_ready`` rising as soon as a channel has an open tile: it is checked only to stay low before the channel's first descriptor.
+* A register write lost in a ring reset. A write whose frame has not reached its node when ``ring_rst_n`` falls is dropped with the frame, and one that has reached its node is taken by the core within three ``clk`` cycles, before the node's synchronous reset acts. Whether a channel's ring node was reset at all shows only in reads during the 16 ring cycles after the release, which may return the node's cleared copy or the core's value.
+
+Mutation
+--------
+
+The sign-off's mutation check draws 30 mutants over all modules and 20 in control logic. With the checks and runs above it catches 28 of 30 and 19 of 20 at the top level. The channel partition, which the same bench tests in place, draws its own mutants, and of those it catches 19 of 30 and 16 of 20, below the bar of 26 for all modules. Its survivors lie in the fault and resume handling of the combine buffer, the micro-TLB, the write tracker's issue order and flush epochs, and the ring node's write crossing. These survivors of the top level change no behaviour that the Dunnage-WDMA interface defines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - second stage of a channel's ring reset synchronizer stuck at 1 (the node is never reset)
+     - The neighbouring nodes still drop every frame in a ring reset and gate their outputs, so only reads in the first ring cycles after the release differ, as described under Not covered.
+   * - the write tracker's clean flag of a response inverted
+     - A buffer line leaves as one write and is released after its OKAY, so every response finds its line clean and the other arm is never used. The acknowledged mask is read only for a line that is issued again after an OKAY, which does not occur.
+   * - the channel's flush pulse stuck at 1 as the condition that loads its flush count
+     - The count register changes only with ``flush_valid`` and is copied at the edge after, so copying it in every cycle gives the same value in every cycle. The mutant is equivalent, and its proof did not finish within the check's time.

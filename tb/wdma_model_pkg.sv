@@ -85,6 +85,7 @@ package wdma_model_pkg;
     int commit_seq;
     logic [1:0] resp;
     int count;
+    bit once_per_line;
   } error_rule_t;
 
   class tile_rec;
@@ -241,6 +242,7 @@ package wdma_model_pkg;
     byte_times_t released[longint];
     int data_in_flight[longint];
     error_rule_t rules[$];
+    bit rule_line_used[longint];
     bit stop_line[longint];
     int error_responses[CHANNELS];
     int line_overlaps;
@@ -324,7 +326,8 @@ package wdma_model_pkg;
       map(table_asid, channel, vpn, new_ppn);
     endfunction
 
-    function void flush_complete();
+    // pages remapped since the last flush or core reset are retired from now on
+    function void retire_remapped();
       foreach (owner[ppn]) begin
         if (owner[ppn].retiring && owner[ppn].retired_cycle < 0) owner[ppn].retired_cycle = cycle;
       end
@@ -386,8 +389,9 @@ package wdma_model_pkg;
     endfunction
 
     function void add_rule(int port, bit commit, logic [1:0] resp, int count = 1, longint va_first = -1,
-        longint va_last = -1, logic [63:0] strb = '0, int nth = -1, int commit_seq = -1);
+        longint va_last = -1, logic [63:0] strb = '0, int nth = -1, int commit_seq = -1, bit once_per_line = 0);
       error_rule_t r;
+      r.once_per_line = once_per_line;
       r.port = port;
       r.commit = commit;
       r.resp = resp;
@@ -543,6 +547,10 @@ package wdma_model_pkg;
         if (rules[k].va_first >= 0 && (f.va_line < rules[k].va_first || f.va_line > rules[k].va_last)) continue;
         if (rules[k].strb != '0 && (rules[k].strb & f.strb) == '0) continue;
         if (rules[k].nth >= 0 && rules[k].nth != data_writes[port]) continue;
+        if (rules[k].once_per_line) begin
+          if (rule_line_used.exists((longint'(k) << LINE_ADDR_W) | f.va_line)) continue;
+          rule_line_used[(longint'(k) << LINE_ADDR_W) | f.va_line] = 1;
+        end
         rules[k].count--;
         return rules[k].resp;
       end
@@ -570,7 +578,7 @@ package wdma_model_pkg;
         if (!owner[ppn].owners[port])
           fail($sformatf("port %0d: write to physical page %h, which belongs to another channel's address space", port, ppn));
         if (owner[ppn].retired_cycle >= 0 && f.aw_cycle > owner[ppn].retired_cycle)
-          fail($sformatf("port %0d: write (id %0d, virtual line %h) to old page %h, issued after the flush that retired it had completed",
+          fail($sformatf("port %0d: write (id %0d, virtual line %h) to old page %h, issued after the flush or core reset that retired it",
                          port, id, f.va_line << 6, ppn));
       end
       in_flight = busy.exists(f.line) ? busy[f.line] : '0;

@@ -513,6 +513,10 @@ module wdma_tb;
   int spurious_b_offered_id = 0;
   int back_to_back_line_acks = 0;
   bit last_b_commit [CHANNELS];
+  bit commit_hold [CHANNELS];
+  longint commit_hold_cycle [CHANNELS];
+  int commit_holds [CHANNELS];
+  longint resume_cycle [CHANNELS];
   longint stop_since [CHANNELS];
   longint stop_pages [CHANNELS][$];
   longint stop_lines [CHANNELS][$];
@@ -564,8 +568,12 @@ module wdma_tb;
       if (axi_bvalid[p] && axi_bready[p]) $display("trace %0d: port %0d B id %0d resp %0d%s", cycle, p, axi_bid[p], axi_bresp[p],
                                                    b_spurious[p] ? " with no write in flight" : "");
     end
-    if (axi_awvalid[p] && axi_awready[p])
+    if (axi_awvalid[p] && axi_awready[p]) begin
+      if (axi_awid[p] == COMMIT_ID && commit_hold[p])
+        fail($sformatf("port %0d: commit write issued again after its error response at cycle %0d, before the channel was resumed",
+                       p, commit_hold_cycle[p]));
       model.aw_event(p, int'(axi_awid[p]), axi_awaddr[p], axi_awlen[p], axi_awsize[p], axi_awburst[p]);
+    end
     if (axi_wvalid[p] && axi_wready[p]) model.w_event(p, axi_wdata[p], axi_wstrb[p], axi_wlast[p]);
     while (model.paired_now[p].size() > 0) begin
       id = model.paired_now[p].pop_front();
@@ -592,6 +600,13 @@ module wdma_tb;
         if (f.resp != RESP_OKAY) begin
           stop_lines[p].push_back(f.va_line);
           if (stop_since[p] < 0) stop_since[p] = cycle;
+
+          // a commit error during a resume is covered by that resume, so only later errors are held
+          if (f.commit && cycle > resume_cycle[p] + round_trip_max[p] + commit_delay[p] + 600) begin
+            commit_hold[p] = 1;
+            commit_hold_cycle[p] = cycle;
+            commit_holds[p]++;
+          end
         end
         model.b_event(p, b_driven_id[p]);
       end
@@ -678,6 +693,7 @@ module wdma_tb;
     longint due;
     longint key;
     int channel;
+    longint taken;
   } translation_t;
 
   translation_t iommu_pending[$];
@@ -685,6 +701,7 @@ module wdma_tb;
   bit iommu_spurious;
   int iommu_driven_tag;
   int spurious_iommu_sent = 0;
+  int iommu_slow_latency = 0;
   longint fault_cycle [CHANNELS];
   longint fault_accepted [CHANNELS];
   int faults_answered [CHANNELS];
@@ -727,11 +744,16 @@ module wdma_tb;
         if (blocked_page.exists(t.key))
           fail($sformatf("IOMMU request for page %h of channel %0d, which faulted at cycle %0d and has not been resumed since",
                          longint'(iommu_req_vpn) << PAGE_OFFSET_W, blocked_channel[t.key], blocked_page[t.key]));
+        if (!model.page_table.exists(t.key))
+          fail($sformatf("IOMMU request for page %h of address space %h, which no walk or flag of the bench touches",
+                         longint'(iommu_req_vpn) << PAGE_OFFSET_W, iommu_req_asid));
         t.tag = int'(iommu_req_tag);
         model.iommu_lookup(int'(iommu_req_asid), longint'(iommu_req_vpn), t.fault, t.ppn);
         t.key = table_key(int'(iommu_req_asid), longint'(iommu_req_vpn));
         t.channel = channel_of_asid(int'(iommu_req_asid));
         t.due = cycle + iommu_latency_min + random_below(iommu_latency_max - iommu_latency_min + 1);
+        if (iommu_slow_latency > 0) t.due = cycle + iommu_slow_latency;
+        t.taken = cycle;
         iommu_pending.push_back(t);
       end
       if (iommu_driving && iommu_resp_valid && iommu_resp_ready) begin
@@ -798,6 +820,61 @@ module wdma_tb;
       iommu_req_ready <= next_ready;
     end
   end
+
+  // what was outstanding when a FLUSH write entered the ring must be answered before the flush completes
+  typedef struct {
+    int port;
+    int id;
+    longint aw_cycle;
+  } watched_write_t;
+
+  typedef struct {
+    int tag;
+    longint taken;
+  } watched_request_t;
+
+  watched_write_t flush_watch_writes[$];
+  watched_request_t flush_watch_requests[$];
+  int flush_watched_commits [CHANNELS];
+  int flush_watched_requests = 0;
+
+  function automatic void flush_sent();
+    watched_write_t w;
+    watched_request_t r;
+    for (int p = 0; p < CHANNELS; p++) begin
+      for (int id = 0; id < 128; id++) begin
+        if (!model.flight[p][id].valid) continue;
+        w.port = p;
+        w.id = id;
+        w.aw_cycle = model.flight[p][id].aw_cycle;
+        flush_watch_writes.push_back(w);
+        if (id == int'(COMMIT_ID)) flush_watched_commits[p]++;
+      end
+    end
+    foreach (iommu_pending[k]) begin
+      r.tag = iommu_pending[k].tag;
+      r.taken = iommu_pending[k].taken;
+      flush_watch_requests.push_back(r);
+      flush_watched_requests++;
+    end
+  endfunction
+
+  function automatic void flush_seen_complete();
+    foreach (flush_watch_writes[k]) begin
+      watched_write_t w = flush_watch_writes[k];
+      if (model.flight[w.port][w.id].valid && model.flight[w.port][w.id].aw_cycle == w.aw_cycle)
+        fail($sformatf("port %0d: FLUSH_STATUS shows the flush complete while write id %0d, issued at cycle %0d before the FLUSH write, has no response",
+                       w.port, w.id, w.aw_cycle));
+    end
+    foreach (flush_watch_requests[k]) begin
+      foreach (iommu_pending[j])
+        if (iommu_pending[j].tag == flush_watch_requests[k].tag && iommu_pending[j].taken == flush_watch_requests[k].taken)
+          fail($sformatf("FLUSH_STATUS shows the flush complete while IOMMU request tag %0d, taken at cycle %0d before the FLUSH write, is unanswered",
+                         flush_watch_requests[k].tag, flush_watch_requests[k].taken));
+    end
+    flush_watch_writes.delete();
+    flush_watch_requests.delete();
+  endfunction
 
   // register ring driver
   typedef struct {
@@ -925,6 +1002,7 @@ module wdma_tb;
       end else if (ring_high_edges >= 1 && ring_pending.size() > 0) begin
         op = ring_pending.pop_front();
         op.sent = ring_cycle;
+        if (op.write && op.hop == 0 && op.address == REG_FLUSH && op.data[0]) flush_sent();
         if (trace_ring) $display("trace ring %0d: in %h", ring_cycle, ring_frame(op));
         ring_flight.push_back(op);
         ring_in_valid <= 1'b1;
@@ -1071,6 +1149,8 @@ module wdma_tb;
 
   function automatic void start_resume(int c);
     longint keys[$];
+    commit_hold[c] = 0;
+    resume_cycle[c] = cycle;
     stop_lines[c].delete();
     stop_pages[c].delete();
     stop_since[c] = -1;
@@ -1165,6 +1245,13 @@ module wdma_tb;
   // address plan
   longint next_ppn;
 
+  // physical pages are spread over all 36 bits, so every bit of a line's page number is used both ways
+  function automatic longint fresh_ppn();
+    longint ppn = ((next_ppn * 64'h9_E377_9B97) ^ 64'h5_A5A5_A5A5) & ((64'd1 << PPN_W) - 1);
+    next_ppn++;
+    return ppn;
+  endfunction
+
   function automatic longint region(int c);
     return (longint'(c) + 1) << 40;
   endfunction
@@ -1182,8 +1269,7 @@ module wdma_tb;
     longint last = ((va + bytes - 1) & VA_MASK) >> PAGE_OFFSET_W;
     longint vpn = first;
     forever begin
-      model.map((table_asid < 0) ? model.asid[c] : table_asid, c, vpn, next_ppn);
-      next_ppn++;
+      model.map((table_asid < 0) ? model.asid[c] : table_asid, c, vpn, fresh_ppn());
       if (vpn == last) break;
       vpn = (vpn + 1) & ((64'd1 << VPN_W) - 1);
     end
@@ -1248,14 +1334,17 @@ module wdma_tb;
     logic [31:0] status;
     for (int k = 0; ; k++) begin
       ring_read(0, REG_FLUSH_STATUS, status);
-      if (status[0] == 1'b0 && int'(status[11:8]) == completed % 16) break;
+      if (status[0] == 1'b0 && int'(status[11:8]) == completed % 16) begin
+        flush_seen_complete();
+        break;
+      end
       if (k > 2000) begin
         fail("FLUSH_STATUS never showed the flush complete");
         break;
       end
       wait_ring(2);
     end
-    model.flush_complete();
+    model.retire_remapped();
   endtask
 
   task automatic read_flush_count(output int completed);
@@ -1345,6 +1434,10 @@ module wdma_tb;
       commits_while_stopped[c] = 0;
       stop_since[c] = -1;
       last_b_commit[c] = 0;
+      commit_hold[c] = 0;
+      commit_holds[c] = 0;
+      resume_cycle[c] = -100000;
+      flush_watched_commits[c] = 0;
       last_b_cycle[c] = -10;
       last_b_line[c] = -1;
       b_driving[c] = 0;
@@ -1450,7 +1543,7 @@ module wdma_tb;
     end
     aw_ready_pct[1] = 70;
     w_ready_pct[1] = 70;
-    cycle_limit = 6000;
+    cycle_limit = 10000;
     wait_cycles(2);
     default_asids();
     for (int c = 0; c < CHANNELS; c++) map_pages(c, flag_va(c, 0), 4096);
@@ -1480,7 +1573,45 @@ module wdma_tb;
     // 80-byte rows with random enables, 16-byte rows filling each line in four beats
     send(3, make_descriptor(region(3), 80, 30, 112, 2, 4096, 1, 0, flag_va(3, 0)), 1);
     send(3, make_descriptor(region(3) + 16384, 16, 64, 16, 1, 0, 1, 0, flag_va(3, 1)), 0, 1);
+    wait_idle();
+    wait_cycles(200);
+
+    // lower halves of 112 lines, then their upper halves, which must merge into the open lines
+    for (int c = 0; c < CHANNELS; c++) begin
+      map_pages(c, region(c) + 64'h20_0000, 112 * 64);
+      send(c, make_descriptor(region(c) + 64'h20_0000, 32, 112, 64, 2, 32, 1, 0, flag_va(c, 8)), 0, 1);
+    end
+    wait_idle();
+    random_walks(6);
     finish_run();
+  endtask
+
+  // descriptors whose base, row length, counts and strides are drawn over their whole fields
+  task automatic random_walks(int per_channel);
+    descriptor_t d;
+    beat_t beats[$];
+    longint offset;
+    longint vpn;
+    for (int k = 0; k < per_channel; k++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        offset = (longint'(random_below(32'h4000_0000)) << 9) | longint'(random_below(512));
+        d.base = 44'((region(c) + offset) >> 4);
+        d.row_len_m1 = (k == 0) ? 9'(256 + random_below(256)) : 9'(random_below(32));
+        d.count1_m1 = (k == 0) ? 8'd0 : 8'(1 + random_below(2));
+        d.count2_m1 = 8'(random_below(2));
+        d.count3_m1 = 8'd1;
+        d.stride1 = 20'(random_word());
+        d.stride2 = 20'(random_word());
+        d.stride3 = 20'(random_word());
+        d.flag_word = 45'(flag_va(c, 16 + k) >> 3);
+        walk(d, beats);
+        foreach (beats[b]) begin
+          vpn = beats[b].line >> (PAGE_OFFSET_W - 6);
+          if (!model.page_table.exists(table_key(model.asid[c], vpn))) model.map(model.asid[c], c, vpn, fresh_ppn());
+        end
+        send(c, d);
+      end
+    end
   endtask
 
   // bytes rewritten after their line was partly issued
@@ -1574,7 +1705,7 @@ module wdma_tb;
     check_fill[1] = 1;
     check_fill[3] = 1;
     resume_delay = 150;
-    cycle_limit = 10000;
+    cycle_limit = 40000;
     wait_cycles(2);
     default_asids();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1610,6 +1741,47 @@ module wdma_tb;
     send(3, make_descriptor(region(3), 64, 40, 64, 1, 0, 1, 0, flag_va(3, 0)));
     for (int k = 1; k < 4; k++) send(3, make_descriptor(region(3) + k * 8192, 4096, 1, 0, 1, 0, 1, 0, flag_va(3, k)));
 
+    // the first write of each of 160 consecutive lines fails, more lines than the buffer holds
+    for (int c = 0; c < CHANNELS; c++) begin
+      map_pages(c, region(c) + 64'h10_0000, 160 * 64);
+      map_pages(c, region(c) + 64'h10_4000, 4096);
+      model.add_rule(c, 0, (c == 1) ? 2'b11 : 2'b10, 160, (region(c) + 64'h10_0000) >> 6, ((region(c) + 64'h10_0000) >> 6) + 159,
+                     '0, -1, -1, 1);
+      send(c, make_descriptor(region(c) + 64'h10_0000, 64, 160, 64, 1, 0, 1, 0, flag_va(c, 8)));
+    end
+    wait_idle();
+
+    // errors on the last 16 lines of tiles of 128, 112, ... 16 lines, each from an idle channel; with no
+    // response for 140 cycles the lines take the buffer lines in order, so every buffer line gets an
+    // error while the line 16 above it holds nothing unacknowledged
+    for (int c = 0; c < CHANNELS; c++) begin
+      round_trip_min[c] = 140;
+      round_trip_max[c] = 140;
+      commit_delay[c] = 0;
+      map_pages(c, region(c) + 64'h11_0000, 8 * 8192);
+    end
+    resume_delay = 20;
+    for (int k = 0; k < 8; k++) begin
+      wait_cycles(150);
+      for (int c = 0; c < CHANNELS; c++) begin
+        automatic longint first = ((region(c) + 64'h11_0000 + k * 8192) >> 6) + (BUFFER_LINES - 16 * k) - 16;
+        model.add_rule(c, 0, 2'b10, 16, first, first + 15, '0, -1, -1, 1);
+        send(c, make_descriptor(region(c) + 64'h11_0000 + k * 8192, 64, BUFFER_LINES - 16 * k, 64, 1, 0, 1, 0, flag_va(c, 10 + k)));
+      end
+      wait_idle();
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      round_trip_min[c] = 20;
+      round_trip_max[c] = 60;
+    end
+    commit_delay[3] = 200;
+
+    // a commit error long after the last resume must hold the commit until the channel is resumed
+    wait_cycles(900);
+    for (int c = 0; c < CHANNELS; c++) begin
+      model.add_rule(c, 1, (c == 2) ? 2'b11 : 2'b10, 1, -1, -1, '0, -1, model.next_seq[c] + 1);
+      send(c, make_descriptor(region(c) + 64'h10_4000, 1024, 1, 0, 1, 0, 1, 0, flag_va(c, 9)));
+    end
     wait_idle();
     rule(model.rules_left() == 0, $sformatf("%0d error responses were never given", model.rules_left()));
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1619,6 +1791,8 @@ module wdma_tb;
       rule(fault_stops[c] == 0, $sformatf("channel %0d: STATUS.fault set although no translation faulted", c));
     end
     rule(commits_while_stopped[3] > 0, "channel 3: no commit of an earlier, fully acknowledged tile while the channel was stopped by an error");
+    for (int c = 0; c < CHANNELS; c++)
+      rule(commit_holds[c] > 0, $sformatf("channel %0d: no commit error came long enough after a resume to check that the commit waits", c));
     finish_run();
   endtask
 
@@ -1701,9 +1875,11 @@ module wdma_tb;
   task automatic run_flush();
     int completed;
     logic [31:0] status;
+    longint pages;
     for (int c = 0; c < CHANNELS; c++) begin
       round_trip_min[c] = 20;
       round_trip_max[c] = 50;
+      commit_delay[c] = 120;
     end
     aw_ready_pct[1] = 40;
     iommu_latency_min = 30;
@@ -1715,21 +1891,26 @@ module wdma_tb;
       map_pages(c, flag_va(c, 0), 4096);
       map_pages(c, region(c), 16 * 4096);
     end
+
+    // channel 2 moves to a new page with every row, so it has translations outstanding at each flush
+    pages = region(2) + 64'h100_0000;
+    map_pages(2, pages, 8 * 8 * 4096);
     for (int k = 0; k < 8; k++) begin
       send(0, make_descriptor(region(0) + (k % 2) * 2048, 64, 4, 4096, 32, 64, 1, 0, flag_va(0, k)));
       send(1, make_descriptor(region(1) + (k % 2) * 2048, 64, 4, 4096, 32, 64, 1, 0, flag_va(1, k)));
-      send(2, make_descriptor(region(2) + (k % 4) * 8192, 8192, 1, 0, 1, 0, 1, 0, flag_va(2, k)));
+      send(2, make_descriptor(pages + k * 8 * 4096, 512, 8, 4096, 1, 0, 1, 0, flag_va(2, k)));
     end
     model.set_faults(model.asid[3], vpn_of(region(3)), -1, 1);
     for (int k = 0; k < 3; k++) send(3, make_descriptor(region(3) + k * 4096, 4096, 1, 0, 1, 0, 1, 0, flag_va(3, k)));
+    for (int k = 3; k < 11; k++) send(3, make_descriptor(region(3) + k * 4096, 1024, 1, 0, 1, 0, 1, 0, flag_va(3, k)));
 
     // first flush: channel 3 is stopped by its fault and is not resumed until the flush is done
     while (stream_accepted[0] < 300 || faults_answered[3] == 0) @(posedge clk);
-    model.remap(model.asid[0], 0, vpn_of(region(0) + 4096), next_ppn++);
-    model.remap(model.asid[0], 0, vpn_of(region(0) + 2 * 4096), next_ppn++);
-    model.remap(model.asid[0], 0, vpn_of(flag_va(0, 0)), next_ppn++);
-    model.remap(model.asid[1], 1, vpn_of(region(1)), next_ppn++);
-    model.remap(model.asid[1], 1, vpn_of(region(1) + 4096), next_ppn++);
+    model.remap(model.asid[0], 0, vpn_of(region(0) + 4096), fresh_ppn());
+    model.remap(model.asid[0], 0, vpn_of(region(0) + 2 * 4096), fresh_ppn());
+    model.remap(model.asid[0], 0, vpn_of(flag_va(0, 0)), fresh_ppn());
+    model.remap(model.asid[1], 1, vpn_of(region(1)), fresh_ppn());
+    model.remap(model.asid[1], 1, vpn_of(region(1) + 4096), fresh_ppn());
     read_flush_count(completed);
     flush_active = 1;
     for (int c = 0; c < CHANNELS; c++) disturb_cycle[c] = cycle;
@@ -1745,9 +1926,12 @@ module wdma_tb;
 
     // two flushes written back to back
     while (stream_accepted[0] < 600) @(posedge clk);
-    model.remap(model.asid[0], 0, vpn_of(region(0) + 3 * 4096), next_ppn++);
-    model.remap(model.asid[1], 1, vpn_of(region(1) + 2 * 4096), next_ppn++);
-    model.remap(model.asid[0], 0, vpn_of(flag_va(0, 0)), next_ppn++);
+    model.remap(model.asid[0], 0, vpn_of(region(0) + 3 * 4096), fresh_ppn());
+    model.remap(model.asid[1], 1, vpn_of(region(1) + 2 * 4096), fresh_ppn());
+    model.remap(model.asid[0], 0, vpn_of(flag_va(0, 0)), fresh_ppn());
+
+    // a commit of channel 3 is in flight
+    for (int k = 0; k < 3000 && !model.flight[3][COMMIT_ID].valid; k++) @(posedge clk);
     flush_active = 1;
     fork
       ring_write(0, REG_FLUSH, 32'd1);
@@ -1758,6 +1942,40 @@ module wdma_tb;
     flush_active = 0;
     flush_end_cycle = cycle;
     $display("third flush done at cycle %0d", cycle);
+    wait_idle();
+
+    // one flush for each channel while that channel's commit is the only write in flight
+    for (int c = 0; c < CHANNELS; c++) begin
+      commit_delay[c] = 400;
+      send(c, make_descriptor(region(c) + 12 * 4096, 1024, 1, 0, 1, 0, 1, 0, flag_va(c, 12)));
+      while (!model.flight[c][COMMIT_ID].valid) @(posedge clk);
+      read_flush_count(completed);
+      flush_active = 1;
+      ring_write(0, REG_FLUSH, 32'd1);
+      wait_flush(completed + 1);
+      flush_active = 0;
+      flush_end_cycle = cycle;
+      wait_idle();
+    end
+
+    // a flush while the only thing outstanding is a translation request, answered after 600 cycles
+    iommu_slow_latency = 600;
+    map_pages(0, region(0) + 64'h100_0000, 4096);
+    send(0, make_descriptor(region(0) + 64'h100_0000, 1024, 1, 0, 1, 0, 1, 0, flag_va(0, 13)));
+    while (iommu_pending.size() == 0) @(posedge clk);
+    read_flush_count(completed);
+    flush_active = 1;
+    ring_write(0, REG_FLUSH, 32'd1);
+    wait_flush(completed + 1);
+    flush_active = 0;
+    flush_end_cycle = cycle;
+    iommu_slow_latency = 0;
+    $display("writes in flight at a FLUSH write: commits %0d %0d %0d %0d; IOMMU requests outstanding: %0d",
+             flush_watched_commits[0], flush_watched_commits[1], flush_watched_commits[2], flush_watched_commits[3],
+             flush_watched_requests);
+    for (int c = 0; c < CHANNELS; c++)
+      rule(flush_watched_commits[c] > 0, $sformatf("channel %0d had no commit write in flight when FLUSH was written", c));
+    rule(flush_watched_requests > 0, "no IOMMU request was outstanding when FLUSH was written");
     finish_run();
   endtask
 
@@ -1775,7 +1993,7 @@ module wdma_tb;
     int count;
     iommu_latency_min = 12;
     iommu_latency_max = 12;
-    cycle_limit = 6000;
+    cycle_limit = 14000;
     wait_cycles(2);
     for (int c = 0; c < CHANNELS; c++) values[c] = asid_of(c);
     values[3] = values[2];
@@ -1788,7 +2006,7 @@ module wdma_tb;
       map_pages(c, set_page(c, 2, 10), 20 * 4096);
       map_pages(c, set_page(c, 3, 40 + c), 4096);
     end
-    shared_ppn = next_ppn++;
+    shared_ppn = fresh_ppn();
     model.map(values[2], 2, vpn_of(page_a[2]), shared_ppn);
     model.map(values[2], 3, vpn_of(page_a[2]), shared_ppn);
 
@@ -1818,7 +2036,63 @@ module wdma_tb;
         count = model.request_count(values[c], vpn_of(set_page(c, 2, 10 + k)));
         if (count != 1) $display("note: channel %0d page in set %0d asked %0d times", c, 10 + k, count);
       end
+    wait_cycles(20);
+    default_asids();
+    set_sweep();
     finish_run();
+  endtask
+
+  // one page in each of the 64 sets for every channel, so every set holds four translations
+  function automatic longint sweep_page(int c, int set);
+    return region(c) + 64'h40_0000_0000 + longint'(set) * 4096;
+  endfunction
+
+  // line k of every page, with the flag in the last line of the page in set 63
+  task automatic sweep_pass(int k);
+    for (int c = 0; c < CHANNELS; c++)
+      send(c, make_descriptor(sweep_page(c, 0) + 64 * k, 64, CACHE_SETS, 4096, 1, 0, 1, 0, sweep_page(c, 63) + 4032 + 8 * k));
+    wait_idle();
+  endtask
+
+  task automatic sweep_counts(output int counts [CHANNELS][CACHE_SETS]);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int set = 0; set < CACHE_SETS; set++) counts[c][set] = model.request_count(model.asid[c], vpn_of(sweep_page(c, set)));
+  endtask
+
+  // each page is asked for once after the cache was emptied, however often the micro-TLB misses it
+  task automatic sweep_check(int earlier [CHANNELS][CACHE_SETS], string when);
+    int after [CHANNELS][CACHE_SETS];
+    sweep_counts(after);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int set = 0; set < CACHE_SETS; set++)
+        rule(after[c][set] - earlier[c][set] == 1,
+             $sformatf("channel %0d: %0d IOMMU requests for its page in set %0d %s, expected one",
+                       c, after[c][set] - earlier[c][set], set, when));
+  endtask
+
+  task automatic sweep_remap();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int set = 0; set < CACHE_SETS; set++) model.remap(model.asid[c], c, vpn_of(sweep_page(c, set)), fresh_ppn());
+  endtask
+
+  // every set filled, read again after the micro-TLBs were evicted, then remapped and flushed
+  task automatic set_sweep();
+    int counts [CHANNELS][CACHE_SETS];
+    int completed;
+    for (int c = 0; c < CHANNELS; c++) map_pages(c, sweep_page(c, 0), CACHE_SETS * 4096);
+    read_flush_count(completed);
+    ring_write(0, REG_FLUSH, 32'd1);
+    wait_flush(completed + 1);
+    sweep_counts(counts);
+    sweep_pass(0);
+    sweep_pass(1);
+    sweep_check(counts, "in two passes after a flush");
+    sweep_remap();
+    sweep_counts(counts);
+    ring_write(0, REG_FLUSH, 32'd1);
+    wait_flush(completed + 2);
+    sweep_pass(2);
+    sweep_check(counts, "after the remap and flush");
   endtask
 
   // core reset alone in mid-traffic
@@ -1827,10 +2101,11 @@ module wdma_tb;
   endfunction
 
   task automatic map_both(int c, longint va, longint bytes);
+    longint ppn;
     for (longint vpn = vpn_of(va); vpn <= vpn_of(va + bytes - 1); vpn++) begin
-      model.map(0, c, vpn, next_ppn);
-      model.map(asid_of(c), c, vpn, next_ppn);
-      next_ppn++;
+      ppn = fresh_ppn();
+      model.map(0, c, vpn, ppn);
+      model.map(asid_of(c), c, vpn, ppn);
     end
   endtask
 
@@ -1847,7 +2122,7 @@ module wdma_tb;
     end
     iommu_latency_min = 10;
     iommu_latency_max = 30;
-    cycle_limit = 11000;
+    cycle_limit = 16000;
     wait_cycles(2);
     default_asids();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1942,7 +2217,32 @@ module wdma_tb;
     end
     wait_idle();
     reset_sweep();
+    reset_remap();
     finish_run();
+  endtask
+
+  // the page table changes while the core is in reset, so every write after it must use the new pages
+  task automatic reset_remap();
+    int counts [CHANNELS][CACHE_SETS];
+    for (int c = 0; c < CHANNELS; c++) map_pages(c, sweep_page(c, 0), CACHE_SETS * 4096);
+    sweep_pass(0);
+    wait_cycles(20);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_reset_ring_from = ring_cycle;
+    core_reset_ring_to = -1;
+    model.core_reset();
+    sweep_remap();
+    model.retire_remapped();
+    repeat (40) @(posedge clk);
+    #(period_ns * 0.45);
+    rst_n = 1'b1;
+    core_reset_ring_to = ring_cycle;
+    wait_cycles(8);
+    default_asids();
+    sweep_counts(counts);
+    sweep_pass(1);
+    sweep_check(counts, "after the core reset");
   endtask
 
   // short core resets at eight offsets from the last ASID report, so that one of them meets each
