@@ -28,8 +28,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fak
 if {$sdc_mode eq "func"} {
   # functional operation uses the reset synchronizers
   set_case_analysis 0 [get_ports test_mode]
-  # no shift in functional operation; the scan-data checks stay timed, since the flops' arcs are unconditional
-  set_case_analysis 0 [get_ports scan_en]
+  # No shift in functional operation; the scan-data checks stay timed, since the flops' arcs are unconditional.
+  # The layout leaves scan_en free, so that the shift paths get hold repair as well.
+  if {![info exists sdc_flow] || !$sdc_flow} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    # scan_en switches only in shift, where the tester's budgets and period apply, and its tree to the
+    # ring node's flops would otherwise count as a crossing of one core period
+    set_false_path -setup -from [get_ports scan_en]
+  }
 } else {
   # shift selects the scan data of every flop
   set_case_analysis 1 [get_ports scan_en]
@@ -100,14 +107,21 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core -min 0 $test_outputs
 
   # The resets assert asynchronously and are released through the reset synchronizers.
-  set_input_delay {*}$core -max 0 [get_ports rst_n]
-  set_input_delay {*}$core -min 0 [get_ports rst_n]
+  # rst_n counts from the clock's edge, not from the registers' mean arrival, since only its wire is bounded
+  set_input_delay -clock clk -max 0 [get_ports rst_n]
+  set_input_delay -clock clk -min 0 [get_ports rst_n]
   set_input_delay {*}$ring -max 2000 [get_ports ring_rst_n]
   set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
-  # rst_n is asynchronous to clk, so only its wire to the synchronizer is bounded, by one core period
-  set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+  # The partitions bound the resets' wires inside them by their own constraints, and their ring nodes
+  # pass ring_rst_n on to ring_out_valid, which keeps the ring's budgets, so these bounds end at the
+  # top's own registers.
+  set top_registers [lmap cell [all_registers] {
+    expr {[get_property $cell ref_name] eq "wdma_channel" ? [continue] : $cell}
+  }]
+  # rst_n is asynchronous to clk, so only its wire to the registers is bounded, by one core period
+  set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n] -to $top_registers
   # ring_rst_n likewise, by one core period beyond its ring budget
-  set_max_delay 2833 -ignore_clock_latency -from [get_ports ring_rst_n]
+  set_max_delay 2833 -ignore_clock_latency -from [get_ports ring_rst_n] -to $top_registers
   # a synchronizer's first stage may go metastable on release, so the resets have no hold check
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

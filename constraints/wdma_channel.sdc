@@ -28,8 +28,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 if {$sdc_mode eq "func"} {
   # functional operation uses the reset synchronizers
   set_case_analysis 0 [get_ports test_mode]
-  # no shift in functional operation; the scan-data checks stay timed, since the flops' arcs are unconditional
-  set_case_analysis 0 [get_ports scan_en]
+  # No shift in functional operation; the scan-data checks stay timed, since the flops' arcs are unconditional.
+  # The layout leaves scan_en free, so that the shift paths get hold repair as well.
+  if {![info exists sdc_flow] || !$sdc_flow} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    # scan_en reaches the scan outputs only in shift, where the tester's budgets apply
+    set_false_path -setup -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+  }
 } else {
   # shift selects the scan data of every flop
   set_case_analysis 1 [get_ports scan_en]
@@ -100,14 +106,16 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core -min 0 $test_outputs
 
   # The resets assert asynchronously and are released through the reset synchronizers.
-  set_input_delay {*}$core -max 0 [get_ports rst_n]
-  set_input_delay {*}$core -min 0 [get_ports rst_n]
+  # rst_n counts from the clock's edge, not from the registers' mean arrival, since only its wire is bounded
+  set_input_delay -clock clk -max 0 [get_ports rst_n]
+  set_input_delay -clock clk -min 0 [get_ports rst_n]
   set_input_delay {*}$ring -max 2200 [get_ports ring_rst_n]
   set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
-  # rst_n is asynchronous to clk, so only its wire to the synchronizer is bounded, by one core period
-  set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
-  # ring_rst_n likewise, by one core period beyond its ring budget
-  set_max_delay 3033 -ignore_clock_latency -from [get_ports ring_rst_n]
+  # rst_n is asynchronous to clk, so only its wire to the registers is bounded, by one core period
+  set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers]
+  # ring_rst_n likewise, by one core period beyond its ring budget; its way through the ring node to
+  # ring_out_valid keeps the ring budgets of both ports
+  set_max_delay 3033 -ignore_clock_latency -from [get_ports ring_rst_n] -to [all_registers]
   # a synchronizer's first stage may go metastable on release, so the resets have no hold check
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -4,9 +4,44 @@ Physical design
 Dunnage-WDMA is built in two levels. The channel partition ``wdma_channel`` is hardened once and placed
 four times in the top ``wdma``, which adds the spine logic, its six SRAMs and the port buffers. Both
 levels are laid out in ASAP7 at 1.2 GHz (833 ps) and timed at SS (0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty of 25 ps for setup and 8 ps for hold. The layout stages are in ``flow/``,
-their settings in ``flow/wdma_channel.settings.tcl`` and ``flow/wdma.settings.tcl``, and the
-constraints in ``constraints/``.
+specification's uncertainty of 25 ps for setup and 8 ps for hold, and hold also at FF. The layout stages
+are in ``flow/``, their settings in ``flow/wdma_channel.settings.tcl`` and ``flow/wdma.settings.tcl``, and
+the constraints in ``constraints/``. Each stage reads the database of the one before and writes its own
+database, DEF and Verilog netlist to ``build/<level>/``.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - stage
+     - script
+     - make target
+   * - ``1_floorplan`` to ``5_dplace``: outline, macros, pins, taps, scan, grid, placement
+     - ``floorplan_<level>.tcl``, ``scan_swap.tcl``, ``pdn_<level>.tcl``, ``place_global.tcl``,
+       ``place_detail.tcl``
+     - ``place-<level>``
+   * - ``6_cts``: clock trees, timing and hold repair
+     - ``cts.tcl``, at the top with ``clock_trunk.tcl`` and ``clock_balance.tcl``
+     - ``cts-<level>``
+   * - ``7_groute``: global route, repair on its estimate, antenna check
+     - ``groute.tcl``
+     -
+   * - ``8_droute``: detailed route, hold repair on extracted wires
+     - ``droute.tcl``
+     - ``route-<level>``
+   * - ``9_final``: fill, extraction, ``final.def``, ``final.v``, ``final.sdc``, ``final.spef``
+     - ``final.tcl``
+     - ``final-<level>``
+   * - ``final.gds``: the DEF streamed with the cells' layouts
+     - ``gds_merge.py``
+     - ``final-<level>``
+   * - partition views: LEF and Liberty at SS, TT and FF, from ``9_final``
+     - ``abstract.tcl``
+     - ``views-wdma_channel``
+
+From the clock tree on, both corners are loaded in one session, so that repairs hold at SS and FF
+alike. The flow reads the functional constraints with ``scan_en`` left free (``sdc_flow``), so that hold
+repair also covers the shift paths. Sign-off reads each mode on its own, with ``scan_en`` held by case
+analysis.
 
 Outline
 -------
@@ -14,26 +49,29 @@ Outline
 The partition's core is sized from the placed area at the specification's 63% utilization. The placed
 area counts the standard cells after scan insertion, repair, hold buffers, taps and the clock tree,
 and the ten register files. It is taken as the synthesized cell area times a growth factor, which is
-measured on the first placement and kept in the settings (``placed_growth``). The outline keeps the
+measured on the routed layout and kept in the settings (``placed_growth``). The outline keeps the
 first cut's proportions (185 x 149 um) and is never narrower than the macro row.
 
-.. list-table:: Partition outline, from the netlist of 78,343 cells
+.. list-table:: Partition outline
    :header-rows: 1
 
    * - quantity
      - value
    * - synthesized standard-cell area
-     - 12,640 um2
-   * - growth to the placed area (measured 1.17 at placement, 1.20 allowed)
-     - 15,168 um2
+     - 12,668 um2
+   * - growth to the placed area (measured 1.26 at the end of routing, 1.28 allowed)
+     - 16,215 um2
    * - ten ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 2,809 um2
    * - core = placed area / 0.63
-     - 188.24 x 151.74 um (28,564 um2)
+     - 193.64 x 156.06 um (30,220 um2)
    * - die, with a 0.54 um margin
-     - 189.32 x 152.82 um
-   * - utilization after placement
-     - 61.5%
+     - 194.72 x 157.14 um
+   * - utilization of the routed layout (cells, taps and macros)
+     - 62.3%
+
+Most of the growth is hold buffers: the register files want 50 ps of hold at every corner, and the
+scan chains join neighbouring flops.
 
 The die is four partitions two by two, with the spine between the west and east pairs, the channel
 between the north and south pairs, and a strip along each edge for the port buffers.
@@ -45,8 +83,8 @@ between the north and south pairs, and a strip along each edge for the port buff
      - width (um)
      - height (um)
    * - partitions
-     - 2 x 189.32
-     - 2 x 152.82
+     - 2 x 194.72
+     - 2 x 157.14
    * - spine
      - 70
      -
@@ -57,11 +95,10 @@ between the north and south pairs, and a strip along each edge for the port buff
      - 2 x 5
      - 2 x 5
    * - die, snapped to sites and rows
-     - 459.76
-     - 326.97
+     - 470.56
+     - 335.61
 
-The die is 1.41:1. The north partitions sit 10.19 um above the south ones, since the rows' snapping is
-taken up in the north strip.
+The die is 1.40:1.
 
 Partition floorplan
 -------------------
@@ -70,9 +107,14 @@ The ten register files stand in one row along the north edge, 1.5 um inside the 
 pairs, each a mirrored (MY) macro on the west and an unmirrored (R0) one on the east, so that both
 face a 10 um pin channel between them. Pairs stand 2 um apart. From west to east the row holds
 ``u_written_mask``, ``u_acked_mask`` and ``u_data0`` to ``u_data7``, so the masks are nearest the
-tracker and the AXI port. The row spans 141.6 um from x = 4.54 um, and the 43 um east of it are left
+tracker and the AXI port. The row spans 141.6 um from x = 4.54 um, and the 47 um east of it are left
 to the tile walker and micro-TLB near the spine pins. The flow finds the macros by master and
 instance name (``macro_patterns``) and stops if a role has none or two.
+
+Half of a register file's pins lie level with its M4 supply stripes, 0.024 um from their ends. Where an
+M5 track runs over such a pin, the router reaches it from M5, and the via's M4 cover then breaks the
+spacing to the stripe. Each macro is therefore moved east, by less than one M5 pitch (0.048 um), until
+its pins lie midway between two M5 tracks.
 
 Top floorplan
 -------------
@@ -81,7 +123,16 @@ Top floorplan
 (SE) MY, so every partition has its AXI port on the die's outer edge and its stream pins on the north.
 The monitor's 30 x 40 um keep-out is centred on the south edge inside the spine. It carries a
 placement blockage, routing blockages on M1 to M7, and no rows, so that neither taps nor rails enter
-it.
+it. The 20 um squares around the monitor's two bump sites, where M8 and M9 are absent, have no rows
+either, so no cell draws current there.
+
+The far partitions' streams run over the north partitions on M7, where no cell can stand. Each of their
+1,156 ports gets a ``BUFx12f`` in the north strip at the x of its pin. An input's buffer drives the
+167 um run straight into the partition's pin. An output gets a second ``BUFx12f`` in the channel row,
+which drives the run up to the port's buffer. The buffers are placed when the floorplan is made and
+held there (``stream_repeaters.tcl``). Left to the placer, they drifted into the side strips, whose
+tracks the fabric ports need. A repeater in the channel on the input side cost 57 ps, since the run
+leaves it a slow edge, and gained nothing.
 
 .. list-table:: Spine macros
    :header-rows: 1
@@ -93,7 +144,7 @@ it.
      - stacked directly north of the keep-out, 3 um east of the centre line
      - MY, pins east toward the IOMMU pins
    * - ``u_descriptor_queue.u_queue_ram0`` to ``3`` (6.08 x 11.2 um)
-     - a column from the south strip, just west of the keep-out
+     - a column just west of the keep-out, from 3 um above the western monitor square
      - R0, pins west toward the command pins
 
 Pins
@@ -222,51 +273,97 @@ top's path to it fit one cycle together. Wires are taken at the platform's value
      - 4,100 ps
 
 The resets assert asynchronously and are released through each level's own synchronizers, so only
-their wires are bounded: ``rst_n`` within one core period, and ``ring_rst_n`` within one core period
-beyond its ring budget. The ring and core domains exchange held data through two-flop synchronizers,
-so each crossing's data is bounded to one core period and has no hold check. Every input is driven by
-``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF. The partition's timing views are written
-without the input drivers, since the top's own cells drive those pins.
+their wires to the level's own registers are bounded: ``rst_n`` within one core period, and
+``ring_rst_n`` within one core period beyond its ring budget. ``rst_n`` counts from the clock's edge,
+not from the registers' mean arrival, since the latter would add the whole clock insertion to a bound
+that ignores clock latency. Paths from a reset through logic to an output keep the output's budget.
+The ring and core domains exchange held data through two-flop synchronizers, so each crossing's data is
+bounded to one core period and has no hold check. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
+every output loaded with 10 fF. The partition's timing views are written without the input drivers,
+since the top's own cells drive those pins.
+
+The budgets leave nothing for on-chip variation on the clock paths that the two levels do not share.
+The registers of both levels see the clock about 500 ps after the top's port (the trunk, the balance
+chain and the top's tree on one side, the taps and the partition's 298 ps on the other), and with 5%
+derates a port path launches on the late arrival and captures on the early one. At the top the
+reference register's late and early arrivals lie 63 ps apart, so every port path of the top gives up
+about that much, and a path from a top port into a partition about 50 ps beyond the sum of the two
+budgets.
 
 Clocks
 ------
 
-The partition's tree is built from ``clk`` at the middle of its east edge, balanced over the registers
-and register files together, with the register files' clock pins on the register tree. The clock gates
-stand at the root of their groups. ``ring_clk`` gets a tree of its own from its east-edge pin.
+The partition's tree is built from ``clk`` at the middle of its east edge with clock buffers of SLVT,
+priced on M5 (``set_wire_rc -clock -layer M5``), with 30 ps of skew at most and a 60 ps slew at the
+register pins. The clock gates stand at the root of their groups, and the builder balances their
+branches against the rest. The register files' clock pins leave the net while the tree is built, since
+the builder would give them a tree of their own, clocked well before the registers. Each register
+file then gets a leaf buffer of its own, driven like the leaf of the nearest register that shared its
+net, because its two clock pins load a leaf as much as some fifty registers. ``ring_clk`` gets a tree of
+its own from its east-edge pin.
 
-The top's ``clk`` enters on the south edge beside the keep-out. A buffered trunk runs north up the
-spine to the channel row, where it splits into two equal branches to the spine's edges, each of which
-splits again north and south to the partitions' ``clk`` pins at their mid-height. The four taps
-therefore have equal delay. The top's own registers hang on the trunk. The taps must deliver the clock
-to each partition pin early by the partition's insertion delay, which its timing view gives, so that
-the registers of both levels share one mean arrival and the port budgets hold at the boundary.
+.. list-table:: Partition tree (routed)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - clock buffers
+     - 1,984, and 10 memory leaves
+   * - latency at the registers (SS)
+     - 248 to 274 ps
+   * - insertion delay in the slow view
+     - 298 ps
+   * - largest slew at a register
+     - 39 ps
+
+The top's ``clk`` enters on the south edge beside the keep-out. First the tree of the top's own
+registers, memories and clock gates is built from the port as in the partition, with the partitions'
+clk pins held off. The trunk is then laid under it (``clock_trunk.tcl``): a buffer at the port, two more
+up the spine, a junction at the spine's centre in the channel row, a branch buffer 6 um inside each
+spine edge, and a tap 2 um from each partition's ``clk`` pin, fed from its side's branch. The four taps
+therefore have equal delay. The register tree hangs on the port's buffer behind a head of its own.
+
+The partitions' registers see the clock their insertion delay after their pins, which the slow view
+gives as a table by the edge at the pin. ``clock_balance.tcl`` compares the mean arrival at the top's
+registers with the taps' arrival plus that delay, and puts ``BUFx4`` buffers ahead of whichever side is
+early until the two agree within half a buffer (about 10 ps). Then the constraints are read again
+(``clock_tree_built``), so that the port budgets count from the mean arrival, and the trunk is held
+with ``set_dont_touch``.
 
 Power grid
 ----------
 
-.. list-table:: Partition grid (M2 to M6 only)
+The partition's cells draw 7.6 W/mm2 at the vectorless virus power, so its grid is dense in the lower
+layers. Rails on M1 and M2 each reach an M5 strap within 1.08 um, and in the pin channels, where the
+cells that drive the register files crowd, within 0.54 um. A uniform pitch of 1.08 um on M5 held the
+drop as well, but its via stacks from M2 to M5 took a quarter of M3 and left the layout unroutable.
+
+.. list-table:: Partition grid (M1 to M6)
    :header-rows: 1
 
    * - layer
      - use
      - width
      - pitch
-   * - M1
+   * - M1, M2
      - rails along the rows
      - 0.018 um
      - 0.27 um rows
    * - M5
-     - straps over the cells
-     - 0.12 um, pair spacing 0.072
-     - 5.4 um
+     - VSS and VDD straps over the cells, 1.08 um apart
+     - 0.216 um
+     - 2.16 um
+   * - M5
+     - a second set midway between the first, in each pin channel
+     - 0.216 um
+     - 2.16 um
    * - M5
      - straps across each register file's M4 supply stripes
      - 0.12 um
      - 2.16 um
    * - M6
      - straps over the whole partition, its supply pins
-     - 0.288 um, pair spacing 0.096
+     - 0.544 um, pair spacing 0.096
      - 5.4 um
 
 .. list-table:: Top grid
@@ -277,32 +374,35 @@ Power grid
      - width
      - pitch
    * - M1, M5, M6
-     - spine and strips, as in the partition
+     - spine and strips (rails, 0.12 um straps at 5.4 um, 0.288 um straps at 5.4 um), light where the
+       port wires cross the strips on M4 and M6
      -
      -
    * - M7
-     - straps over the die, joined to the partitions' M6 pins and to the top's M6
+     - VDD and VSS alternating 2.7 um apart over the die, joined to the partitions' M6 pins and to the
+       top's M6
      - 0.544 um
-     - 10.8 um
+     - 5.4 um
    * - M8
-     - a VDD and a VSS strap under every bump row and between rows
-     - 2.0 um, spacing 1.2
-     - 25 um
+     - VDD and VSS alternating 4.17 um apart, every bump row midway between a VDD and a VSS strap
+     - 2.0 um
+     - 8.33 um (six pairs a bump pitch)
    * - M9
-     - a VDD and a VSS strap under every bump column
-     - 2.0 um, spacing 1.2
-     - 50 um
+     - the same under the bump columns
+     - 2.0 um
+     - 8.33 um
 
-Vias between M6 and M7 have a cut pitch of 0.34 x 0.08 um, and between M8 and M9 of 0.114 um, to
-keep the deck's via spacing. The bumps form a checkerboard of VDD and VSS at 50 um pitch, symmetric
-about the die's vertical centre line (x = 229.88 um), with the first row 25 um above the south edge.
-The die holds 6 rows of 8 sites. The two sites nearest the keep-out (x = centre +- 25 um, y = 25 um)
-carry the monitor's own supply, and M8 and M9 keep 2 um clear around their 16 um pads. That leaves 23
-bumps on each rail, one per 6,540 um2 of die. Each bump feeds its net's M9 strap across the pad. The
-power grid stage writes the bump list to ``build/wdma/bumps.csv`` and the feed points on the straps,
-three under each pad, to ``build/wdma/power_sources.toml``, which are the sources of the top's IR
-analysis. The straps are each line's single pair at the layer's widest, since the router's grid
-generator drops the first strap of a second pair at every repeat.
+The grid generator drops a strap of the second net that stands 2.0 um or less from one of the first, so
+M8 and M9 keep a gap of 2.17 um. Vias between M6 and M7 have a cut pitch of 0.34 x 0.08 um, and between
+M8 and M9 of 0.114 um, to keep the deck's via spacing.
+
+The bumps form a checkerboard of VDD and VSS at 50 um pitch, symmetric about the die's vertical centre
+line (x = 235.28 um), with the first row 25 um above the south edge. The die holds 7 rows of 10 sites.
+The two sites nearest the keep-out (x = centre +- 25 um, y = 25 um) carry the monitor's own supply, and
+M8 and M9 keep 2 um clear around their 16 um pads. That leaves 34 bumps on each rail, one per 4,645 um2
+of die. Each pad covers two M9 straps of its net. The power grid stage writes the bump list to
+``build/wdma/bumps.csv`` and the feed points, three along each of the net's M9 straps under each pad,
+to ``build/wdma/power_sources.toml``, which are the sources of the top's IR analysis.
 
 The specification allows 21 mV (3%) of static drop per rail at 1.25 times the virus power. Drop scales
 with current, so at the virus power itself the two levels share 2.4%: 1.9% (13.3 mV) for the top, from
@@ -320,7 +420,8 @@ into one band per chain, and each chain runs out from the ports and back in an e
 so that it starts and ends near its ports. The ``ring_clk`` flops close the last chain behind a
 ``DLLx1`` lockup latch on the core clock, the only change of clock in any chain. Each ``scan_out`` is
 the chain's last ``QN`` gated by ``scan_en`` (``AND2x2``), placed at its port, so the output is low in
-functional operation. ``scan_en`` gets its buffer tree in repair, since it is under case analysis.
+functional operation. ``scan_en`` gets its buffer tree in repair (``-case_ports``), and the flow times
+it for hold alone, since it switches only in shift.
 
 .. list-table:: Chains after placement
    :header-rows: 1
@@ -331,25 +432,64 @@ functional operation. ``scan_en`` gets its buffer tree in repair, since it is un
      - length
      - lockup latches
    * - ``wdma_channel``
-     - 23,579
+     - 23,588
      - 8 (``scan_in[7:0]``)
-     - 2,943 to 2,948
+     - 2,945 to 2,949
      - 1
    * - ``wdma``
-     - 2,917
+     - 2,922
      - 1 (``scan_in[32]``)
-     - 2,917
+     - 2,922
      - 1
 
 The ports fix 8 chains per partition and 1 at the top, so the levels balance only while the top holds
-about an eighth of a partition's flops. The 33 chains of the die now run from 2,917 to 2,948 flops
-(1.1%).
+about an eighth of a partition's flops. The 33 chains of the die now run from 2,922 to 2,949 flops
+(0.9%).
+
+Routing and views
+-----------------
+
+Signals route on M2 to M6 in the partition and M2 to M7 at the top, clocks from M4 up. Global routing
+keeps a quarter of every layer in hand for detailed routing. Repair on the global routes runs inside an
+incremental route, so the nets it touches are routed again before the guides are saved. After detailed
+routing, ``repair_routed_timing`` mends hold at both corners with the block's margin on extracted wires,
+and the router clears what it touched. The technology LEF states no antenna rules, so the antenna
+check is expected to find nothing. The rows are filled with ``FILLER`` and ``FILLERxp5`` cells only,
+because decap cells added after routing can break spacing to the wires.
+
+``flow/gds_merge.py`` streams ``final.def`` with KLayout's reader and the platform's layer map
+(``asap7.lyt``), names every LEF by its full path (a path relative to the technology file would lose
+the vias), and replaces each cell's abstract with its layout from the platform's GDS. At the top, the
+partition's own ``final.gds`` replaces its abstract. The register files and SRAMs have no layout and
+stay empty cells; any other empty or unplaced cell stops the stream.
+
+The partition's views are written from ``9_final`` in one session a corner, so that each Liberty file
+keeps its own clock-to-output, and from the constraints without ``set_driving_cell``, since the driver
+would otherwise enter every arc. The clock pin's insertion delay in these views is what the top's trunk
+balances against.
+
+.. list-table:: Outputs of each level in ``build/<level>/``
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``synth.v``
+     - synthesized netlist
+   * - ``<stage>.odb``, ``<stage>.def``, ``<stage>.v``
+     - database, DEF and netlist of every stage
+   * - ``final.def``, ``final.v``, ``final.sdc``, ``final.spef``, ``final.gds``
+     - the routed and filled layout
+   * - ``reports/<stage>_*.txt``
+     - slack at SS and FF, skew, area, worst paths, congestion, router violations
+   * - ``views/wdma_channel.lef``, ``views/wdma_channel_{SS,TT,FF}.lib``
+     - the partition's views for the top
 
 Checks
 ------
 
-``scripts/check_floorplan.tcl`` holds a placed level and its settings to these targets, and exits with
-1 on any failure.
+``scripts/check_floorplan.tcl`` holds a laid-out level (``9_final`` unless ``CHECK_STAGE`` names
+another) and its settings to these targets, and exits with 1 on any failure. Fillers do not count as
+cells.
 
 .. list-table::
    :header-rows: 1

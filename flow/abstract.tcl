@@ -8,9 +8,19 @@ read_db $build/$stage.odb
 set sdc_mode func
 # the views leave out the input drivers, which the top gives itself
 set sdc_views 1
+# behind the tree the views carry its insertion delay, and port budgets follow it
+set clock_tree_built [expr {$stage in {6_cts 7_groute 8_droute 9_final}}]
 read_sdc constraints/${level}_func.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+set_wire_rc -clock -layer $clock_estimate_layer
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage in {8_droute 9_final}} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 set views $build/views
 file mkdir $views

@@ -46,27 +46,30 @@ dict for {name place} $partitions {
 lassign $keepout_size keepout_width keepout_height
 set keepout [list [expr {$centre - $keepout_width / 2}] 0 [expr {$centre + $keepout_width / 2}] $keepout_height]
 create_blockage -region $keepout
-set keepout_box [lmap value $keepout {dbu $value}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= [lindex $keepout_box 3] || [$box xMax] <= [lindex $keepout_box 0] || [$box xMin] >= [lindex $keepout_box 2]} continue
-  # rows are cut around the keep-out, so that neither taps nor rails enter it
-  set site [$row getSite]
-  set site_dbu [$site getWidth]
-  lassign [$row getOrigin] origin_x origin_y
-  set orientation [$row getOrient]
-  set sites_west [expr {([lindex $keepout_box 0] - $origin_x) / $site_dbu}]
-  set east_start [expr {$origin_x + int(ceil(double([lindex $keepout_box 2] - $origin_x) / $site_dbu)) * $site_dbu}]
-  set sites_east [expr {([$box xMax] - $east_start) / $site_dbu}]
-  set name [$row getName]
-  odb::dbRow_destroy $row
-  if {$sites_west > 0} {
-    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orientation HORIZONTAL $sites_west $site_dbu
-  }
-  if {$sites_east > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orientation HORIZONTAL $sites_east $site_dbu
+# rows are cut around a region, so that neither taps nor rails enter it
+proc cut_rows {block region} {
+  lassign [lmap value $region {dbu $value}] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site [$row getSite]
+    set site_dbu [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set orientation [$row getOrient]
+    set sites_west [expr {($x0 - $origin_x) / $site_dbu}]
+    set east_start [expr {$origin_x + int(ceil(double($x1 - $origin_x) / $site_dbu)) * $site_dbu}]
+    set sites_east [expr {([$box xMax] - $east_start) / $site_dbu}]
+    set name [$row getName]
+    odb::dbRow_destroy $row
+    if {$sites_west > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orientation HORIZONTAL $sites_west $site_dbu
+    }
+    if {$sites_east > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orientation HORIZONTAL $sites_east $site_dbu
+    }
   }
 }
+cut_rows $block $keepout
 foreach layer $keepout_layers {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
     {*}[lmap value $keepout {dbu $value}]
@@ -84,6 +87,16 @@ foreach name $cache_macros {
   set y [expr {$y + $height + $macro_gap}]
 }
 
+# The monitor's bump sites have no M8 or M9 around them, so they take no cells, and the descriptor queue
+# stands north of the western one.
+set clear [expr {$bump_pad / 2 + $monitor_clearance}]
+foreach side {-1 1} {
+  set x [expr {$centre + $side * $bump_pitch / 2}]
+  set site [list [expr {$x - $clear}] [expr {$bump_first_row - $clear}] [expr {$x + $clear}] [expr {$bump_first_row + $clear}]]
+  create_blockage -region $site
+  cut_rows $block $site
+}
+
 # descriptor queue: a column west of the keep-out, near the command pins, pins west
 set queue {}
 foreach inst [$block getInsts] {
@@ -96,7 +109,7 @@ if {[dict size $queue] != 4} {
 }
 set queue_master [[lindex [dict values $queue] 0] getMaster]
 set queue_x [expr {[lindex $keepout 0] - $macro_gap - $macro_halo - [microns [$queue_master getWidth]]}]
-set y [expr {$edge_strip}]
+set y [expr {$bump_first_row + $clear + $macro_gap + $macro_halo}]
 foreach index [lsort -integer [dict keys $queue]] {
   set inst [dict get $queue $index]
   place_macro -macro_name [$inst getName] -location [list $queue_x $y] -orientation R0
@@ -164,5 +177,7 @@ place_pins -hor_layers $side_pin_layers -ver_layers $south_pin_layers -corner_av
 # taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/stream_repeaters.tcl
 
 save_stage 1_floorplan

@@ -78,7 +78,19 @@ foreach {west east} $macro_row_order {
   dict set spans $east [list [expr {$east_x - $pair_channel / 2}] [expr {$east_x + $macro_width}]]
   set x [expr {$east_x + $macro_width + $pair_gap}]
 }
+# Half the register files' pins lie level with their M4 supply stripes. Where an M5 track runs over a pin,
+# the router drops onto it from M5 and the via's M4 cover meets the stripe, so each macro moves east to
+# the nearest place where its pins fall midway between two M5 tracks.
+lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridPatternX 0] track_origin track_count track_step
 foreach inst [dict values $lanes] {
+  set pin_box [[lindex [lmap iterm [$inst getITerms] {
+    expr {[[$iterm getMTerm] getSigType] eq "SIGNAL" ? $iterm : [continue]}
+  }] 0] getBBox]
+  set pin_centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set shift [expr {($track_origin + $track_step / 2 - $pin_centre) % $track_step}]
+  lassign [$inst getLocation] inst_x inst_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$inst_x + $shift}] $inst_y
   $inst setPlacementStatus FIRM
 }
 

@@ -1,7 +1,7 @@
 # layout stages of each level; each reads the previous stage's database
 LEVELS := wdma_channel wdma
-STAGES := 1_floorplan 2_scan 3_pdn 4_gplace 5_dplace
-PARTITION_VIEW_STAGE ?= 5_dplace
+STAGES := 1_floorplan 2_scan 3_pdn 4_gplace 5_dplace 6_cts 7_groute 8_droute 9_final
+PARTITION_VIEW_STAGE ?= 9_final
 VIEWS := $(BUILD)/wdma_channel/views
 CORNERS := SS TT FF
 
@@ -26,6 +26,47 @@ $(BUILD)/%/4_gplace.odb: $(BUILD)/%/3_pdn.odb flow/place_global.tcl flow/scan_st
 $(BUILD)/%/5_dplace.odb: $(BUILD)/%/4_gplace.odb flow/place_detail.tcl
 	$(call router_stage,$*,flow/place_detail.tcl,5_dplace)
 
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_dplace.odb flow/cts.tcl
+	$(call router_stage,$*,flow/cts.tcl,6_cts)
+
+# the top's own parts of those stages
+$(BUILD)/wdma/1_floorplan.odb: flow/stream_repeaters.tcl
+$(BUILD)/wdma/6_cts.odb: flow/clock_trunk.tcl flow/clock_balance.tcl
+
+$(BUILD)/%/7_groute.odb: $(BUILD)/%/6_cts.odb flow/groute.tcl
+	$(call router_stage,$*,flow/groute.tcl,7_groute)
+
+$(BUILD)/%/8_droute.odb: $(BUILD)/%/7_groute.odb flow/droute.tcl
+	$(call router_stage,$*,flow/droute.tcl,8_droute)
+
+$(BUILD)/%/9_final.odb: $(BUILD)/%/8_droute.odb flow/final.tcl
+	$(call router_stage,$*,flow/final.tcl,9_final)
+
+# layout stream: the cells' own layouts, and at the top the partition's; memories stay empty
+PYTHON ?= python3
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+VTS := L R SL
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_CELLS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_MACROS_wdma_channel = fakeregfile_128x64
+GDS_MACROS_wdma = fakeram7_64x256 fakeram_32x46
+GDS_BLOCKS_wdma = $(BUILD)/wdma_channel/final.gds
+GDS_BLOCK_LEFS_wdma = $(VIEWS)/wdma_channel.lef
+define gds_merge
+	$(PYTHON) flow/gds_merge.py --def $(BUILD)/$(1)/final.def --top $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(GDS_LEFS) $(foreach macro,$(GDS_MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) $(GDS_BLOCK_LEFS_$(1)),--lef $(lef)) \
+	  $(foreach gds,$(GDS_CELLS),--gds $(gds)) $(foreach gds,$(GDS_BLOCKS_$(1)),--block $(gds)) \
+	  --allow-empty 'fake(ram|regfile).*' --out $(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/final_gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/final_gds.log; exit 1)
+	@tail -1 $(BUILD)/$(1)/final_gds.log
+endef
+
+$(BUILD)/%/final.def: $(BUILD)/%/9_final.odb
+	@test -s $@
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds_merge.py $$(GDS_BLOCKS_$$*)
+	$(call gds_merge,$*)
+
 # partition views, one corner a session; the LEF comes with the slow one
 $(VIEWS)/wdma_channel_%.lib: $(BUILD)/wdma_channel/$(PARTITION_VIEW_STAGE).odb flow/abstract.tcl | $(VIEWS)
 	$(call router_stage,wdma_channel,flow/abstract.tcl,views_$*,CORNER=$* STAGE=$(PARTITION_VIEW_STAGE))
@@ -35,18 +76,23 @@ $(VIEWS)/wdma_channel.lef: $(VIEWS)/wdma_channel_SS.lib
 $(VIEWS):
 	mkdir -p $@
 
-# floorplan and scan targets of a placed level
-$(BUILD)/%/check_floorplan.txt: $(BUILD)/%/5_dplace.odb scripts/check_floorplan.tcl
-	LEVEL=$* BUILD=$(BUILD) STAGE=5_dplace $(ROUTER) -exit -no_splash scripts/check_floorplan.tcl > $@.log 2>&1; \
+# floorplan and scan targets of a laid-out level
+# the specification's utilization counts the tree and the hold buffers, so the check reads the final layout
+CHECK_STAGE ?= 9_final
+$(BUILD)/%/check_floorplan.txt: $(BUILD)/%/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
+	LEVEL=$* BUILD=$(BUILD) STAGE=$(CHECK_STAGE) $(ROUTER) -exit -no_splash scripts/check_floorplan.tcl > $@.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|INFO)' $@.log | tee $@; exit $$status
 $(BUILD)/wdma/check_floorplan.txt: $(BUILD)/wdma_channel/check_floorplan.txt
 
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level)) views-wdma_channel
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) route-$(level) final-$(level) check-$(level)) views-wdma_channel
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/3_pdn.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/5_dplace.odb))
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/6_cts.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/8_droute.odb))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/9_final.odb $(BUILD)/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/check_floorplan.txt))
 views-wdma_channel: $(foreach corner,$(CORNERS),$(VIEWS)/wdma_channel_$(corner).lib) $(VIEWS)/wdma_channel.lef
 
 # keep every stage's database
-.PRECIOUS: $(BUILD)/%/synth.v $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).odb) $(VIEWS)/wdma_channel_%.lib
+.PRECIOUS: $(BUILD)/%/synth.v $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).odb) $(VIEWS)/wdma_channel_%.lib $(BUILD)/%/final.def $(BUILD)/%/final.gds

@@ -36,29 +36,6 @@ foreach bump $bumps {
 close $handle
 puts "bumps: [llength $bumps] supply sites, [llength $monitor] for the monitor"
 
-# a VDD and a VSS strap under each bump line: centres relative to the line
-proc strap_centres {net} {
-  global top_strap_width top_strap_spacing
-  set centre [expr {($top_strap_width + $top_strap_spacing) / 2}]
-  expr {$net eq "VDD" ? -$centre : $centre}
-}
-
-# feed points for the IR analysis: each bump feeds its net's M9 strap across the pad
-set points {VDD {} VSS {}}
-foreach bump $bumps {
-  lassign $bump net x y
-  foreach offset [list [strap_centres $net]] {
-    foreach dy [list [expr {-$half * 0.75}] 0 [expr {$half * 0.75}]] {
-      dict lappend points $net [format {["M9", %.3f, %.3f]} [expr {$x + $offset}] [expr {$y + $dy}]]
-    }
-  }
-}
-set handle [open $build/power_sources.toml w]
-dict for {net list} $points {
-  puts $handle "sources.$net = \[[join $list {, }]\]"
-}
-close $handle
-
 # the monitor's sites stay clear on M8 and M9
 set clear [expr {$half + $monitor_clearance}]
 foreach site $monitor {
@@ -74,23 +51,28 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# spine and strips: M1 rails, M5 and M6 straps; M7 over the whole die, M8 under every bump row and between rows,
-# M9 under every bump column
+# spine and strips: rails, M5 and M6 straps; M7, M8 and M9 over the whole die
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+foreach layer $rail_layers {
+  add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
+}
 add_pdn_stripe -grid core -layer M5 {*}$m5_strap
 add_pdn_stripe -grid core -layer M6 {*}$m6_strap
 add_pdn_stripe -grid core -layer M7 {*}$m7_strap
-# pdngen counts strap offsets from the core's corner to the strap's centre; a second pair on the same
-# layer loses its first strap at every repeat, so each line carries one pair at the layer's widest
+# M8 and M9 alternate VDD and VSS, with every bump row and column midway between a VDD and a VSS strap.
+# pdngen counts the offset from the core's corner to the first strap's centre, and drops a strap of the
+# second net that stands 2.0 um or less from one of the first, hence the gap of over 2 um.
 set core [$block getCoreArea]
-foreach layer {M8 M9} first [list $bump_first_row [expr {$centre - $bump_pitch / 2}]] pitch [list [expr {$bump_pitch / 2}] $bump_pitch] \
-    corner [list [microns [$core yMin]] [microns [$core xMin]]] {
-  set offset [expr {fmod($first + [strap_centres VDD] - $corner + 10 * $pitch, $pitch)}]
+set top_strap_spacing [expr {floor(($top_strap_pitch / 2 - $top_strap_width) * 1000) / 1000.0}]
+foreach layer {M8 M9} line [list $bump_first_row [expr {$centre + $bump_pitch / 2}]] corner [list [microns [$core yMin]] [microns [$core xMin]]] {
+  set offset [expr {fmod($line - $top_strap_pitch / 4 - $corner + 100 * $top_strap_pitch, $top_strap_pitch)}]
   add_pdn_stripe -grid core -layer $layer -width $top_strap_width -spacing $top_strap_spacing \
-    -pitch $pitch -offset $offset -starts_with POWER
+    -pitch $top_strap_pitch -offset $offset -starts_with POWER
 }
-add_pdn_connect -grid core -layers {M1 M5}
+if {[llength $rail_layers] > 1} {
+  add_pdn_connect -grid core -layers $rail_layers
+}
+add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M5]
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
@@ -109,7 +91,98 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
+
+# pdngen leaves 0.5 um slivers of straps along the south and north edges. Where one stands within 1 um of
+# the other net's metal, and its own net has a full strap within half a pitch, it goes with its vias.
+proc top_shapes {block net_name} {
+  set shapes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
+        lappend shapes $box
+      }
+    }
+  }
+  return $shapes
+}
+proc gap {a b} {
+  if {[$a getTechLayer] ne [$b getTechLayer]} {
+    return 1e9
+  }
+  set dx [expr {max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax], 0)}]
+  set dy [expr {max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax], 0)}]
+  expr {max($dx, $dy)}
+}
+set slivers {}
+foreach net_name {VDD VSS} other {VSS VDD} {
+  foreach box [top_shapes $block $net_name] {
+    if {min([$box getDX], [$box getDY]) >= [dbu $top_strap_width]} continue
+    set crowded 0
+    foreach neighbour [top_shapes $block $other] {
+      if {[gap $box $neighbour] < [dbu 1.0]} {
+        set crowded 1
+      }
+    }
+    set covered 0
+    foreach strap [top_shapes $block $net_name] {
+      if {min([$strap getDX], [$strap getDY]) >= [dbu $top_strap_width] && [gap $box $strap] < [dbu [expr {$top_strap_pitch / 2}]]} {
+        set covered 1
+      }
+    }
+    if {$crowded && $covered} {
+      lappend slivers $box
+    }
+  }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      foreach sliver $slivers {
+        if {[$sliver getTechLayer] in [list [$via getTopLayer] [$via getBottomLayer]] && \
+            [$box xMin] < [$sliver xMax] && [$box xMax] > [$sliver xMin] && [$box yMin] < [$sliver yMax] && [$box yMax] > [$sliver yMin]} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+foreach box $slivers {
+  odb::dbSBox_destroy $box
+}
+puts "power grid: [llength $slivers] slivers on M8 and M9 removed with $removed vias"
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# feed points for the IR analysis: each bump feeds every M9 strap of its net under its pad, at three points
+set sources {VDD {} VSS {}}
+foreach bump $bumps {
+  lassign $bump net x y
+  set straps 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      set strap_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      if {abs($strap_x - $x) > $half - $top_strap_width / 2} continue
+      if {[microns [$box yMin]] > $y - $half || [microns [$box yMax]] < $y + $half} continue
+      foreach dy [list [expr {-$half * 0.75}] 0 [expr {$half * 0.75}]] {
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
+      }
+      incr straps
+    }
+  }
+  if {$straps == 0} {
+    error "the $net bump at ($x, $y) has no M9 strap of its net under its pad"
+  }
+}
+set handle [open $build/power_sources.toml w]
+dict for {net list} $sources {
+  puts $handle "sources.$net = \[[join $list {, }]\]"
+}
+close $handle
 
 save_stage 3_pdn

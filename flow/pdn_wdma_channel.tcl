@@ -6,12 +6,41 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# cells: M1 rails, M5 and M6 straps; the M6 straps are the partition's supply pins
+# cells: M1 and M2 rails, M5 and M6 straps; the M6 straps are the partition's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M6
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+foreach layer $rail_layers {
+  add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
+}
 add_pdn_stripe -grid core -layer M5 {*}$m5_strap
 add_pdn_stripe -grid core -layer M6 {*}$m6_strap
-add_pdn_connect -grid core -layers {M1 M5}
+
+# The cells that drive the register files crowd into the pin channels, so each channel gets a second set
+# of M5 straps midway between the first. pdngen counts the offset to the first (VSS) strap's centre.
+set block [ord::get_db_block]
+set core_x [microns [[$block getCoreArea] xMin]]
+set width [dict get $m5_strap -width]
+set pitch [dict get $m5_strap -pitch]
+set first [expr {$core_x + [dict get $m5_strap -offset] + $pitch / 4}]
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set box [$inst getBBox]
+  lappend edges [list [microns [$box xMin]] [microns [$box xMax]] [$inst getOrient]]
+}
+set edges [lsort -real -index 0 $edges]
+foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+  if {[lindex $west 2] ne "MY" || [lindex $east 2] ne "R0"} continue
+  set low [expr {[lindex $west 1] + $macro_halo + $width / 2}]
+  set high [expr {[lindex $east 0] - $macro_halo - $width / 2 - $pitch / 2}]
+  set start [expr {int(ceil(($low - $first) / $pitch))}]
+  set count [expr {int(floor(($high - $first) / $pitch)) - $start + 1}]
+  if {$count > 0} {
+    add_pdn_stripe -grid core -layer M5 -width $width -spacing [dict get $m5_strap -spacing] -pitch $pitch \
+      -offset [expr {$first + $start * $pitch - $core_x}] -number_of_straps $count -starts_with POWER
+  }
+}
+add_pdn_connect -grid core -layers $rail_layers
+add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M5]
 add_pdn_connect -grid core -layers {M5 M6}
 
 # register files: M5 straps across their M4 supply stripes

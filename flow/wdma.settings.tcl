@@ -33,19 +33,23 @@ set side_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
 set clock_pin_layer M5
 set south_reach 60.0
+set stream_buffer BUFx12f_ASAP7_75t_R
 
 # power grid
+# the spine and strips draw little, and the strips' port wires cross them on M4 and M6
 set rail_width 0.018
+set rail_layers {M1}
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
+set m7_strap {-width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0}
 set macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
 set bump_pitch 50.0
 set bump_first_row 25.0
 set bump_pad 16.0
 set monitor_clearance 2.0
 set top_strap_width 2.0
-set top_strap_spacing 1.2
+# six pairs a bump pitch, so that every bump line falls midway between a VDD and a VSS strap
+set top_strap_pitch [expr {50.0 / 6}]
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 
@@ -67,3 +71,33 @@ set place_pad 0
 # repair
 set setup_margin 0
 set max_utilization 85
+
+# clock tree
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_max_sink_slew 60
+set memory_clock_pins {^[rw]?clk$}
+set repair_corners {SS FF}
+set cts_setup_margin 10
+# hold inside the block is a few ps worse in flat timing than alone
+set hold_margin 5
+
+# global and detailed routing
+set route_adjustment 0.25
+set route_setup_margin 5
+set route_threads 6
+set route_time_limit 2700
+
+# fill after routing; decap cells would break spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# clock trunk up the spine, from the south edge to the channel row (y of each trunk buffer, in um)
+set trunk_clock clk
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_rows {3.0 45.0 105.0}
+set partition_master wdma_channel
+set branch_inset 6.0
+set tap_inset 2.0
+set balance_buffer BUFx4_ASAP7_75t_SL

@@ -12,7 +12,7 @@ set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG* *xp33_ASAP7_75t_*}
 set utilization_target 0.63
 set first_outline {185.0 149.0}
 # placed area over synthesized standard-cell area (scan, repair, hold, taps)
-set placed_growth 1.20
+set placed_growth 1.28
 set core_margin 0.54
 set tap_distance 20
 set macro_halo 1.0
@@ -35,8 +35,9 @@ set clock_pin_layer M6
 
 # power grid
 set rail_width 0.018
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set rail_layers {M1 M2}
+set m5_strap {-width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.3}
+set m6_strap {-width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
 
 # routing
@@ -58,3 +59,24 @@ set place_pad 0
 # repair
 set setup_margin 0
 set max_utilization 85
+
+# clock tree
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_max_sink_slew 60
+set memory_clock_pins {^[rw]?clk$}
+set repair_corners {SS FF}
+set cts_setup_margin 10
+# hold inside the block is a few ps worse in flat timing than alone
+set hold_margin 5
+
+# global and detailed routing
+set route_adjustment 0.25
+set route_setup_margin 5
+set route_threads 6
+set route_time_limit 2700
+
+# fill after routing; decap cells would break spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -38,13 +38,14 @@ if {$level eq "wdma_channel"} {
   verdict [expr {$utilization_target == 0.63}] settings:utilization "outline sized for [expr {100 * $utilization_target}]%"
 }
 
-# placed area: cells, taps and macros over the core
+# placed area: cells, taps and macros over the core; fillers aside
 set cell_area 0.0
 set macro_area 0.0
 set counts {L 0 R 0 SL 0}
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -147,6 +148,29 @@ proc shape_level {shape} {
   [$via getTopLayer] getRoutingLevel
 }
 
+# pieces of a routed wire as {routing level, x1 y1 x2 y2}: each segment, and each via at its point
+proc wire_pieces {wire} {
+  set pieces {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      if {[llength $last]} {
+        lassign $last lx ly
+        lappend pieces [list [[$decoder getLayer] getRoutingLevel] [expr {min($x, $lx)}] [expr {min($y, $ly)}] [expr {max($x, $lx)}] [expr {max($y, $ly)}]]
+      }
+      set last [list $x $y]
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA] && [llength $last]} {
+      lappend pieces [list [[$decoder getLayer] getRoutingLevel] {*}$last {*}$last]
+    }
+  }
+  return $pieces
+}
+
 # wires and straps on allowed layers
 set supply_limit [[$tech findLayer $top_supply_layer] getRoutingLevel]
 set highest_supply 0
@@ -161,8 +185,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach shape [$wire getShapes] {
-      set highest_signal [expr {max($highest_signal, [shape_level $shape])}]
+    foreach piece [wire_pieces $wire] {
+      set highest_signal [expr {max($highest_signal, [lindex $piece 0])}]
     }
   }
 }
@@ -260,7 +284,12 @@ if {$level eq "wdma_channel"} {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      lappend shapes {*}[$wire getShapes]
+      foreach piece [wire_pieces $wire] {
+        lassign $piece routing x1 y1 x2 y2
+        if {$routing <= 7 && $x1 < [lindex $keepout 2] && $x2 > [lindex $keepout 0] && $y1 < [lindex $keepout 3] && $y2 > [lindex $keepout 1]} {
+          incr low_shapes
+        }
+      }
     }
     foreach box $shapes {
       set routing [shape_level $box]

@@ -1,0 +1,28 @@
+set clock_tree_built 1
+source flow/setup.tcl
+load_stage 6_cts $repair_corners
+set reports $build/reports
+file mkdir $reports
+
+set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-[lindex [split $signal_layers -] 1] $route_adjustment
+global_route -congestion_report_file $reports/7_groute_congestion.rpt -verbose
+
+# repair on the routed estimate, then the touched nets are routed again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -max_utilization $max_utilization
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_groute_congestion.rpt
+check_placement
+
+# ASAP7's technology LEF states no antenna rules, so this is expected to find none
+set antennas [check_antennas -report_file $reports/7_groute_antennas.txt]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+estimate_parasitics -global_routing
+report_stage 7_groute
+save_stage 7_groute
