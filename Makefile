@@ -8,7 +8,7 @@ include scripts/ir/ir.mk
 
 LEVEL_CONFIGS := signoff/wdma_channel.toml signoff/wdma.toml
 
-.PHONY: all model bench early checks ci signoff handoff clean picture
+.PHONY: all model bench early checks ci signoff handoff clean picture flat
 
 all: place-wdma_channel views-wdma_channel place-wdma
 
@@ -39,3 +39,10 @@ clean:
 # the README's picture, from the placed top; regenerate after a layout change
 picture: $(BUILD)/wdma/5_dplace.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=wdma STAGE=5_dplace PICTURE=doc/wdma_layout.png openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+
+# the whole hierarchy timed flat, each copy with its own parasitics, at the slow and fast corners
+flat:
+	status=0; for corner in SS FF; do \
+	  CORNER=$$corner BUILD=$(BUILD) $(ROUTER) -exit -no_splash scripts/flat_timing.tcl > $(BUILD)/flat_$$corner.log 2>&1 || status=1; \
+	  grep -E '^flat ' $(BUILD)/flat_$$corner.log; \
+	done; exit $$status

@@ -107,6 +107,16 @@ The self-test builds a partition with eight chains of 20 flops (21 on one, so th
      - expected parity inverted
      - the shift
 
+Flat timing
+-----------
+
+``make flat`` times the whole hierarchy as one design at the slow and fast corners (``scripts/flat_timing.tcl``): the top's and the partition's routed netlists, linked under ``wdma``, the top's parasitics, and the partition's parasitics read once for each of the four copies. The top's functional constraints are read behind a built tree, so port budgets count from the mean clock arrival of every register of the hierarchy, partitions included. The check fails when setup or hold is negative at either corner, and writes the five worst paths of each group under ``build/flat/``. It has failed on its first run, on the routed design: setup at SS on the ring reset and the fabric outputs, and hold at both corners on the command link, as the pending list records.
+
+Flow gate
+---------
+
+``scripts/flow_gate.tcl`` holds the last stage of each level to its own reports: setup and hold at the worst corner after the clock tree (setup with ideal clocks before it), congestion left by the global route, and the router's violations. A miss fails the gate unless the pending list names it under ``LEVEL_flow_KIND``, and a listed item that is met fails it too, so the list stays current. It was seen failing on a planted report of negative slack.
+
 Not covered
 -----------
 

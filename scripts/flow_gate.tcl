@@ -72,14 +72,21 @@ foreach level {wdma_channel wdma} {
     set handle [open $reports/${stage}_summary.txt]
     set text [read $handle]
     close $handle
-    set corners 0
+    # the worst corner of each kind decides
+    set worst [dict create]
     foreach {line corner setup hold} [regexp -all -inline -line {^corner (\S+): setup wns (-?[0-9.]+) ps tns -?[0-9.]+ ps, hold wns (-?[0-9.]+) ps} $text] {
-      incr corners
-      judge $level $stage setup $setup [expr {$setup < 0}] "slack $setup ps at $corner"
-      judge $level $stage hold $hold [expr {$hold < 0}] "slack $hold ps at $corner"
+      foreach kind {setup hold} value [list $setup $hold] {
+        if {![dict exists $worst $kind] || $value < [lindex [dict get $worst $kind] 0]} {
+          dict set worst $kind [list $value $corner]
+        }
+      }
     }
-    if {$corners == 0} {
+    if {[dict size $worst] == 0} {
       fail "$level $stage: no corner line in $reports/${stage}_summary.txt"
+    }
+    dict for {kind figure} $worst {
+      lassign $figure value corner
+      judge $level $stage $kind $value [expr {$value < 0}] "slack $value ps at $corner"
     }
   } elseif {[llength $placed]} {
     # before the clock tree: setup with ideal clocks
