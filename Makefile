@@ -8,9 +8,9 @@ include scripts/ir/ir.mk
 
 LEVEL_CONFIGS := signoff/wdma_channel.toml signoff/wdma.toml
 
-.PHONY: all model bench early checks ci signoff handoff clean picture flat
+.PHONY: all model bench early checks ci ci-layout signoff handoff clean picture flat
 
-all: place-wdma_channel views-wdma_channel place-wdma
+all: final-wdma_channel views-wdma_channel final-wdma
 
 # protocol models, outside CI
 model:
@@ -31,7 +31,16 @@ early: $(BUILD)/wdma_channel/5_dplace.odb $(BUILD)/wdma/5_dplace.odb
 checks: check-wdma_channel check-wdma
 	tclsh scripts/flow_gate.tcl $(BUILD) signoff/pending
 
-ci: bench all early checks equivalence-wdma_channel equivalence-wdma xcheck
+# sign-off of the sources with mutants, which runs beside the layout in CI
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+function-%:
+	signoff run signoff/$*.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
+
+ci-layout: all
+	$(MAKE) --no-print-directory early checks equivalence-wdma_channel equivalence-wdma xcheck
+
+ci:
+	$(MAKE) --no-print-directory -j 3 function-wdma_channel function-wdma ci-layout
 
 clean:
 	rm -rf $(BUILD)/*
@@ -46,3 +55,31 @@ flat:
 	  CORNER=$$corner BUILD=$(BUILD) $(ROUTER) -exit -no_splash scripts/flat_timing.tcl > $(BUILD)/flat_$$corner.log 2>&1 || status=1; \
 	  grep -E '^flat ' $(BUILD)/flat_$$corner.log; \
 	done; exit $$status
+
+# hand-off views of both levels, from the final databases
+HANDOFF := $(BUILD)/handoff
+TOP_VIEWS := $(BUILD)/wdma/views
+
+$(TOP_VIEWS)/wdma_%.lib: $(BUILD)/wdma/9_final.odb flow/abstract.tcl
+	mkdir -p $(TOP_VIEWS)
+	$(call router_stage,wdma,flow/abstract.tcl,views_$*,CORNER=$* STAGE=9_final)
+
+handoff: all $(foreach corner,SS TT FF,$(TOP_VIEWS)/wdma_$(corner).lib)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/wdma/final.gds $(HANDOFF)/wdma.gds
+	cp $(BUILD)/wdma_channel/final.gds $(HANDOFF)/wdma_channel.gds
+	cp $(TOP_VIEWS)/wdma.lef $(HANDOFF)/wdma.lef
+	for corner in SS TT FF; do cp $(TOP_VIEWS)/wdma_$$corner.lib $(HANDOFF)/wdma_$$corner.lib; done
+	cp $(BUILD)/wdma/final.v $(HANDOFF)/wdma.v
+	cp $(BUILD)/wdma_channel/final.v $(HANDOFF)/wdma_channel.v
+	cp $(BUILD)/wdma/final.spef $(HANDOFF)/wdma.spef
+	cp $(BUILD)/wdma_channel/final.spef $(HANDOFF)/wdma_channel.spef
+	cp $(BUILD)/wdma/final.sdc $(HANDOFF)/wdma_func.sdc
+	cp constraints/wdma.sdc $(HANDOFF)/wdma.sdc
+	printf 'set sdc_mode shift\nsource wdma.sdc\n' > $(HANDOFF)/wdma_shift.sdc
+
+# every level from its sources to GDS, then the sign-off command and the project's own checks
+signoff: all
+	signoff run signoff/wdma_channel.toml -j $(JOBS) --out $(BUILD)/signoff/wdma_channel
+	signoff run signoff/wdma.toml -j $(JOBS) --out $(BUILD)/signoff/wdma
+	$(MAKE) --no-print-directory checks flat ir xcheck scanshift
