@@ -45,9 +45,9 @@ ci:
 clean:
 	rm -rf $(BUILD)/*
 
-# the README's picture, from the placed top; regenerate after a layout change
-picture: $(BUILD)/wdma/5_dplace.odb
-	QT_QPA_PLATFORM=offscreen LEVEL=wdma STAGE=5_dplace PICTURE=doc/wdma_layout.png openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+# the README's picture, from the routed top; regenerate after a layout change
+picture:
+	QT_QPA_PLATFORM=offscreen LEVEL=wdma STAGE=9_final PICTURE=doc/wdma_layout.png openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
 # the whole hierarchy timed flat, each copy with its own parasitics, at the slow and fast corners
 flat:

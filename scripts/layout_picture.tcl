@@ -20,4 +20,4 @@ if {$level eq "wdma"} {
 }
 read_def $build/$level/$stage.def
 
-save_image -resolution 0.8 $picture
+save_image -resolution 1.0 $picture
