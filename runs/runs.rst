@@ -239,3 +239,14 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      -
      - ``BUFx16f`` of SLVT for the stream buffers; the fabric ports into the partitions lost 40 ps and the
        route did not converge, so the buffers went back to ``BUFx12f``; record: top_layout
+   * - signoff-partition-1
+     - wdma_channel
+     - sign-off logic and timing, stopped at 90 minutes
+     - func met at SS, TT, FF
+     -
+     - −167 (shift, SS)
+     -
+     -
+     -
+     -
+     - equiv and rtl pass; structure, crossings, electrical fail; clocks, sdc, constrained, exceptions unfinished; record: signoff_partition_1
