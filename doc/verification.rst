@@ -65,6 +65,10 @@ Checks
      - ``sets`` and ``core_reset``, for one page in each of the 64 sets on every channel
    * - when ``FLUSH_STATUS`` shows a flush complete, every write whose AW handshake came before the ``FLUSH`` write entered the ring has its response, and every IOMMU request taken before then has been answered
      - every completed flush
+   * - a line of a tile that is neither full nor closed, while fewer than 120 buffer lines are in use, is not issued before the tile's last beat, so every later beat of the tile merges into it and the line leaves as one write
+     - tiles that the ``partial`` and ``flush`` runs mark, at the end of the run
+   * - a channel whose lines all hit the micro-TLB accepts a beat in every cycle while the flag page of its next tile is being translated
+     - 200 cycles of ``workload``
    * - a commit is issued only once its tile is drained, carries the oldest uncommitted tile's sequence number in its 8-byte lane at the flag's line, and at most one commit of a channel is in flight
      - every commit write
    * - the commit's ``awvalid`` rises at most 12 uncontended cycles after the latest of the B handshake of the tile's last data acknowledgment, the B handshake of the previous tile's commit, and the handshake of the tile's last beat
@@ -100,6 +104,8 @@ The commit bound applies where the Dunnage-WDMA interface, section Commit flags,
 
 The rule on IOMMU requests before a flush comes from the Dunnage-WDMA specification, section Flush control, which keeps a flush busy while a request that missed before it is outstanding. A commit error that comes while a resume may still be in progress is covered by that resume and written again without another one, so the commit rule waits for the round trip and 600 cycles after each resume, which bounds the wait for writes in flight and the scan of the buffer.
 
+The rule on partial lines comes from the Dunnage-WDMA specification, section Ordering rules, which makes a line eligible for issue only when it is full, closed or under buffer pressure (fewer than 8 free lines). The rule on the flag page rests on the line rate in the Dunnage-WDMA interface, section Compute streams, which asks only that the lines' translations hit. A flag is not one of them.
+
 The buffer rule counts the lines of the model that hold written and unacknowledged bytes. It applies only where each line takes a single beat, because elsewhere the design may hold more lines than the model counts.
 
 A watchdog ends a run that has not finished within the run's cycle limit and prints the state of every channel.
@@ -115,11 +121,11 @@ Each run is selected by ``+test=NAME``, and ``+seed=N`` changes the random choic
    * - run
      - traffic
    * - ``workload``
-     - All four channels at full line rate for 44 tiles of 512 beats. Each beat goes to the next of eight pages, so the micro-TLB is looked up every cycle. Data alternate between two complementary patterns with full enables, so every data bit toggles with every beat. The round trip is fixed at ``TRACKER_DEPTH`` - 1 (15 cycles). Prints ``FIGURE line_rate_pct`` over 4,096 cycles of steady traffic.
+     - All four channels at full line rate for 44 tiles of 512 beats. Each beat goes to the next of eight pages, so the micro-TLB is looked up every cycle. Data alternate between two complementary patterns with full enables, so every data bit toggles with every beat. The round trip is fixed at ``TRACKER_DEPTH`` - 1 (15 cycles). Prints ``FIGURE line_rate_pct`` over 4,096 cycles of steady traffic. Then channel 0 streams one more tile over the same eight pages while the flag page of the tile after it is translated with an IOMMU latency of 300 cycles, and must take a beat in each of 200 cycles.
    * - ``deep``
      - The same traffic with a round trip of 28 cycles. Prints ``FIGURE deep_line_rate_pct`` over 2,048 cycles and checks it within one point of the rate that the Dunnage-WDMA specification, section Sizing, gives: 20 entries for R + 5 cycles, 20/33 (60.6%).
    * - ``partial``
-     - 48-byte rows at a 48-byte stride, the same at an offset over two planes, 16-byte rows filling a line in four beats (each checked for exactly one AW per line), zero strides, strides shorter than a row, random enables with one empty beat, 80-byte and 16-byte rows over three dimensions, a row across the top of the address space. Then, from an idle buffer, every channel writes the lower halves of 112 lines and then their upper halves, which must merge into the open lines (one AW per line). Last, six descriptors per channel whose base (address bits 38 to 4), row length, counts and three strides are drawn over their fields, with two blocks each, so the walk of every dimension is checked against the model.
+     - 48-byte rows at a 48-byte stride, the same at an offset over two planes, 16-byte rows filling a line in four beats (each checked for exactly one AW per line), zero strides, strides shorter than a row, random enables with one empty beat, 80-byte and 16-byte rows over three dimensions, a row across the top of the address space. Then, from an idle buffer, every channel writes the lower halves of 112 lines and then their upper halves, which must merge into the open lines (one AW per line). Then, with a round trip of 40 cycles, each channel runs twenty pairs of tiles from an idle buffer: a tile of n lines (n = 1 to 20) and a one-line tile that rewrites its last line, so the newer, linked line takes each buffer line from the start of the buffer. Next every channel writes one tile of two planes over 101 lines: the lower halves and a whole last line, then the upper halves and an empty last beat. Each of the 100 partial lines must take its upper half and leave as one write. Last, six descriptors per channel whose base (address bits 38 to 4), row length, counts and three strides are drawn over their fields, with two blocks each, so the walk of every dimension is checked against the model.
    * - ``rewrite``
      - 150 half lines that overflow the buffer, then bytes 32 to 47, then whole lines, in two tiles; one line written 24 times; rows rewritten by a later tile. Round trip 60 to 120 cycles with back-pressure.
    * - ``shared``
@@ -129,7 +135,7 @@ Each run is selected by ``+test=NAME``, and ``+seed=N`` changes the random choic
    * - ``faults``
      - A tile whose last line alone is in a faulting page, a page that faults again after the first resume, a faulting page inside a long tile, a faulting flag page (which must stop the channel with the flag's line in ``FAULT_VA``), a resume to a running channel. Meanwhile channel 0 runs one 1,024-line tile, channel 1 sixteen 64-line tiles and channel 3 four 256-line tiles. Checks five fault stops, the buffer rule, that the faulted channel takes at least 48 beats after a fault, and that channel 1 commits while channel 2 is stopped.
    * - ``flush``
-     - Two data pages and the flag page of channel 0 and two pages of channel 1 are remapped, then ``FLUSH`` is written during traffic, with IOMMU latencies of 30 to 70 cycles so that requests are outstanding. Channel 3 is stopped by a fault and is resumed only after the flush has completed. Then two more remaps and two ``FLUSH`` writes in consecutive ring cycles, so the second is refused and sent again, while a commit of channel 3 is in flight. Commit responses come 120 cycles late and channel 2 moves to a new page with every row, so commits and translations are outstanding at each flush. Then one flush for each channel while that channel's commit (answered after 400 cycles) is the only write in flight, and one while the only thing outstanding is an IOMMU request answered after 600 cycles. Checks that every channel had a commit in flight at some ``FLUSH`` write.
+     - Two data pages and the flag page of channel 0 and two pages of channel 1 are remapped, then ``FLUSH`` is written during traffic, with IOMMU latencies of 30 to 70 cycles so that requests are outstanding. Channel 3 is stopped by a fault and is resumed only after the flush has completed. Then two more remaps and two ``FLUSH`` writes in consecutive ring cycles, so the second is refused and sent again, while a commit of channel 3 is in flight. Commit responses come 120 cycles late and channel 2 moves to a new page with every row, so commits and translations are outstanding at each flush. Then one flush for each channel while that channel's commit (answered after 400 cycles) is the only write in flight, and one while the only thing outstanding is an IOMMU request answered after 600 cycles. Then twenty flushes, each while every channel has a single data write in flight, answered 500 cycles after its AW handshake, with write ID 0 to 19 in turn (the tile of round j has j + 1 lines, the others answered after 100 cycles, so that no ID is freed before the round's last write takes the next). Last, channel 1 writes the lower halves of 112 lines and its stream is held while both pages are remapped and flushed, and the upper halves must merge into the open lines and reach the new pages, one write per line. Checks that every channel had a commit in flight at some ``FLUSH`` write and that 80 data writes were watched in the ID rounds.
    * - ``sets``
      - Channels 0 and 1 miss on two pages of one set, all four channels on four pages of another, and channels 2 and 3 (one address space) on one page, at the same time. Twenty more pages in other sets evict the micro-TLBs, then the first pages are written again. Checks one IOMMU request for each page, and one or two for the shared page. Then, after a flush, every channel writes one page in each of the 64 sets twice, the second time after its micro-TLB has been evicted, and each page must be requested once. All 256 pages are remapped and flushed, and a third pass must write to the new pages, each requested once more.
    * - ``core_reset``
@@ -188,7 +194,7 @@ From the project root, with ``$FLOW_HOME`` set, build with the files of ``design
      tb/wdma_model_pkg.sv tb/wdma_tb.sv
    build/tb/obj/Vwdma_tb +test=workload +seed=1
 
-The kit's cell model supplies ``ICGx1_ASAP7_75t_R``. The simulator takes the same files and plusargs (see tools/). The eleven runs take about 11 s together in Verilator, and about as long in the simulator. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
+The kit's cell model supplies ``ICGx1_ASAP7_75t_R``. The simulator takes the same files and plusargs (see tools/). The eleven runs take about 14 s together in Verilator at seed 1 (``errors`` and ``flush`` about 2 s each), and about as long in the simulator. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
 
 Interpretations
 ---------------
@@ -217,7 +223,45 @@ Not covered
 Mutation
 --------
 
-The sign-off's mutation check draws 30 mutants over all modules and 20 in control logic. With the checks and runs above it catches 28 of 30 and 19 of 20 at the top level. The channel partition, which the same bench tests in place, draws its own mutants, and of those it catches 19 of 30 and 16 of 20, below the bar of 26 for all modules. Its survivors lie in the fault and resume handling of the combine buffer, the micro-TLB, the write tracker's issue order and flush epochs, and the ring node's write crossing. These survivors of the top level change no behaviour that the Dunnage-WDMA interface defines:
+The sign-off's mutation check draws 30 mutants over all modules and 20 in control logic. At the top level the bench catches 28 of 30 and 19 of 20. The channel partition, which the same bench tests in place with every channel copy mutated, draws its own mutants, and of those it catches 23 of 30 and 16 of 20, below the bar of 26 for all modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition mutant
+     - caught by
+   * - a lookahead entry that hits the micro-TLB is written as pending
+     - ``workload``, full rate while a flag page is translated
+   * - a newer line's link to its older line with one bit inverted
+     - ``partial``, tile pairs (two writes of one line in flight, or a line that is never issued)
+   * - every line but one marked full when a line fills
+     - ``partial``, one write for each partial line
+   * - one tracker entry left out of the flush's count of old writes
+     - ``flush``, a flush with one write of each ID in flight
+
+These survivors of the partition change no behaviour that the Dunnage-WDMA interface defines, or were not shown to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - a line's fault flag left unmarked at allocation, cleared outside resume and kept at resume, or following the results of other lines
+     - The line is then neither faulted nor translated, so the miss engine looks it up again, finds its page deferred and marks the result faulted without an IOMMU request, and resume translates it as before. Only the engine's own retries change.
+   * - the reset of tile slot 0's flag state written to slot 1
+     - Every slot's flag state is set to pending when the slot is allocated, and it is read only for open slots.
+   * - the drain's test of an open slot stuck at 1, or made on the wrong slot
+     - A slot whose last beat has merged and that has not drained is always open, so the first is equivalent. The second lets a younger tile drain only once it is the oldest. Its commit waits for the older commit in any case, and the worst commit latency in every run stays at 7 cycles.
+   * - bit 2 of the issue round-robin pointer stuck at 0
+     - It changes only the order in which eligible lines are issued, which the interface leaves free.
+   * - the ring node's held write data captured in every ring cycle, and the core taking a held write in every cycle while its request is up
+     - The core takes the data within three ``clk`` cycles (2.5 ns) of the request, before the next ``ring_clk`` edge (5 ns), so at the specified clocks it takes the same value. Repeated takes write the same ``ASID`` again, and repeated resume pulses fall inside the resume that the first started, whose scan of the buffer lasts 128 cycles.
+   * - the clock gate of micro-TLB entry 6 never enabled
+     - Not analysed further. The entry holds no translation, so its pages miss more often, and the shared cache answers them without an IOMMU request.
+   * - the merge stage's streak registers updated in cycles without a write
+     - An empty beat then ends a streak, so a line filled around it stays partial and issues at its tile's end instead of at once. The interface leaves the issue time of a line free.
+
+These survivors of the top level change no behaviour that the interface defines:
 
 .. list-table::
    :header-rows: 1

@@ -108,6 +108,7 @@ package wdma_model_pkg;
     longint commit_cycle;
     bit dead;
     bit check_single_issue;
+    bit check_one_write;
   endclass
 
   function automatic logic [63:0] byte_range(int lo, int hi);
@@ -358,7 +359,7 @@ package wdma_model_pkg;
     endfunction
 
     // tiles
-    function int add_tile(int channel, descriptor_t d, bit check_single_issue);
+    function int add_tile(int channel, descriptor_t d, int check_single_issue);
       tile_rec t = new;
       longint flag_line;
       int lane;
@@ -376,7 +377,8 @@ package wdma_model_pkg;
       t.commit_seen = 0;
       t.committed = 0;
       t.dead = 0;
-      t.check_single_issue = check_single_issue;
+      t.check_single_issue = check_single_issue != 0;
+      t.check_one_write = check_single_issue == 2;
       tiles.push_back(t);
       order[channel].push_back(t.id);
       flag_line = t.flag_line;
@@ -776,7 +778,10 @@ package wdma_model_pkg;
         if (!aw_count.exists(pline)) begin
           fail($sformatf("tile %0d of channel %0d: line %h never written", t.seq, t.channel, va_line << 6));
         end else if (aw_count[pline] > 1) begin
-          if (first_aw[pline] > single_issue_beat[va_line])
+          if (t.check_one_write)
+            fail($sformatf("tile %0d of channel %0d: line %h left as %0d writes, although the line was never full and the buffer never under pressure before the tile's last beat",
+                           t.seq, t.channel, va_line << 6, aw_count[pline]));
+          else if (first_aw[pline] > single_issue_beat[va_line])
             fail($sformatf("tile %0d of channel %0d: line %h left as %0d writes, none issued before its last beat",
                            t.seq, t.channel, va_line << 6, aw_count[pline]));
           else

@@ -187,6 +187,8 @@ module wdma_tb;
   int round_trip_min [CHANNELS];
   int round_trip_max [CHANNELS];
   int commit_delay [CHANNELS];
+  int slow_id [CHANNELS];
+  int slow_round_trip;
   int aw_ready_pct [CHANNELS];
   int w_ready_pct [CHANNELS];
   bit batch_responses [CHANNELS];
@@ -383,7 +385,7 @@ module wdma_tb;
     int channel;
     descriptor_t desc;
     int strobe_mode;
-    bit single_issue;
+    int single_issue;
   } command_t;
 
   command_t command_queue[$];
@@ -427,7 +429,7 @@ module wdma_tb;
     end
   end
 
-  task automatic send(int channel, descriptor_t desc, int strobe_mode = 0, bit single_issue = 0);
+  task automatic send(int channel, descriptor_t desc, int strobe_mode = 0, int single_issue = 0);
     command_t command;
     command.channel = channel;
     command.desc = desc;
@@ -441,6 +443,7 @@ module wdma_tb;
   int stream_serial [CHANNELS];
   longint stream_accepted [CHANNELS];
   bit stream_hold [CHANNELS];
+  longint stream_pause_at [CHANNELS];
 
   function automatic logic [63:0] strobe_for(int tile_id, int beat, logic [63:0] walk_strb);
     tile_rec t = model.tiles[tile_id];
@@ -461,6 +464,12 @@ module wdma_tb;
       3: strb = walk_strb & ((beat % 3 == 2) ? '1 : (beat % 2 == 0) ? 64'h0000_0000_FFFF_FFFF : 64'hFFFF_FFFF_0000_0000);
       // plane 0 lower half, plane 1 upper half
       4: strb = walk_strb & ((plane == 0) ? 64'h0000_0000_FFFF_FFFF : 64'hFFFF_FFFF_0000_0000);
+      // plane 0 lower halves and a whole last line, plane 1 upper halves and an empty last beat
+      5: begin
+        if (beat % (t.beats.size() / planes) != t.beats.size() / planes - 1)
+          strb = walk_strb & ((plane == 0) ? 64'h0000_0000_FFFF_FFFF : 64'hFFFF_FFFF_0000_0000);
+        else strb = (plane == 0) ? walk_strb : '0;
+      end
       default: strb = walk_strb;
     endcase
     return strb;
@@ -486,7 +495,7 @@ module wdma_tb;
       end else if (stream_valid[c]) begin
         continue;
       end
-      if (stream_tiles[c].size() > 0 && !stream_hold[c] && !chance(stream_gap_pct[c])) begin
+      if (stream_tiles[c].size() > 0 && !stream_hold[c] && stream_accepted[c] != stream_pause_at[c] && !chance(stream_gap_pct[c])) begin
         tile_id = stream_tiles[c][0];
         stream_data[c] <= beat_value(data_mode, c, stream_serial[c]);
         stream_strb[c] <= strobe_for(tile_id, stream_beat[c], model.tiles[tile_id].beats[stream_beat[c]].strb);
@@ -582,6 +591,7 @@ module wdma_tb;
       r.line = f.line;
       r.due = max2(f.aw_cycle + round_trip_min[p] + random_below(round_trip_max[p] - round_trip_min[p] + 1), f.w_cycle + 1);
       if (f.commit) r.due += commit_delay[p];
+      if (id == slow_id[p]) r.due = f.aw_cycle + slow_round_trip;
       schedule[p].push_back(r);
     end
     if (b_driving[p] && axi_bvalid[p] && axi_bready[p]) begin
@@ -836,6 +846,7 @@ module wdma_tb;
   watched_write_t flush_watch_writes[$];
   watched_request_t flush_watch_requests[$];
   int flush_watched_commits [CHANNELS];
+  int flush_watched_data [CHANNELS];
   int flush_watched_requests = 0;
 
   function automatic void flush_sent();
@@ -849,6 +860,7 @@ module wdma_tb;
         w.aw_cycle = model.flight[p][id].aw_cycle;
         flush_watch_writes.push_back(w);
         if (id == int'(COMMIT_ID)) flush_watched_commits[p]++;
+        else flush_watched_data[p]++;
       end
     end
     foreach (iommu_pending[k]) begin
@@ -1408,11 +1420,13 @@ module wdma_tb;
       round_trip_min[c] = 20;
       round_trip_max[c] = 40;
       commit_delay[c] = 0;
+      slow_id[c] = -1;
       aw_ready_pct[c] = 100;
       w_ready_pct[c] = 100;
       batch_responses[c] = 0;
       stream_gap_pct[c] = 0;
       stream_hold[c] = 0;
+      stream_pause_at[c] = -1;
       stream_beat[c] = 0;
       stream_serial[c] = 0;
       stream_accepted[c] = 0;
@@ -1438,6 +1452,7 @@ module wdma_tb;
       commit_holds[c] = 0;
       resume_cycle[c] = -100000;
       flush_watched_commits[c] = 0;
+      flush_watched_data[c] = 0;
       last_b_cycle[c] = -10;
       last_b_line[c] = -1;
       b_driving[c] = 0;
@@ -1473,6 +1488,7 @@ module wdma_tb;
   // sustained full-rate traffic at a round trip of TRACKER_DEPTH - 1
   task automatic run_workload();
     real pct;
+    longint start;
     for (int c = 0; c < CHANNELS; c++) begin
       round_trip_min[c] = TRACKER_DEPTH - 1;
       round_trip_max[c] = TRACKER_DEPTH - 1;
@@ -1480,7 +1496,7 @@ module wdma_tb;
     iommu_latency_min = 6;
     iommu_latency_max = 6;
     data_mode = 1;
-    cycle_limit = 9000;
+    cycle_limit = 12000;
     wait_cycles(2);
     default_asids();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1496,6 +1512,21 @@ module wdma_tb;
       @(posedge clk);
     measure_rate(4096, pct);
     $display("FIGURE line_rate_pct %0.2f", pct);
+    wait_idle();
+
+    // lines that hit the micro-TLB go on at full rate while the next tile's flag page is translated
+    iommu_slow_latency = 300;
+    map_pages(0, flag_va(0, 0) + 4096, 4096);
+    send(0, make_descriptor(region(0), 64, 8, 4096, 64, 64, 1, 0, flag_va(0, 11)));
+    send(0, make_descriptor(region(0), 64, 1, 0, 1, 0, 1, 0, flag_va(0, 0) + 4096));
+    while (iommu_pending.size() == 0) @(posedge clk);
+    start = stream_accepted[0];
+    wait_cycles(200);
+    $display("channel 0: %0d beats in 200 cycles while a flag translation was outstanding", stream_accepted[0] - start);
+    rule(stream_accepted[0] - start == 200 && iommu_pending.size() > 0,
+         $sformatf("channel 0: %0d beats in 200 cycles with every line translated, while the next tile's flag page was being translated",
+                   stream_accepted[0] - start));
+    iommu_slow_latency = 0;
     finish_run();
   endtask
 
@@ -1543,7 +1574,7 @@ module wdma_tb;
     end
     aw_ready_pct[1] = 70;
     w_ready_pct[1] = 70;
-    cycle_limit = 10000;
+    cycle_limit = 16000;
     wait_cycles(2);
     default_asids();
     for (int c = 0; c < CHANNELS; c++) map_pages(c, flag_va(c, 0), 4096);
@@ -1582,6 +1613,31 @@ module wdma_tb;
       send(c, make_descriptor(region(c) + 64'h20_0000, 32, 112, 64, 2, 32, 1, 0, flag_va(c, 8)), 0, 1);
     end
     wait_idle();
+
+    // a later tile's line waits for the earlier tile's write of that line, with the newer line
+    // taking each buffer line from 1 to 20 or so
+    for (int c = 0; c < CHANNELS; c++) begin
+      round_trip_min[c] = 40;
+      round_trip_max[c] = 40;
+      map_pages(c, region(c) + 64'h30_0000, 3 * 4096);
+    end
+    for (int n = 1; n <= 20; n++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        send(c, make_descriptor(region(c) + 64'h30_0000, n * 64, 1, 0, 1, 0, 1, 0, flag_va(c, 24)));
+        send(c, make_descriptor(region(c) + 64'h30_0000 + (n - 1) * 64, 64, 1, 0, 1, 0, 1, 0, flag_va(c, 25)));
+      end
+      wait_idle();
+    end
+
+    // lower halves of 100 lines and one whole line, then the upper halves: the partial lines are
+    // neither full nor closed nor under pressure, so each takes its upper half and leaves as one write
+    for (int c = 0; c < CHANNELS; c++)
+      send(c, make_descriptor(region(c) + 64'h30_1000, 101 * 64, 1, 0, 2, 0, 1, 0, flag_va(c, 26)), 5, 2);
+    wait_idle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      round_trip_min[c] = 10;
+      round_trip_max[c] = 40;
+    end
     random_walks(6);
     finish_run();
   endtask
@@ -1871,9 +1927,19 @@ module wdma_tb;
     finish_run();
   endtask
 
+  // every channel has its slow write, and no other data write, in flight
+  function automatic bit alone_in_flight();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!model.flight[c][slow_id[c]].valid) return 0;
+      for (int id = 0; id < TRACKER_ENTRIES; id++) if (id != slow_id[c] && model.flight[c][id].valid) return 0;
+    end
+    return 1;
+  endfunction
+
   // remaps with flushes during traffic
   task automatic run_flush();
     int completed;
+    int watched;
     logic [31:0] status;
     longint pages;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1884,7 +1950,7 @@ module wdma_tb;
     aw_ready_pct[1] = 40;
     iommu_latency_min = 30;
     iommu_latency_max = 70;
-    cycle_limit = 12000;
+    cycle_limit = 34000;
     wait_cycles(2);
     default_asids();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1970,6 +2036,62 @@ module wdma_tb;
     flush_active = 0;
     flush_end_cycle = cycle;
     iommu_slow_latency = 0;
+    wait_idle();
+
+    // a flush while one data write of each channel is in flight, answered after 500 cycles, with
+    // every write ID in turn; the others are answered after 100 cycles, so no ID is freed before the last is used
+    iommu_latency_min = 8;
+    iommu_latency_max = 8;
+    for (int c = 0; c < CHANNELS; c++) begin
+      round_trip_min[c] = 100;
+      round_trip_max[c] = 100;
+      commit_delay[c] = 0;
+    end
+    slow_round_trip = 500;
+    watched = flush_watched_data[0] + flush_watched_data[1] + flush_watched_data[2] + flush_watched_data[3];
+    for (int j = 0; j < TRACKER_ENTRIES; j++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        slow_id[c] = j;
+        send(c, make_descriptor(region(c) + 13 * 4096, (j + 1) * 64, 1, 0, 1, 0, 1, 0, flag_va(c, 14)));
+      end
+      for (int k = 0; k < 2000 && !alone_in_flight(); k++) @(posedge clk);
+      rule(alone_in_flight(), $sformatf("the writes with ID %0d were never the only data writes in flight", j));
+      read_flush_count(completed);
+      flush_active = 1;
+      ring_write(0, REG_FLUSH, 32'd1);
+      wait_flush(completed + 1);
+      flush_active = 0;
+      flush_end_cycle = cycle;
+      wait_idle();
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      slow_id[c] = -1;
+      round_trip_min[c] = 20;
+      round_trip_max[c] = 50;
+    end
+    watched = flush_watched_data[0] + flush_watched_data[1] + flush_watched_data[2] + flush_watched_data[3] - watched;
+    rule(watched == CHANNELS * TRACKER_ENTRIES,
+         $sformatf("%0d data writes in flight at the FLUSH writes, expected %0d", watched, CHANNELS * TRACKER_ENTRIES));
+    iommu_latency_min = 30;
+    iommu_latency_max = 70;
+
+    // lower halves of 112 lines wait in the buffer while their pages are remapped and flushed;
+    // the upper halves merge into them and every line must go to its new page
+    map_pages(1, region(1) + 64'h4_0000, 112 * 64);
+    stream_pause_at[1] = stream_accepted[1] + 112;
+    send(1, make_descriptor(region(1) + 64'h4_0000, 64, 112, 64, 2, 0, 1, 0, flag_va(1, 15)), 4, 2);
+    while (stream_accepted[1] < stream_pause_at[1]) @(posedge clk);
+    wait_cycles(50);
+    model.remap(model.asid[1], 1, vpn_of(region(1) + 64'h4_0000), fresh_ppn());
+    model.remap(model.asid[1], 1, vpn_of(region(1) + 64'h4_1000), fresh_ppn());
+    read_flush_count(completed);
+    flush_active = 1;
+    ring_write(0, REG_FLUSH, 32'd1);
+    wait_flush(completed + 1);
+    flush_active = 0;
+    flush_end_cycle = cycle;
+    stream_pause_at[1] = -1;
+    wait_idle();
     $display("writes in flight at a FLUSH write: commits %0d %0d %0d %0d; IOMMU requests outstanding: %0d",
              flush_watched_commits[0], flush_watched_commits[1], flush_watched_commits[2], flush_watched_commits[3],
              flush_watched_requests);
