@@ -10,7 +10,8 @@ SYNTH_RTL ?= $(wildcard rtl/*.sv)
 # synthesis of one level; the script takes the level as its word
 SYNTH_LOG_CODES = FLOW-040|FLOW-041|FLOW-042|PROOF-001
 
-$(BUILD)/%/synth.v: tools/synth.tcl constraints/%_func.sdc constraints/%.sdc $(SYNTH_RTL)
+synth_inputs = tools/synth.tcl constraints/$(1)_func.sdc constraints/$(1).sdc $(SYNTH_RTL)
+$(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth
 	mkdir -p $(BUILD)/$*
 	BUILD=$(BUILD) $(SYNTH) tools/synth.tcl $* > $(BUILD)/$*/synth.log 2>&1 || (tail -40 $(BUILD)/$*/synth.log; exit 1)
 	@grep -E '$(SYNTH_LOG_CODES)' $(BUILD)/$*/synth.log || true
@@ -22,16 +23,34 @@ define router_stage
 	@grep -E '^(Warning|ERROR|\[ERROR|\[CRITICAL)' $(BUILD)/$(1)/$(3).log | sort | uniq -c | sort -rn | head -10 || true
 endef
 
-# equivalence of a level's netlist with its reference; scan held off
-EQ_NETLIST ?= synth.v
+# equivalence of a level's routed netlist with scan against its RTL
+# Scan and test mode are held off, and the scan outputs, which the RTL ties low, leave both sides.
+EQ_NETLIST ?= final.v
+EQ_HOLD = {scan_en: 0, test_mode: 0}
+EQ_RESET = {rst_n: 0, ring_rst_n: 0}
+EQ_RESET_CYCLES ?= 4
+EQ_BUDGET_S ?= 3000
+EQ_THREADS ?= 4
+EQ_DIR = $(BUILD)/$(1)/eqcheck
+EQ_BLACKBOX_wdma = --blackbox wdma_channel
+EQ_RTL = $(filter rtl/wdma_pkg.sv,$(SYNTH_RTL)) $(filter-out rtl/wdma_pkg.sv,$(sort $(SYNTH_RTL)))
+
+$(BUILD)/%/eqcheck/in/ref.v: $(BUILD)/%/synth.v
+	mkdir -p $(dir $@)
+	$(SYNTH) ref --top $* $(EQ_BLACKBOX_$*) $$(sed 's/^/--lib /' $(BUILD)/$*/liberty.txt) --remove-port scan_out \
+	  -o $@ --findings $(dir $@)ref.findings $(EQ_RTL) > $(dir $@)ref.log 2>&1 || (tail -20 $(dir $@)ref.log; exit 1)
+
+$(BUILD)/%/eqcheck/in/netlist.v: $(BUILD)/%/$(EQ_NETLIST)
+	mkdir -p $(dir $@)
+	sed -E -e '1,/\);/{/^ *scan_out,$$/d}' -e 's/^( *)output( \[[0-9]+:0\])? scan_out;/\1wire\2 scan_out;/' $< > $@
+	@grep -q '^ *wire.* scan_out;' $@ && ! grep -qE '^ *output.* scan_out;' $@ || (echo "eqcheck: scan_out not taken off $<"; exit 1)
+
 define eqcheck_job
-	mkdir -p $(BUILD)/$(1)/eqcheck/in
-	cp $(BUILD)/$(1)/ref.v $(BUILD)/$(1)/ref.v.boxes $(BUILD)/$(1)/$(EQ_NETLIST) $(BUILD)/$(1)/eqcheck/in/
-	rm -rf $(BUILD)/$(1)/eqcheck/in/stages && cp -r $(BUILD)/$(1)/stages $(BUILD)/$(1)/eqcheck/in/stages
+	rm -rf $(call EQ_DIR,$(1))/in/stages && cp -r $(BUILD)/$(1)/stages $(call EQ_DIR,$(1))/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/$(EQ_NETLIST)', 'in/ref.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$(1)'" \
 	  "verilog_design2_top: '$(1)'" \
 	  "liberty_files: [$$(paste -sd, $(BUILD)/$(1)/liberty.txt)]" \
@@ -40,16 +59,21 @@ define eqcheck_job
 	  "coarse_cells: true" \
 	  "clock: [clk, ring_clk]" \
 	  "control_rule: off" \
-	  "constants: {scan_en: 0}" \
+	  "constants: $(EQ_HOLD)" \
+	  "reset: $(EQ_RESET)" \
+	  "reset_cycles: $(EQ_RESET_CYCLES)" \
 	  "hints: ['in/stages']" \
-	  "budget_wall_s: 1800" \
-	  > $(BUILD)/$(1)/eqcheck/job.yaml
-	cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  "budget_wall_s: $(EQ_BUDGET_S)" \
+	  "threads: $(EQ_THREADS)" \
+	  > $(call EQ_DIR,$(1))/job.yaml
+	cd $$(realpath $(call EQ_DIR,$(1))) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 
-# synthesized netlist of a level against its RTL
-equivalence-%: $(BUILD)/%/synth.v
+.PRECIOUS: $(BUILD)/%/eqcheck/in/ref.v $(BUILD)/%/eqcheck/in/netlist.v
+
+# routed netlist of a level against its RTL; only exit 0 passes
+equivalence-%: $(BUILD)/%/eqcheck/in/netlist.v $(BUILD)/%/eqcheck/in/ref.v
 	$(call eqcheck_job,$*)
 
 # simulation of a file list with a top and seed; netlists run on the kit's models without timing
