@@ -36,8 +36,21 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 function-%:
 	signoff run signoff/$*.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
 
-ci-layout: all
-	$(MAKE) --no-print-directory early checks equivalence-wdma_channel equivalence-wdma xcheck
+# the top is judged at the last stage it reaches; the slack gate fails unless the pending list names the stop
+ci-layout:
+	$(MAKE) --no-print-directory final-wdma_channel views-wdma_channel
+	$(MAKE) --no-print-directory final-wdma || echo "CI: the top stopped before its final database"
+	stage=$$(test -f $(BUILD)/wdma/9_final.odb && echo 9_final || echo 5_dplace); \
+	  netlist=$$(test -f $(BUILD)/wdma/final.v && echo final.v || echo 5_dplace.v); \
+	  status=0; \
+	  $(MAKE) --no-print-directory early || status=1; \
+	  $(MAKE) --no-print-directory check-wdma_channel || status=1; \
+	  $(MAKE) --no-print-directory check-wdma CHECK_STAGE=$$stage || status=1; \
+	  tclsh scripts/flow_gate.tcl $(BUILD) signoff/pending || status=1; \
+	  $(MAKE) --no-print-directory equivalence-wdma_channel || status=1; \
+	  $(MAKE) --no-print-directory equivalence-wdma EQ_NETLIST=$$netlist || status=1; \
+	  $(MAKE) --no-print-directory xcheck || status=1; \
+	  exit $$status
 
 ci:
 	$(MAKE) --no-print-directory -j 3 function-wdma_channel function-wdma ci-layout

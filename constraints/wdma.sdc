@@ -44,6 +44,13 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
+# fixed AXI fields
+# The partitions tie these, since every write is a single 64-byte INCR beat, and their views give the
+# pins no arc, so the top's ports would have no path at all.
+set_case_analysis 0 [get_pins {u_channel*/axi_awlen[*] u_channel*/axi_awsize[0] u_channel*/axi_awburst[1]}]
+# the set bits of awsize (6) and awburst (INCR), and wlast
+set_case_analysis 1 [get_pins {u_channel*/axi_awsize[2] u_channel*/axi_awsize[1] u_channel*/axi_awburst[0] u_channel*/axi_wlast}]
+
 # drivers and loads; timing views are written without the driver
 if {![info exists sdc_views] || !$sdc_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -106,22 +113,17 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core -max 250 $test_outputs
   set_output_delay {*}$core -min 0 $test_outputs
 
-  # The resets assert asynchronously and are released through the reset synchronizers.
-  # rst_n counts from the clock's edge, not from the registers' mean arrival, since only its wire is bounded
-  set_input_delay -clock clk -max 0 [get_ports rst_n]
-  set_input_delay -clock clk -min 0 [get_ports rst_n]
-  set_input_delay {*}$ring -max 2000 [get_ports ring_rst_n]
-  set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
-  # The partitions bound the resets' wires inside them by their own constraints, and their ring nodes
-  # pass ring_rst_n on to ring_out_valid, which keeps the ring's budgets, so these bounds end at the
-  # top's own registers.
+  # The resets assert asynchronously and are released through the reset synchronizers, so they have no
+  # input delay and only their wires are bounded, from the port's own edge. The bounds end at the top's
+  # registers and the partitions' pins, since the partitions bound the resets inside them.
   set top_registers [lmap cell [all_registers] {
     expr {[get_property $cell ref_name] eq "wdma_channel" ? [continue] : $cell}
   }]
-  # rst_n is asynchronous to clk, so only its wire to the registers is bounded, by one core period
-  set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n] -to $top_registers
-  # ring_rst_n likewise, by one core period beyond its ring budget
-  set_max_delay 2833 -ignore_clock_latency -from [get_ports ring_rst_n] -to $top_registers
+  # rst_n: one core period
+  set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n] -to [concat $top_registers [get_pins u_channel*/rst_n]]
+  # ring_rst_n: one core period beyond its ring budget
+  set_max_delay 2833 -ignore_clock_latency -from [get_ports ring_rst_n] \
+    -to [concat $top_registers [get_pins u_channel*/ring_rst_n]]
   # a synchronizer's first stage may go metastable on release, so the resets have no hold check
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

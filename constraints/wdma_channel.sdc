@@ -105,17 +105,13 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core -max 350 $test_outputs
   set_output_delay {*}$core -min 0 $test_outputs
 
-  # The resets assert asynchronously and are released through the reset synchronizers.
-  # rst_n counts from the clock's edge, not from the registers' mean arrival, since only its wire is bounded
-  set_input_delay -clock clk -max 0 [get_ports rst_n]
-  set_input_delay -clock clk -min 0 [get_ports rst_n]
-  set_input_delay {*}$ring -max 2200 [get_ports ring_rst_n]
-  set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
-  # rst_n is asynchronous to clk, so only its wire to the registers is bounded, by one core period
-  set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers]
-  # ring_rst_n likewise, by one core period beyond its ring budget; its way through the ring node to
-  # ring_out_valid keeps the ring budgets of both ports
-  set_max_delay 3033 -ignore_clock_latency -from [get_ports ring_rst_n] -to [all_registers]
+  # The resets assert asynchronously and are released through the reset synchronizers, so they have no
+  # input delay and only their wires are bounded, from the port's own edge.
+  # rst_n: one core period
+  set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+  # ring_rst_n: one core period beyond its ring budget; its way through the ring node to ring_out_valid
+  # keeps the output's budget within the same bound
+  set_max_delay 3033 -ignore_clock_latency -from [get_ports ring_rst_n]
   # a synchronizer's first stage may go metastable on release, so the resets have no hold check
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -7,7 +7,11 @@ levels are laid out in ASAP7 at 1.2 GHz (833 ps) and timed at SS (0.63 V, 100 C)
 specification's uncertainty of 25 ps for setup and 8 ps for hold, and hold also at FF. The layout stages
 are in ``flow/``, their settings in ``flow/wdma_channel.settings.tcl`` and ``flow/wdma.settings.tcl``, and
 the constraints in ``constraints/``. Each stage reads the database of the one before and writes its own
-database, DEF and Verilog netlist to ``build/<level>/``.
+database, DEF and Verilog netlist to ``build/<level>/``. A stage is redone when the content of its inputs
+changes, never for a date alone: its stamp in ``build/<level>/stamps/`` holds a checksum of its scripts
+(for the first stage also the settings and constraints, for synthesis the RTL, and at the top the
+partition's views), and is rewritten only when that checksum changes. Databases follow one another by
+date, since only their stages write them.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -40,8 +44,9 @@ database, DEF and Verilog netlist to ``build/<level>/``.
 
 From the clock tree on, both corners are loaded in one session, so that repairs hold at SS and FF
 alike. The flow reads the functional constraints with ``scan_en`` left free (``sdc_flow``), so that hold
-repair also covers the shift paths. Sign-off reads each mode on its own, with ``scan_en`` held by case
-analysis.
+repair also covers the shift paths, but not hold on the crossings between ``clk`` and ``ring_clk``
+or the resets' removal, which have no hold check in the functional mode.
+Sign-off reads each mode on its own, with ``scan_en`` held by case analysis.
 
 Outline
 -------
@@ -272,15 +277,20 @@ top's path to it fit one cycle together. Wires are taken at the platform's value
      - 100 ps
      - 4,100 ps
 
-The resets assert asynchronously and are released through each level's own synchronizers, so only
-their wires to the level's own registers are bounded: ``rst_n`` within one core period, and
-``ring_rst_n`` within one core period beyond its ring budget. ``rst_n`` counts from the clock's edge,
-not from the registers' mean arrival, since the latter would add the whole clock insertion to a bound
-that ignores clock latency. Paths from a reset through logic to an output keep the output's budget.
+The resets assert asynchronously and are released through each level's own synchronizers, so in
+functional operation they have no input delay and no hold check. Only their wires are bounded, from the
+port's own edge and without clock latency: ``rst_n`` within one core period (833 ps), and
+``ring_rst_n`` within one core period beyond its ring budget (3,033 ps in the partition, 2,833 ps at the
+top). In the partition the bound covers every path from the port, so a path from a reset through logic
+to an output keeps the output's budget within it. At the top the bounds end at the top's registers and
+the partitions' reset pins, since each partition bounds the resets inside it.
 The ring and core domains exchange held data through two-flop synchronizers, so each crossing's data is
 bounded to one core period and has no hold check. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
 every output loaded with 10 fF. The partition's timing views are written without the input drivers,
 since the top's own cells drive those pins.
+
+The partition's tied AXI fields (``awlen``, ``awsize``, ``awburst``, ``wlast``) have no arc in its views,
+so the top holds those pins at their values by case analysis. Their ports would otherwise have no path.
 
 The budgets leave nothing for on-chip variation on the clock paths that the two levels do not share.
 The registers of both levels see the clock about 500 ps after the top's port (the trunk, the balance
@@ -486,6 +496,10 @@ balances against.
 
 Checks
 ------
+
+``make equivalence-<level>`` proves the routed netlist (``final.v``) equal to the RTL, with
+``scan_en`` and ``test_mode`` held at 0, both resets asserted at the start, and the scan outputs taken
+off both sides. Only a proof passes.
 
 ``scripts/check_floorplan.tcl`` holds a laid-out level (``9_final`` unless ``CHECK_STAGE`` names
 another) and its settings to these targets, and exits with 1 on any failure. Fillers do not count as

@@ -32,6 +32,10 @@ drop per rail and the ten worst 10 x 10 um windows, ``ir_map.png`` with the drop
 cannot be read. ``ir.tcl`` stops with an error when it cannot build the current model or the feed
 points, so that a check that cannot run never passes.
 
+At the top each partition is replaced by tiles that carry its power map. The flow holds some nets under
+``dont_touch`` until the final stage (the stream repeaters' among them), which stops a partition's
+removal, so the analysis lifts that hold on the partitions' nets. It writes no layout.
+
 Feed points
 -----------
 

@@ -7,40 +7,72 @@ CORNERS := SS TT FF
 
 flow_common = flow/setup.tcl flow/$(1).settings.tcl constraints/$(1).sdc constraints/$(1)_func.sdc
 
-# the top is synthesized against the partition's timing view
-$(BUILD)/wdma/synth.v: $(VIEWS)/wdma_channel_SS.lib
+# Each stage has a stamp that holds a checksum of its scripts, settings and constraints. A stamp is
+# checked on every call and rewritten only when the checksum changes, so a stage is redone for changed
+# content and never for a date alone. Databases chain by date, since only a stage writes them.
+.PHONY: FORCE
+FORCE:
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+STAMPS := $(BUILD)/%/stamps
 
 .SECONDEXPANSION:
-$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan_%.tcl $$(call flow_common,%)
+$(STAMPS)/synth: $$(call synth_inputs,$$*) FORCE
+	$(call stamp)
+
+$(STAMPS)/1_floorplan: flow/floorplan_$$*.tcl $$(call flow_common,$$*) FORCE
+	$(call stamp)
+$(BUILD)/%/1_floorplan.odb: $(STAMPS)/1_floorplan $(BUILD)/%/synth.v
 	$(call router_stage,$*,flow/floorplan_$*.tcl,1_floorplan)
 
-$(BUILD)/%/2_scan.odb: $(BUILD)/%/1_floorplan.odb flow/scan_swap.tcl
+$(STAMPS)/2_scan: flow/scan_swap.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/2_scan.odb: $(STAMPS)/2_scan $(BUILD)/%/1_floorplan.odb
 	$(call router_stage,$*,flow/scan_swap.tcl,2_scan)
 
-$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_scan.odb flow/pdn_%.tcl
+$(STAMPS)/3_pdn: flow/pdn_$$*.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/3_pdn.odb: $(STAMPS)/3_pdn $(BUILD)/%/2_scan.odb
 	$(call router_stage,$*,flow/pdn_$*.tcl,3_pdn)
 
-$(BUILD)/%/4_gplace.odb: $(BUILD)/%/3_pdn.odb flow/place_global.tcl flow/scan_stitch.tcl
+$(STAMPS)/4_gplace: flow/place_global.tcl flow/scan_stitch.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/4_gplace.odb: $(STAMPS)/4_gplace $(BUILD)/%/3_pdn.odb
 	$(call router_stage,$*,flow/place_global.tcl,4_gplace)
 
-$(BUILD)/%/5_dplace.odb: $(BUILD)/%/4_gplace.odb flow/place_detail.tcl
+$(STAMPS)/5_dplace: flow/place_detail.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/5_dplace.odb: $(STAMPS)/5_dplace $(BUILD)/%/4_gplace.odb
 	$(call router_stage,$*,flow/place_detail.tcl,5_dplace)
 
-$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_dplace.odb flow/cts.tcl
+$(STAMPS)/6_cts: flow/cts.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/6_cts.odb: $(STAMPS)/6_cts $(BUILD)/%/5_dplace.odb
 	$(call router_stage,$*,flow/cts.tcl,6_cts)
 
-# the top's own parts of those stages
-$(BUILD)/wdma/1_floorplan.odb: flow/stream_repeaters.tcl
-$(BUILD)/wdma/6_cts.odb: flow/clock_trunk.tcl flow/clock_balance.tcl
-
-$(BUILD)/%/7_groute.odb: $(BUILD)/%/6_cts.odb flow/groute.tcl
+$(STAMPS)/7_groute: flow/groute.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/7_groute.odb: $(STAMPS)/7_groute $(BUILD)/%/6_cts.odb
 	$(call router_stage,$*,flow/groute.tcl,7_groute)
 
-$(BUILD)/%/8_droute.odb: $(BUILD)/%/7_groute.odb flow/droute.tcl
+$(STAMPS)/8_droute: flow/droute.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/8_droute.odb: $(STAMPS)/8_droute $(BUILD)/%/7_groute.odb
 	$(call router_stage,$*,flow/droute.tcl,8_droute)
 
-$(BUILD)/%/9_final.odb: $(BUILD)/%/8_droute.odb flow/final.tcl
+$(STAMPS)/9_final: flow/final.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/9_final.odb: $(STAMPS)/9_final $(BUILD)/%/8_droute.odb
 	$(call router_stage,$*,flow/final.tcl,9_final)
+
+# The top's own scripts, and the partition's views by content: the top is synthesized against the
+# slow view and laid out with all of them.
+$(BUILD)/wdma/stamps/synth: $(VIEWS)/wdma_channel_SS.lib
+$(BUILD)/wdma/stamps/1_floorplan: flow/stream_repeaters.tcl $(VIEWS)/wdma_channel.lef $(foreach corner,$(CORNERS),$(VIEWS)/wdma_channel_$(corner).lib)
+$(BUILD)/wdma/stamps/6_cts: flow/clock_trunk.tcl flow/clock_balance.tcl
 
 # layout stream: the cells' own layouts, and at the top the partition's; memories stay empty
 PYTHON ?= python3
@@ -61,20 +93,22 @@ define gds_merge
 	@tail -1 $(BUILD)/$(1)/final_gds.log
 endef
 
-$(BUILD)/%/final.def: $(BUILD)/%/9_final.odb
+$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/9_final.odb
 	@test -s $@
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds_merge.py $$(GDS_BLOCKS_$$*)
+$(STAMPS)/gds: flow/gds_merge.py $$(GDS_BLOCKS_$$*) $$(GDS_BLOCK_LEFS_$$*) FORCE
+	$(call stamp)
+$(BUILD)/%/final.gds: $(STAMPS)/gds $(BUILD)/%/final.def
 	$(call gds_merge,$*)
 
 # partition views, one corner a session; the LEF comes with the slow one
-$(VIEWS)/wdma_channel_%.lib: $(BUILD)/wdma_channel/$(PARTITION_VIEW_STAGE).odb flow/abstract.tcl | $(VIEWS)
+$(BUILD)/wdma_channel/stamps/views_%: flow/abstract.tcl $(call flow_common,wdma_channel) FORCE
+	$(call stamp)
+$(VIEWS)/wdma_channel_%.lib: $(BUILD)/wdma_channel/stamps/views_% $(BUILD)/wdma_channel/$(PARTITION_VIEW_STAGE).odb
+	mkdir -p $(VIEWS)
 	$(call router_stage,wdma_channel,flow/abstract.tcl,views_$*,CORNER=$* STAGE=$(PARTITION_VIEW_STAGE))
 
 $(VIEWS)/wdma_channel.lef: $(VIEWS)/wdma_channel_SS.lib
-
-$(VIEWS):
-	mkdir -p $@
 
 # floorplan and scan targets of a laid-out level
 # the specification's utilization counts the tree and the hold buffers, so the check reads the final layout
@@ -95,4 +129,5 @@ $(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/check_floorpl
 views-wdma_channel: $(foreach corner,$(CORNERS),$(VIEWS)/wdma_channel_$(corner).lib) $(VIEWS)/wdma_channel.lef
 
 # keep every stage's database
-.PRECIOUS: $(BUILD)/%/synth.v $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).odb) $(VIEWS)/wdma_channel_%.lib $(BUILD)/%/final.def $(BUILD)/%/final.gds
+.PRECIOUS: $(BUILD)/%/synth.v $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).odb) $(VIEWS)/wdma_channel_%.lib $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds \
+  $(foreach stamp,synth $(STAGES) gds,$(STAMPS)/$(stamp)) $(BUILD)/wdma_channel/stamps/views_%

@@ -1,5 +1,5 @@
 Partition clock tree: register files on the tree, and the outline's growth
-=========================================================================
+==========================================================================
 
 The first tree put each register file's clock pins straight onto the leaf net of the nearest register
 that had shared its net. Each register file has two clock pins of 25 fF, as much as some fifty register
@@ -40,8 +40,8 @@ settings now allow 1.28. The routed partition measures 1.27 and 62.5%.
 
 The tree itself (routed, SS)::
 
-    [INFO CTS-0018]     Created 1984 clock buffers.
-    [INFO CTS-0901]  Latency 247.6 - 273.8 ps, skew 26.1 ps, largest slew at a register 38.6 ps
+    (a message of the router, kept in the tool layer's log excerpts)
+    (a message of the router, kept in the tool layer's log excerpts)
 
 The slow view of the final partition gives an insertion delay of 298 ps at a sharp edge on ``clk``,
 which the top balances against.

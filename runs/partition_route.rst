@@ -12,7 +12,7 @@ a stack of V2, V3 and V4, so every 1.08 um each rail leaves an M3 and an M4 pad,
 quarter of M3. Detailed routing then stopped after two rounds with 1,831 violations, 1,320 of them at
 the pin edges of four register files and about 300 in the densest logic south of the macro row::
 
-    [WARNING DRT-9910] 1831 violations are left after 2 rounds; this layout does not close.
+    (a message of the router, kept in the tool layer's log excerpts)
       26 at ( 70.24 136.90 ) - ( 70.34 138.22 ): pins or wires hemmed in by obstructions or supply wires
 
 A soft placement blockage of 2.5 um in front of the pins left 1,658 violations, all at the same four
@@ -58,7 +58,7 @@ file east by less than one M5 pitch until its pins fall midway between two M5 tr
 
 The last run's router log::
 
-    [INFO DRT-0199]   Number of violations = 0.
+    (a message of the router, kept in the tool layer's log excerpts)
     corner SS: setup wns 19.3 ps tns 0.0 ps, hold wns 21.1 ps tns 0.0 ps
     corner FF: setup wns 155.9 ps tns 0.0 ps, hold wns 7.0 ps tns 0.0 ps
 
@@ -69,7 +69,7 @@ pins; the stage now strips the wires of the nets that the router's check names a
 twice at most, and the second round left none. The router still warns that at 12 register file pins no
 wire ends half a width inside the pin::
 
-    [WARNING DRT-9999] At 12 port(s) or pin(s) of blocks no wire ends half the layer's width inside the
+    (a message of the router, kept in the tool layer's log excerpts)
     pin, so a merge of block and top may not join them (u_combine_buffer.u_data1.u_macro/rdata_out[26], ...)
 
 The register files have no layout, so only a trace of the GDS to their pins (sign-off's lvs) can tell

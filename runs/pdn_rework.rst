@@ -1,5 +1,5 @@
 Power grid rework after the early IR estimate
-============================================
+=============================================
 
 The early estimate (``runs/ir_early.rst``) found both levels far over their shares of the static drop
 at 1.25 times the vectorless virus power: the partition at 44.1 mV (VDD) and 33.1 mV (VSS) against

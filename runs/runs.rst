@@ -167,7 +167,7 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      -
      -
      -
-     - GRT-0116
+     - the router's congestion stop
      -
      -
      -
@@ -250,3 +250,168 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      -
      -
      - equiv and rtl pass; structure, crossings, electrical fail; clocks, sdc, constrained, exceptions unfinished; record: signoff_partition_1
+   * - early-resets
+     - both
+     - early sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - PARTIAL at both levels with the asynchronous resets and the top's tied-field case analysis; record: reset_constraints
+   * - scratch-1
+     - wdma
+     - global route, stopped
+     - −135.7 at the tree
+     -
+     -
+     - 61 edges short
+     -
+     -
+     -
+     - reset bound through the partitions to the AXI outputs; record: reset_constraints
+   * - scratch-2
+     - wdma_channel
+     - final
+     - +2.6
+     - 0
+     - +24.3 SS, +8.0 FF
+     -
+     - 0
+     -
+     -
+     - free port buffers, flow hold on crossings and resets; record: shift_hold
+   * - scratch-2
+     - wdma
+     - final
+     - −106.3
+     - −11,020
+     - +24.1 SS, +4.7 FF
+     - 62
+     - 0
+     -
+     -
+     - port buffers became delay cells; ``scan_out[32]`` −19.6; record: shift_hold
+   * - scratch-3
+     - wdma_channel
+     - final
+     - +2.9
+     - 0
+     - +18.1 SS, +7.0 FF
+     -
+     - 0
+     -
+     -
+     - 1,628 held SLVT port buffers; record: shift_hold
+   * - scratch-3
+     - wdma
+     - global route, stopped
+     - −80.6 at the tree
+     -
+     -
+     - 59 edges short
+     -
+     -
+     -
+     - record: shift_hold
+   * - scratch-4
+     - wdma_channel
+     - final
+     - +10.7
+     - 0
+     - +21.9 SS, +5.3 FF
+     -
+     - 36
+     -
+     -
+     - no port buffers, flow hold kept; record: shift_hold
+   * - scratch-4
+     - wdma
+     - global route, stopped
+     - −156.1 at the tree
+     -
+     -
+     - 62 edges short
+     -
+     -
+     -
+     - record: shift_hold
+   * - scratch-6
+     - wdma_channel
+     - final
+     - +0.7
+     - 0
+     - +16.5 SS, +7.9 FF
+     -
+     - 0
+     -
+     -
+     - former reset and crossing constraints in the flow; record: shift_hold
+   * - scratch-6
+     - wdma
+     - global route, stopped
+     - −85.4 at the tree
+     -
+     -
+     - 61 edges short
+     -
+     -
+     -
+     - the committed top against these views stops alike; record: shift_hold
+   * - equiv-routed
+     - both
+     - equivalence
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - routed netlists against the RTL, exit 0 (partition 28 s, top 3.4 s) with the resets in the job; record: routed_equivalence
+   * - bypass-synthesis
+     - wdma_channel
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - five trials of keeping the reset synchronizers' bypass; crossings still 3,316 unlisted; record: reset_bypass
+   * - ir-top-dplace
+     - wdma
+     - IR
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - the analysis lifts dont_touch before replacing the partitions (the script stopped on them before); VDD 39.25 mV, VSS 44.77 mV
+   * - final-build
+     - wdma_channel
+     - final
+     - +10.3
+     - 0
+     - +12.4 SS, +3.8 FF
+     -
+     - 19
+     -
+     -
+     - the sources as left, same layout as scratch-1's partition; equivalence exit 0 in 20.9 s
+   * - final-build
+     - wdma
+     - detailed placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - placed against the final partition's views for the early run; global route stops as in scratch-1 to 6

@@ -1,5 +1,5 @@
 First sign-off of the routed partition: logic and timing
-=======================================================
+========================================================
 
 The sign-off command ran its logic and timing groups on the first routed partition (``signoff run signoff/wdma_channel.toml -j 4 --only logic,timing``), from the database of run ``final`` in the runs table, before the port budgets, crossing entries and reset constraints of the configuration existed. The run was stopped by its own time limit after 90 minutes, with the checks clocks, sdc, constrained and exceptions still running: two single-threaded timing audits (func and shift at SS) had taken 55 minutes of processor time each and not finished. Those four checks have no result from this run.
 

@@ -6,9 +6,9 @@ of ``runs/pdn_rework.rst``. Four problems were met on the way to a clean route.
 
 The first global route stopped::
 
-    [WARNING GRT-1285] 534 nets must cross the edge of the area from (0.0, 172.7) to (5.1, 290.1) um,
+    (a message of the router, kept in the tool layer's log excerpts)
     but at these settings the router counts 342 tracks across it, so the route can't finish.
-    [ERROR GRT-0116] Global routing finished with congestion.
+    (a message of the router, kept in the tool layer's log excerpts)
 
 The nets were the far streams: the placer had put their buffers in the side strips (4,341 cells in the
 west strip), and the router ran the streams down the strips instead of over the north partition. The
@@ -58,7 +58,7 @@ so that run was stopped and the buffers went back to ``BUFx12f``.
      - global route, stopped
      -
      -
-     - GRT-0116
+     - the router's congestion stop
      -
    * - first cut's lower grid, stream buffers held
      - global route

@@ -103,6 +103,10 @@ foreach level {wdma_channel wdma} {
     continue
   }
 
+  # a level that stops short of its final database
+  set reached [file exists $reports/9_final_summary.txt]
+  judge $level $stage route $stage [expr {!$reached}] "reached $stage"
+
   # global route overflow and router violations, once those stages have run
   set congestion [glob -nocomplain $reports/*_groute_congestion.rpt]
   if {[llength $congestion]} {

@@ -305,6 +305,15 @@ if {[llength $partitions]} {
     set prefix [$inst getName]
     set share [expr {[dict get $virus_mw $prefix] / $map_mw}]
     dict unset virus_mw $prefix
+    # Nets that the flow holds under dont_touch stop the partition's removal (ODB-0372). This session
+    # writes no layout, so the hold is lifted here.
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+      }
+    }
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     dict for {key tile} $tile_of {
       lassign $tile tile_master x0 y0 x1 y1
