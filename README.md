@@ -4,7 +4,7 @@ Dunnage-WDMA is the four-channel write-back tensor DMA of one compute cluster in
 
 ![Routed top level](doc/wdma_layout.png)
 
-**Status: not signed off.** Both levels are synthesized, placed, clock-tree built, routed with no router violation and streamed to GDS at full size. The sign-off command has run on the sources of both levels and on the partition's layout for its logic and timing checks; its whole run at both levels, and the decks, are the next work. Figures below are from the commit that carries this README, runs named as in [runs/runs.rst](runs/runs.rst).
+**Status: not signed off.** Both levels have been synthesized, placed, clock-tree built, routed with no router violation and streamed to GDS at full size (runs `final` and `top-route-6`). The repository does not yet reproduce that result from an empty build: the partition then routes with 19 to 47 router violations, and against its new views the top's global route stops on the far streams, so CI judges the top at the last stage it reaches. The sign-off command has run on the sources of both levels and on the partition's layout for logic and timing; its whole run at both levels, and the decks, are the next work. The layout figures below come from runs `final` (partition) and `top-route-6` (top), made from the sources of commit 318877a, before the reset constraints changed; the other figures are from this commit's sources. Runs are named as in [runs/runs.rst](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -17,16 +17,16 @@ Dunnage-WDMA is the four-channel write-back tensor DMA of one compute cluster in
 | static IR drop at 1.25 × virus power, from the bumps | ≤ 21 mV per rail; at virus power 1.9% top, 0.5% partition | partition 3.42 / 3.51 mV (limit 4.38) met; top 32.4 / 37.2 mV (limit 16.6) missed, vectorless estimate | [runs/pdn_rework.rst](runs/pdn_rework.rst) |
 | scan chains balanced | within 5% | 33 chains of 2,922 to 2,949 flops, 0.9% | floorplan check |
 | line rate at a round trip of `TRACKER_DEPTH` − 1 | ≥ 99.5% | 100% | bench `workload` |
-| router violations | 0 | 0 at both levels | flow `final` |
+| router violations | 0 | 0 at both levels in runs `final` and `top-route-6`; 19 to 47 in the partition from an empty build | flow `final`, `runs/reset_constraints.rst` |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; partition 19 of 30, 16 of 20 | sign-off mutants |
 
 Placed instances: 97,632 in each partition and 28,325 at the top, 418,853 in all (the estimate of 315,000 counted synthesized cells; synthesis gives 77,992 for the partition).
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the protocol models (`make model`), the RTL at full size, the testbench and reference model (every run passes), constraints for both levels and modes, synthesis, floorplan, power grid, scan, clock trees, routing and GDS at both levels, the partition's static IR drop, floorplan and scan targets, and equivalence of the synthesized netlists with the RTL.
+Closed: the specification (doc/), the protocol models (`make model`), the RTL at full size, the testbench and reference model (every run passes), constraints for both levels and modes, synthesis, floorplan, power grid, scan, clock trees, routing and GDS at both levels, the partition's static IR drop, floorplan and scan targets, and equivalence of each level's routed netlist with the RTL.
 
-Open, each in `signoff/pending` with its figure: the top's IR drop (the bump pitch sets the floor), the top's setup at one stream endpoint and flat timing across the hierarchy, the global route's congestion before detailed routing, the partition's mutants, and the sign-off command's whole runs (crossings, electrical port buffers, shift-mode hold, decks) at both levels. The review findings left open are listed in doc/design_review.rst. RTL freeze has not been declared.
+Open, each in `signoff/pending` with its figure: a routed top from an empty build (global route stops on the far streams) and the partition's router violations from an empty build, the top's IR drop (the bump pitch sets the floor), the top's setup on the far streams and flat timing across the hierarchy, the global route's congestion before detailed routing, the partition's mutants, and the sign-off command's whole runs at both levels, where crossings (the synthesized reset bypass takes the raw reset), port buffers, shift-mode hold and the decks are known or unknown misses. The review findings left open are listed in doc/design_review.rst. RTL freeze has not been declared.
 
 ## Building and testing
 
@@ -34,7 +34,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design description, testbench, mutants) on both levels beside the layout, builds both levels from synthesis to GDS, then runs the sign-off command's early checks on each placed level, the project's floorplan and scan check, the flow's slack gate, equivalence of each final netlist with the RTL, and the four-state reset check.
+It runs the sign-off command's function checks (lock, design description, testbench, mutants) on both levels beside the layout, builds both levels from synthesis to GDS, then runs the sign-off command's early checks on each placed level, the project's floorplan and scan check, the flow's slack gate, equivalence of each level's last netlist with the RTL, and the four-state reset check.
 
 Other targets: `make model` (the protocol models, outside CI), `make signoff` (every level rebuilt, the sign-off command's whole run and the project's own checks), `make handoff` (GDS, LEF, Liberty, netlists, parasitics and SDC under `build/handoff/`), `make flat`, `make ir`, `make xcheck`, `make scanshift`, `make picture`.
 
