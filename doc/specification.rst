@@ -102,4 +102,4 @@ Every macro, clock gate and synchronizer is instantiated through a wrapper of it
 Test
 ----
 
-The design has full scan with the kit's SDFH flops, which have only an inverted output, so chains invert. Every register but the reset and data synchronizers is a scan flop. Clock gates (``ICGx1``) take ``scan_en`` on their test enable. Each partition has eight chains and the top two, stitched by location after the first global placement and balanced to within 5% of each other across both levels. ``scan_out`` is low while ``scan_en`` is 0.
+The design has full scan with the kit's SDFH flops, which have only an inverted output, so chains invert. Every register but the reset and data synchronizers is a scan flop. Clock gates (``ICGx1``) take ``scan_en`` on their test enable. Each partition has eight chains and the top one, stitched by location after the first global placement and balanced to within 5% of each other across both levels. ``scan_out`` is low while ``scan_en`` is 0.

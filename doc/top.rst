@@ -245,7 +245,7 @@ Every signal between a top unit and a partition runs from a register to a regist
      - to the partition
      - the sequencer's output register
 
-The stream and AXI ports of the top connect straight to the partitions, which register them at their pins, and ``ring_out_valid`` and ``ring_out_data`` come from ``u_channel3``. Channel k takes ``scan_in[8k+7:8k]`` and drives ``scan_out[8k+7:8k]``. The top's own chains use ``scan_in[33:32]`` and ``scan_out[33:32]``, which are tied low until the chains are stitched.
+The stream and AXI ports of the top connect straight to the partitions, which register them at their pins, and ``ring_out_valid`` and ``ring_out_data`` come from ``u_channel3``. Channel k takes ``scan_in[8k+7:8k]`` and drives ``scan_out[8k+7:8k]``. The top's own chain uses ``scan_in[32]`` and ``scan_out[32]``, which is tied low until the chain is stitched.
 
 The command and IOMMU links are registered at the top's pins: ``cmd_data``, ``iommu_resp_tag``, ``iommu_resp_ppn`` and ``iommu_resp_fault`` go only into registers, and ``cmd_ready``, ``iommu_req_*`` and ``iommu_resp_ready`` come from registers. ``cmd_valid`` and ``iommu_resp_valid`` also load the ready registers, and ``iommu_req_ready`` enables the IOMMU request register, because each completes a handshake in the cycle in which it is high.
 
