@@ -45,7 +45,8 @@ ci-layout:
 	  status=0; \
 	  $(MAKE) --no-print-directory early || status=1; \
 	  $(MAKE) --no-print-directory check-wdma_channel || status=1; \
-	  $(MAKE) --no-print-directory check-wdma CHECK_STAGE=$$stage || status=1; \
+	  LEVEL=wdma BUILD=$(BUILD) STAGE=$$stage $(ROUTER) -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/wdma/check_floorplan.txt.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO)' $(BUILD)/wdma/check_floorplan.txt.log; \
 	  tclsh scripts/flow_gate.tcl $(BUILD) signoff/pending || status=1; \
 	  $(MAKE) --no-print-directory equivalence-wdma_channel || status=1; \
 	  $(MAKE) --no-print-directory equivalence-wdma EQ_NETLIST=$$netlist || status=1; \

@@ -405,7 +405,11 @@ close $handle
 # balance within the level, and across the levels at the top
 set all $lengths
 if {$level eq "wdma"} {
-  set partition_file [file dirname $build]/wdma_channel/scan_chains_$stage.txt
+  # the partition's chains are those of its final database, whatever stage the top has reached
+  set partition_file [file dirname $build]/wdma_channel/scan_chains_9_final.txt
+  if {![file exists $partition_file]} {
+    set partition_file [file dirname $build]/wdma_channel/scan_chains_$stage.txt
+  }
   if {[file exists $partition_file]} {
     set handle [open $partition_file]
     set partition_lengths [string trim [read $handle]]
