@@ -415,3 +415,26 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      -
      -
      - placed against the final partition's views for the early run; global route stops as in scratch-1 to 6
+   * - ci-empty-1
+     - wdma_channel
+     - final
+     - +10.3
+     - 0
+     - +3.8 FF
+     - 2,360 congested cells
+     - 19
+     -
+     -
+     - CI's build from an empty folder at commit 0ca82ee, 5 min 36 s to GDS; equivalence of final.v with the RTL passes
+   * - ci-empty-1
+     - wdma
+     - clock tree; global route stopped
+     - −131.0 (after the tree)
+     -
+     - +5.0 FF
+     - 66 congested cells
+     -
+     -
+     -
+     - against the new partition views the far streams miss and global route stops near (257, 120) um; equivalence of 5_dplace.v with the RTL passes
+
