@@ -1291,7 +1291,7 @@ module wdma_tb;
     return (va & VA_MASK) >> PAGE_OFFSET_W;
   endfunction
 
-  // run helpers
+  // shared tasks of the runs
   int asid_writes_left;
 
   task automatic set_asids(int values [CHANNELS]);
