@@ -34,7 +34,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design description, testbench, mutants) on both levels beside the layout, builds both levels from synthesis to GDS, then runs the sign-off command's early checks on each placed level, the project's floorplan and scan check, the flow's slack gate, equivalence of each level's last netlist with the RTL, and the four-state reset check.
+It runs the sign-off command's function checks (lock, design description, testbench, mutants) on both levels beside the layout, builds both levels from synthesis to GDS, then runs the sign-off command's early checks on each placed level, the project's floorplan and scan check, the flow's slack gate, equivalence of each level's last netlist with the RTL, and the four-state reset check. From an empty folder it took 14 minutes on this machine (commit e5ca36e), and it passes with the misses that `signoff/pending` lists.
 
 Other targets: `make model` (the protocol models, outside CI), `make signoff` (every level rebuilt, the sign-off command's whole run and the project's own checks), `make handoff` (GDS, LEF, Liberty, netlists, parasitics and SDC under `build/handoff/`), `make flat`, `make ir`, `make xcheck`, `make scanshift`, `make picture`.
 
