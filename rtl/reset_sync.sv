@@ -19,7 +19,14 @@ module reset_sync (
     end
   end
 
-  // the tester drives the reset directly in test mode
-  assign rst_n_out = test_mode ? rst_n_in : second_stage_q;
+  // The tester drives the reset directly in test mode. The bypass is a kit cell, so that synthesis
+  // cannot fold the raw reset into the registers' logic past test_mode. The synchronized reset is low
+  // whenever the raw one is, so an OR serves as the select.
+  AO21x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B  (second_stage_q),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -46,6 +46,34 @@ in reach (15 ps short) but gave the gate the redundant term each time.
      - the synchronizers and the gate
      - 3.2 to 3.4 ns short, FLOW-042
 
-None of these passes the check without relaxing synthesis, so the synthesis script is unchanged and the
-crossing check still fails on the resets. The bypass needs a gate without the redundant term, which
-synthesis does not offer here.
+None of these passes the check without relaxing synthesis. The bypass needs a gate without the
+redundant term, which synthesis does not offer here.
+
+The bypass is now an ``AO21x1_ASAP7_75t_R`` instantiated in the synchronizer, with ``test_mode`` and the
+raw reset on the AND inputs and the synchronized reset on the OR input. The synchronized reset is low
+whenever the raw one is, so the cell gives the same output as the select in every state that the
+flops can reach, and holding ``test_mode`` at 0 blocks the raw reset at the cell. Synthesis buffers the
+cell's output like any other net, and its estimate is within reach of the clock again.
+
+.. list-table:: Partition synthesis and crossings, before and after
+   :header-rows: 1
+
+   * - bypass
+     - cells
+     - area (um2)
+     - estimate
+     - crossings (sign-off, routed layout)
+   * - select in the RTL
+     - 77,992
+     - 15,393
+     - 56 ps short
+     - 3,316 unlisted
+   * - kit cell
+     - 86,365
+     - 15,873
+     - 41 ps short
+     - pass, 7 of 7 items
+
+The cell count grew by 8,373, nearly all inverters after flops (``INVx1``, 6,500 more), since synthesis
+can no longer fold the flops' inverted outputs into the reset gates that the select was merged into.
+The crossing check ran on the routed partition of the same sources (``signoff run --only crossings``).
