@@ -74,11 +74,19 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$ring -min 0 [concat $ring_inputs [get_ports ring_rst_n]]
   set_output_delay {*}$ring -max 4100 $ring_outputs
   set_output_delay {*}$ring -min 0 $ring_outputs
+
+  # The tester holds both resets high while it shifts, so they have no hold or removal check here.
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+  # The synchronizers are left out of the chains and nothing captures their state during shift, so
+  # the crossings into their first stages have no hold check, as in functional operation. The
+  # chains' own crossings pass lockup latches and stay timed.
+  set_false_path -hold -to [get_pins -hierarchical {*u_sync_*.first_stage_q*/D}]
 } else {
-  # compute stream: the top's 330 ps and 100 ps of its wire over the north partition
-  set_input_delay {*}$core -max 430 $stream_inputs
+  # compute stream: the top's 330 ps, 100 ps of its wire over the north partition and 50 ps of derates
+  # on the clock paths that the levels do not share
+  set_input_delay {*}$core -max 480 $stream_inputs
   set_input_delay {*}$core -min 0 $stream_inputs
-  set_output_delay {*}$core -max 430 $stream_outputs
+  set_output_delay {*}$core -max 480 $stream_outputs
   set_output_delay {*}$core -min 0 $stream_outputs
 
   # fabric write port: the top's 375 ps and 45 ps of its edge strip
@@ -122,6 +130,7 @@ if {$sdc_mode eq "shift"} {
   set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
   # held data is stable for two destination cycles, so the crossings have no hold check
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-  # nor the crossings from ring to core
-  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+  # nor the crossings from ring to core; a ring register that ends a scan chain keeps the hold check
+  # to scan_out, which the layout repairs for shift
+  set_false_path -hold -from [get_clocks ring_clk] -to [all_registers -clock clk]
 }

@@ -254,8 +254,9 @@ top's path to it fit one cycle together. Wires are taken at the platform's value
      - partition budget
    * - ``stream_*``
      - 330 ps
-     - 100 ps: port buffer, 180 um of M7 over the north partition cut by one repeater in the channel
-     - 430 ps
+     - 100 ps: port buffer and 170 um of M7 over the north partition, and 50 ps of derates on the
+       unshared clock paths (below)
+     - 480 ps
    * - ``axi_*``
      - 375 ps
      - 45 ps: port buffer and 5 um of strip

@@ -44,8 +44,8 @@ reason = "every write is a single 64-byte INCR beat, so these AXI fields are fix
 [[timing.port]]
 name = ["stream*"]
 modes = ["func"]
-input_ns = [0.0, 0.430]
-output_ns = [0.0, 0.430]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["axi*"]
