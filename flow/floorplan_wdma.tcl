@@ -34,12 +34,97 @@ set south_y $edge_strip
 set north_y [expr {ceil(($south_y + $partition_height + $channel_height) / $row_height) * $row_height}]
 set spine_left [expr {$west_x + $partition_width}]
 set spine_right $east_x
+proc place_partitions {rows} {
+  global partitions west_x east_x south_y north_y
+  dict for {name place} $partitions {
+    lassign $place quadrant orientation
+    if {[string index $quadrant 0] ni $rows} continue
+    set x [expr {[string index $quadrant 1] eq "W" ? $west_x : $east_x}]
+    set y [expr {[string index $quadrant 0] eq "S" ? $south_y : $north_y}]
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+  }
+}
+place_partitions {S N}
+
+# Where a partition covers only a sliver of one of the global router's gcells along its north or south
+# edge, that gcell loses its lower layers, and the streams that pass the edge on M7 or reach its pins
+# found too few ways (61 and 102 edges short of tracks). Each row of partitions therefore moves north,
+# as the macro placer snaps it, until it covers either nothing or a fair part of each gcell it cuts.
+proc sliver_free {name} {
+  global router_gcell router_gcell_sliver
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set below [expr {$router_gcell - fmod([microns [$box yMin]], $router_gcell)}]
+  set above [expr {fmod([microns [$box yMax]], $router_gcell)}]
+  expr {($below >= $router_gcell_sliver || $below > $router_gcell - 0.001)
+    && ($above >= $router_gcell_sliver || $above < 0.001)}
+}
+while {![sliver_free u_channel2]} {
+  set south_y [expr {$south_y + 0.048}]
+  place_partitions {S}
+}
+set south_top [microns [[[$block findInst u_channel2] getBBox] yMax]]
+set north_y [expr {max($north_y, ceil(($south_top + $channel_height) / $row_height) * $row_height)}]
+place_partitions {N}
+while {![sliver_free u_channel0]} {
+  set north_y [expr {$north_y + 0.048}]
+  place_partitions {N}
+}
+set north_inst [$block findInst u_channel0]
+set north_edge [microns [[$north_inst getBBox] yMin]]
+set channel [expr {$north_edge - [microns [[[$block findInst u_channel2] getBBox] yMax]]}]
+if {$channel > $channel_limit} {
+  error [format "channel of %.2f um between the partitions, above the limit of %.1f um" $channel $channel_limit]
+}
+puts [format "channel between the partitions %.2f um, north partitions at y %.3f um" $channel $north_edge]
+
+# A mirrored partition's fabric pins on M6 must still have an M7 track over them, as the unmirrored
+# ones have. Where the mirror left the tracks at the pins' ends, the router broke spacing at every pin
+# (87 violations). The east pair therefore moves west by whole M5 pitches, which keep the stream pins
+# on their tracks, until an M7 track crosses the fabric pins near their middle.
+proc track_grid {layer} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  lrange [$grid getGridPatternX 0] 0 2
+}
+lassign [track_grid M7] m7_origin m7_count m7_pitch
+lassign [track_grid M5] m5_origin m5_count m5_pitch
+set pin_box ""
+foreach mterm [$partition_master getMTerms] {
+  if {![string match axi_* [$mterm getName]]} continue
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    set pin_box $box
+    break
+  }
+}
+if {$pin_box eq ""} {
+  error "no fabric pin of $partition_master on M6"
+}
+set pin_middle [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+set via_room [expr {([$pin_box xMax] - [$pin_box xMin]) / 2.0 - $m7_pitch / 4.0}]
 dict for {name place} $partitions {
-  lassign $place quadrant orientation
-  set x [expr {[string index $quadrant 1] eq "W" ? $west_x : $east_x}]
-  set y [expr {[string index $quadrant 0] eq "S" ? $south_y : $north_y}]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-  [$block findInst $name] setPlacementStatus FIRM
+  if {[lindex $place 1] ne "MY"} continue
+  set inst [$block findInst $name]
+  set east_edge [[$inst getBBox] xMax]
+  set shift ""
+  for {set step 0} {$step < 4} {incr step} {
+    set middle [expr {$east_edge - $step * $m5_pitch - $pin_middle}]
+    set offset [expr {fmod($middle - $m7_origin, $m7_pitch)}]
+    if {min($offset, $m7_pitch - $offset) <= $via_room} {
+      set shift [expr {$step * $m5_pitch}]
+      break
+    }
+  }
+  if {$shift eq ""} {
+    error "$name: no position within four M5 pitches puts an M7 track over its fabric pins"
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$inst_x - $shift}] $inst_y
+  $inst setPlacementStatus FIRM
+  puts [format "%s: %.3f um west, so that an M7 track crosses its fabric pins" $name [microns $shift]]
 }
 
 # monitor keep-out: no cells, and no wires on M1 to M7
@@ -76,7 +161,10 @@ foreach layer $keepout_layers {
 }
 
 # translation cache: stacked north of the keep-out, pins east toward the IOMMU link
+# The gaps below and between the macros have tracks only on the upper layers, and cells placed there
+# overflowed the global route, so they take no cells.
 set y [expr {$keepout_height + $macro_gap + $macro_halo}]
+set gap_bottom $keepout_height
 foreach name $cache_macros {
   set inst [$block findInst $name]
   set width [microns [[$inst getMaster] getWidth]]
@@ -84,6 +172,10 @@ foreach name $cache_macros {
   set cache_x [expr {$centre + $cache_offset_x - $width / 2}]
   place_macro -macro_name $name -location [list $cache_x $y] -orientation MY
   $inst setPlacementStatus FIRM
+  set gap [list $cache_x $gap_bottom [expr {$cache_x + $width}] $y]
+  create_blockage -region $gap
+  cut_rows $block $gap
+  set gap_bottom [expr {$y + $height}]
   set y [expr {$y + $height + $macro_gap}]
 }
 
@@ -115,6 +207,11 @@ foreach index [lsort -integer [dict keys $queue]] {
   place_macro -macro_name [$inst getName] -location [list $queue_x $y] -orientation R0
   $inst setPlacementStatus FIRM
   set y [expr {$y + [microns [$queue_master getHeight]] + $macro_gap}]
+  if {$index != [lindex [lsort -integer [dict keys $queue]] end]} {
+    set gap [list $queue_x [expr {$y - $macro_gap}] [expr {$queue_x + [microns [$queue_master getWidth]]}] $y]
+    create_blockage -region $gap
+    cut_rows $block $gap
+  }
 }
 
 # pins that continue a partition pin: streams straight north, fabric ports straight out

@@ -5,6 +5,9 @@ set reports $build/reports
 file mkdir $reports
 
 set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-[lindex [split $signal_layers -] 1] $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $reports/7_groute_congestion.rpt -verbose
 
 # repair on the routed estimate, then the touched nets are routed again

@@ -78,8 +78,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# partitions: their M6 straps are their supply pins, reached from M7
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {wdma_channel}
+# Partitions: their M6 straps are their supply pins, reached from M7. The grid spans the pins alone,
+# since over the whole outline it cut vias again into the strip's M6 straps beside a partition.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {wdma_channel} -grid_over_pg_pins
 add_pdn_stripe -grid partitions -layer M7 {*}$m7_strap
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid partitions -layers {M7 M8}

@@ -12,6 +12,9 @@ set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG* *xp33_ASAP7_75t_*}
 set partitions {u_channel0 {NW R0} u_channel1 {NE MY} u_channel2 {SW R0} u_channel3 {SE MY}}
 set spine_width 70.0
 set channel_height 10.0
+set channel_limit 12.0
+set router_gcell 0.57
+set router_gcell_sliver 0.2
 set edge_strip 5.0
 set core_margin 0.54
 set tap_distance 20
@@ -86,6 +89,9 @@ set hold_margin 5
 
 # global and detailed routing
 set route_adjustment 0.25
+# The far streams cross the north partitions on M7 alone, in straight runs with no via, at up to
+# three nets a gcell beside the straps, so M7 keeps a smaller reserve.
+set route_layer_adjustments {M7 0.10}
 set route_setup_margin 5
 set route_threads 6
 set route_time_limit 2700

@@ -59,6 +59,7 @@ set place_pad 0
 # repair
 set setup_margin 0
 set max_utilization 85
+set port_buffer BUFx4_ASAP7_75t_SL
 
 # clock tree
 set clock_estimate_layer M5
@@ -74,6 +75,7 @@ set hold_margin 5
 
 # global and detailed routing
 set route_adjustment 0.25
+set route_layer_adjustments {}
 set route_setup_margin 5
 set route_threads 6
 set route_time_limit 2700
