@@ -128,9 +128,11 @@ if {$sdc_mode eq "shift"} {
   set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
   # the same bound for the crossings from ring to core
   set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-  # held data is stable for two destination cycles, so the crossings have no hold check
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-  # nor the crossings from ring to core; a ring register that ends a scan chain keeps the hold check
-  # to scan_out, which the layout repairs for shift
-  set_false_path -hold -from [get_clocks ring_clk] -to [all_registers -clock clk]
+  # Held data is stable for two destination cycles, so the crossings have no hold check. The layout
+  # still repairs their hold as for shift, where both clocks come in one phase.
+  if {![info exists sdc_flow] || !$sdc_flow} {
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    # nor the crossings from ring to core
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+  }
 }
