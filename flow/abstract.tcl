@@ -25,6 +25,11 @@ if {$stage in {8_droute 9_final}} {
 set views $build/views
 file mkdir $views
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+# The view gives the latest register's clock latency, but the top balances its own registers against
+# the partition's mean, so that is written beside the view.
+set handle [open $views/${level}_${corner}_clock.txt w]
+puts $handle [format "clk %.2f" [mean_clock_arrival clk]]
+close $handle
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

@@ -1,6 +1,7 @@
 # The partitions' registers see the clock their insertion delay after their pins, so the top's registers
 # must share that mean arrival: a chain ahead of the later of the two branches takes up the difference.
-# The insertion delay is the slow view's table of the clock pin, read at the edge that the taps give.
+# The insertion delay is the slow view's table of the clock pin, read at the edge that the taps give and
+# moved to the partition's mean register latency.
 set view [file dirname $build]/wdma_channel/views/wdma_channel_SS.lib
 set handle [open $view]
 set text [read $handle]
@@ -17,14 +18,21 @@ if {![regexp $template_pattern $text -> slews]} {
 set slews [split $slews ,]
 set values [split $values ,]
 
+# the partition's mean register latency, at the view's first input slew
+set handle [open [file rootname $view]_clock.txt]
+if {![regexp "$trunk_clock (\[0-9.\]+)" [read $handle] -> register_mean]} {
+  error "no mean register latency of $trunk_clock beside $view"
+}
+close $handle
+
 proc insertion_at {slew} {
-  global slews values
+  global slews values register_mean
   for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
   set s0 [lindex $slews [expr {$i - 1}]]
   set s1 [lindex $slews $i]
   set v0 [lindex $values [expr {$i - 1}]]
   set v1 [lindex $values $i]
-  expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}
+  expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0) - [lindex $values 0] + $register_mean}
 }
 
 proc clock_arrival {pin} {

@@ -72,7 +72,7 @@ $(BUILD)/%/9_final.odb: $(STAMPS)/9_final $(BUILD)/%/8_droute.odb
 # slow view and laid out with all of them.
 $(BUILD)/wdma/stamps/synth: $(VIEWS)/wdma_channel_SS.lib
 $(BUILD)/wdma/stamps/1_floorplan: flow/stream_repeaters.tcl $(VIEWS)/wdma_channel.lef $(foreach corner,$(CORNERS),$(VIEWS)/wdma_channel_$(corner).lib)
-$(BUILD)/wdma/stamps/6_cts: flow/clock_trunk.tcl flow/clock_balance.tcl
+$(BUILD)/wdma/stamps/6_cts: flow/clock_trunk.tcl flow/clock_balance.tcl $(VIEWS)/wdma_channel_SS_clock.txt
 
 # layout stream: the cells' own layouts, and at the top the partition's; memories stay empty
 PYTHON ?= python3
@@ -108,7 +108,7 @@ $(VIEWS)/wdma_channel_%.lib: $(BUILD)/wdma_channel/stamps/views_% $(BUILD)/wdma_
 	mkdir -p $(VIEWS)
 	$(call router_stage,wdma_channel,flow/abstract.tcl,views_$*,CORNER=$* STAGE=$(PARTITION_VIEW_STAGE))
 
-$(VIEWS)/wdma_channel.lef: $(VIEWS)/wdma_channel_SS.lib
+$(VIEWS)/wdma_channel.lef $(VIEWS)/wdma_channel_SS_clock.txt: $(VIEWS)/wdma_channel_SS.lib
 
 # floorplan and scan targets of a laid-out level
 # the specification's utilization counts the tree and the hold buffers, so the check reads the final layout
