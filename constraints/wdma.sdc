@@ -72,18 +72,26 @@ set link_outputs [get_ports -filter "direction == output" {cmd_* iommu_*}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 
+# the top's own registers, where the reset bounds end; the partitions bound the resets inside them
+set top_registers [lmap cell [all_registers] {
+  expr {[get_property $cell ref_name] eq "wdma_channel" ? [continue] : $cell}
+}]
+
 if {$sdc_mode eq "shift"} {
   # tester: 4 ns each way
-  set_input_delay {*}$core -max 4000 [concat $test_inputs $stream_inputs $axi_inputs $link_inputs [get_ports rst_n]]
-  set_input_delay {*}$core -min 0 [concat $test_inputs $stream_inputs $axi_inputs $link_inputs [get_ports rst_n]]
+  set_input_delay {*}$core -max 4000 [concat $test_inputs $stream_inputs $axi_inputs $link_inputs]
+  set_input_delay {*}$core -min 0 [concat $test_inputs $stream_inputs $axi_inputs $link_inputs]
   set_output_delay {*}$core -max 4000 [concat $test_outputs $stream_outputs $axi_outputs $link_outputs]
   set_output_delay {*}$core -min 0 [concat $test_outputs $stream_outputs $axi_outputs $link_outputs]
-  set_input_delay {*}$ring -max 4000 [concat $ring_inputs [get_ports ring_rst_n]]
-  set_input_delay {*}$ring -min 0 [concat $ring_inputs [get_ports ring_rst_n]]
+  set_input_delay {*}$ring -max 4000 $ring_inputs
+  set_input_delay {*}$ring -min 0 $ring_inputs
   set_output_delay {*}$ring -max 4000 $ring_outputs
   set_output_delay {*}$ring -min 0 $ring_outputs
 
-  # The tester holds both resets high while it shifts, so they have no hold or removal check here.
+  # The tester holds both resets high while it shifts, so they have no hold or removal check here, and
+  # as in functional operation only their wires are bounded, from the port's own edge: the tester's 4 ns.
+  set_max_delay 4000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] \
+    -to [concat $top_registers [get_pins u_channel*/rst_n] [get_pins u_channel*/ring_rst_n]]
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
   # The synchronizers are left out of the chains and nothing captures their state during shift, so
   # the crossings into their first stages have no hold check, as in functional operation. The
@@ -123,9 +131,6 @@ if {$sdc_mode eq "shift"} {
   # The resets assert asynchronously and are released through the reset synchronizers, so they have no
   # input delay and only their wires are bounded, from the port's own edge. The bounds end at the top's
   # registers and the partitions' pins, since the partitions bound the resets inside them.
-  set top_registers [lmap cell [all_registers] {
-    expr {[get_property $cell ref_name] eq "wdma_channel" ? [continue] : $cell}
-  }]
   # rst_n: one core period
   set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n] -to [concat $top_registers [get_pins u_channel*/rst_n]]
   # ring_rst_n: one core period beyond its ring budget

@@ -66,16 +66,19 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 
 if {$sdc_mode eq "shift"} {
   # tester: 4 ns each way, and 0.1 ns for the top's wire
-  set_input_delay {*}$core -max 4100 [concat $test_inputs $stream_inputs $axi_inputs $spine_inputs [get_ports rst_n]]
-  set_input_delay {*}$core -min 0 [concat $test_inputs $stream_inputs $axi_inputs $spine_inputs [get_ports rst_n]]
+  set_input_delay {*}$core -max 4100 [concat $test_inputs $stream_inputs $axi_inputs $spine_inputs]
+  set_input_delay {*}$core -min 0 [concat $test_inputs $stream_inputs $axi_inputs $spine_inputs]
   set_output_delay {*}$core -max 4100 [concat $test_outputs $stream_outputs $axi_outputs $spine_outputs]
   set_output_delay {*}$core -min 0 [concat $test_outputs $stream_outputs $axi_outputs $spine_outputs]
-  set_input_delay {*}$ring -max 4100 [concat $ring_inputs [get_ports ring_rst_n]]
-  set_input_delay {*}$ring -min 0 [concat $ring_inputs [get_ports ring_rst_n]]
+  set_input_delay {*}$ring -max 4100 $ring_inputs
+  set_input_delay {*}$ring -min 0 $ring_inputs
   set_output_delay {*}$ring -max 4100 $ring_outputs
   set_output_delay {*}$ring -min 0 $ring_outputs
 
-  # The tester holds both resets high while it shifts, so they have no hold or removal check here.
+  # The tester holds both resets high while it shifts, so they have no hold or removal check here, and
+  # as in functional operation only their wires are bounded, from the port's own edge: the tester's
+  # 4 ns and 0.1 ns for the top's wire.
+  set_max_delay 4100 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
   # The synchronizers are left out of the chains and nothing captures their state during shift, so
   # the crossings into their first stages have no hold check, as in functional operation. The

@@ -70,8 +70,9 @@ set clock_max_sink_slew 60
 set memory_clock_pins {^[rw]?clk$}
 set repair_corners {SS FF}
 set cts_setup_margin 10
-# hold inside the block is a few ps worse in flat timing than alone
-set hold_margin 5
+# hold inside the block is a few ps worse in flat timing than alone, and at a margin of 5 the
+# stream inputs missed sign-off's fast-corner hold by 4.5 ps
+set hold_margin 20
 
 # global and detailed routing
 set route_adjustment 0.25
