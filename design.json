@@ -46,7 +46,8 @@
       "+test=flush +seed=1",
       "+test=sets +seed=1",
       "+test=core_reset +seed=1",
-      "+test=ring_reset +seed=1"
+      "+test=ring_reset +seed=1",
+      "+test=clock_ratio +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

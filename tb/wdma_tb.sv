@@ -9,6 +9,7 @@ module wdma_tb;
   localparam int COMMIT_BOUND = 12;
   localparam int READY_EDGES = 4;
   localparam longint RING_GAP = 16;
+  localparam real CLOCK_RATIO_PERIOD_NS = 2.9;
 
   // run selection
   string test_name;
@@ -227,7 +228,9 @@ module wdma_tb;
 
   // clocks
   initial begin
+    string name;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
+    if ($value$plusargs("test=%s", name) && name == "clock_ratio") period_ns = CLOCK_RATIO_PERIOD_NS;
     forever begin
       #(period_ns / 2.0) clk = 1'b1;
       #(period_ns / 2.0) clk = 1'b0;
@@ -308,8 +311,9 @@ module wdma_tb;
     string high_in_reset;
     if (model != null) begin
       rule(scan_out === '0, "scan_out is not low while scan_en is 0");
-      // the core domain is in reset from the fall of rst_n to the second clk edge after it rises
-      if (!rst_n || core_high_edges <= 1) begin
+      // the core domain is in reset from the fall of rst_n to the second clk edge after it rises,
+      // or to the first with test_mode at 1, which bypasses the synchronizers
+      if (!rst_n || core_high_edges <= (test_mode ? 0 : 1)) begin
         high_in_reset = "";
         if (cmd_ready !== 1'b0) high_in_reset = {high_in_reset, " cmd_ready"};
         if (iommu_req_valid !== 1'b0) high_in_reset = {high_in_reset, " iommu_req_valid"};
@@ -328,6 +332,12 @@ module wdma_tb;
         for (int c = 0; c < CHANNELS; c++)
           if (descriptors_taken[c] == 0)
             rule(stream_ready[c] !== 1'b1, $sformatf("stream%0d_ready high before any descriptor of the channel was taken", c));
+      end
+      if (rst_n && test_mode && core_high_edges == 1) begin
+        rule(cmd_ready === 1'b1 && iommu_resp_ready === 1'b1,
+             "cmd_ready or iommu_resp_ready not high at the second clk edge after rst_n rose with test_mode at 1");
+        for (int c = 0; c < CHANNELS; c++)
+          rule(axi_bready[c] === 1'b1, $sformatf("axi%0d_bready not high at the second clk edge after rst_n rose with test_mode at 1", c));
       end
       if (rst_n && core_high_edges == READY_EDGES) begin
         rule(cmd_ready === 1'b1, "cmd_ready not high by the fourth clk edge after rst_n rose");
@@ -526,6 +536,8 @@ module wdma_tb;
   longint commit_hold_cycle [CHANNELS];
   int commit_holds [CHANNELS];
   longint resume_cycle [CHANNELS];
+  bit resume_writing [CHANNELS];
+  longint resume_landed [CHANNELS];
   longint stop_since [CHANNELS];
   longint stop_pages [CHANNELS][$];
   longint stop_lines [CHANNELS][$];
@@ -774,8 +786,13 @@ module wdma_tb;
                 $display("trace %0d: IOMMU answers page %h for channel %0d%s", cycle, iommu_pending[k].key & ((64'd1 << VPN_W) - 1),
                          iommu_pending[k].channel, iommu_pending[k].fault ? " with a fault" : "");
               if (iommu_pending[k].fault && iommu_pending[k].channel >= 0) begin
-                blocked_page[iommu_pending[k].key] = cycle;
-                blocked_channel[iommu_pending[k].key] = iommu_pending[k].channel;
+                // a fault answered before a resume has run its course is covered by that resume
+                if (!resume_writing[iommu_pending[k].channel] &&
+                    cycle > resume_landed[iommu_pending[k].channel] + round_trip_max[iommu_pending[k].channel]
+                            + commit_delay[iommu_pending[k].channel] + 160) begin
+                  blocked_page[iommu_pending[k].key] = cycle;
+                  blocked_channel[iommu_pending[k].key] = iommu_pending[k].channel;
+                end
                 stop_pages[iommu_pending[k].channel].push_back(iommu_pending[k].key & ((64'd1 << VPN_W) - 1));
                 if (stop_since[iommu_pending[k].channel] < 0) stop_since[iommu_pending[k].channel] = cycle;
                 fault_cycle[iommu_pending[k].channel] = cycle;
@@ -897,6 +914,7 @@ module wdma_tb;
     logic [31:0] data;
     longint sent;
     int tries;
+    bit acked;
   } ring_op_t;
 
   ring_op_t ring_pending[$];
@@ -921,12 +939,12 @@ module wdma_tb;
   int writes_in_core_reset = 0;
 
   function automatic bit core_register(ring_op_t op);
-    return op.write && ((op.hop == 0 && op.address == REG_FLUSH) ||
+    return op.write && !op.acked && ((op.hop == 0 && op.address == REG_FLUSH) ||
                         (op.hop >= 1 && op.hop <= CHANNELS && (op.address == REG_ASID || op.address == REG_COMMAND)));
   endfunction
 
   function automatic logic [RING_W-1:0] ring_frame(ring_op_t op);
-    return {1'b0, op.write, 3'(op.hop), 8'(op.address), op.data};
+    return {op.acked, op.write, 3'(op.hop), 8'(op.address), op.data};
   endfunction
 
   always @(posedge ring_clk) begin
@@ -969,7 +987,12 @@ module wdma_tb;
               fail($sformatf("ring write %h reached its node in ring cycle %0d, while the core was in reset (ring cycles %0d to %0d), and was acknowledged",
                              ring_frame(op), op.sent + 1 + op.hop, core_reset_ring_from, core_reset_ring_to));
           end
-          if (frame[RING_ACK_BIT] === 1'b1) begin
+          if (op.acked) begin
+            // a frame that entered with ack set passes every node unchanged
+            if (frame !== ring_frame(op))
+              fail($sformatf("ring frame sent with ack 1 came back changed: sent %h, returned %h", ring_frame(op), frame));
+            ring_result[op.id] = frame[31:0];
+          end else if (frame[RING_ACK_BIT] === 1'b1) begin
             if (op.hop > CHANNELS) fail($sformatf("ring frame with hop %0d, past the last node, was acknowledged: %h", op.hop, frame));
             if (frame[RING_HOP_LSB +: 3] !== 3'd0) fail($sformatf("acknowledged ring frame with hop %0d", frame[RING_HOP_LSB +: 3]));
             if (op.write && frame[31:0] !== op.data) fail("ring write returned with its data changed");
@@ -1025,7 +1048,8 @@ module wdma_tb;
     end
   end
 
-  task automatic ring_access(bit write, int hop, int address, logic [31:0] data, output logic [31:0] result);
+  task automatic ring_access(bit write, int hop, int address, logic [31:0] data, output logic [31:0] result,
+                             input bit acked = 0);
     ring_op_t op;
     op.id = ring_next_id++;
     op.write = write;
@@ -1034,6 +1058,7 @@ module wdma_tb;
     op.data = data;
     op.sent = 0;
     op.tries = 0;
+    op.acked = acked;
     ring_pending.push_back(op);
     while (!ring_result.exists(op.id)) @(posedge ring_clk);
     result = ring_result[op.id];
@@ -1050,6 +1075,7 @@ module wdma_tb;
     op.data = '0;
     op.sent = -1;
     op.tries = 0;
+    op.acked = 0;
     ring_pending.push_front(op);
     entered = -1;
     while (!ring_result.exists(op.id)) begin
@@ -1163,6 +1189,7 @@ module wdma_tb;
     longint keys[$];
     commit_hold[c] = 0;
     resume_cycle[c] = cycle;
+    resume_writing[c] = 1;
     stop_lines[c].delete();
     stop_pages[c].delete();
     stop_since[c] = -1;
@@ -1223,12 +1250,13 @@ module wdma_tb;
       accepted_while_stopped[c] = max2(accepted_while_stopped[c], stream_accepted[c] - fault_accepted[c]);
       model.fix_page(model.asid[c], va >> PAGE_OFFSET_W);
 
-      // a stop that no commit error caused still lets the oldest tile commit once it is fully acknowledged
+      // a stop that no commit error caused still lets the oldest tile write its commit once it is fully
+      // acknowledged; the fabric may hold the commit's response, so its AW handshake is what counts
       if (model.order[c].size() > 0) begin
         oldest = model.tiles[model.order[c][0]];
-        if (oldest.done && !model.commit_failed[c] && !stop_candidate(c, oldest.flag_line) &&
+        if (oldest.done && !oldest.commit_seen && !model.commit_failed[c] && !stop_candidate(c, oldest.flag_line) &&
             cycle - max2(oldest.done_cycle, model.commit_ok_cycle[c]) > 50)
-          fail($sformatf("channel %0d: stopped channel did not commit tile %0d, fully acknowledged since cycle %0d",
+          fail($sformatf("channel %0d: stopped channel did not write the commit of tile %0d, fully acknowledged since cycle %0d",
                          c, oldest.seq, max2(oldest.done_cycle, model.commit_ok_cycle[c])));
       end
       foreach (model.tiles[k])
@@ -1236,6 +1264,8 @@ module wdma_tb;
           commits_while_stopped[c]++;
       start_resume(c);
       ring_write(c + 1, REG_COMMAND, 32'd1);
+      resume_writing[c] = 0;
+      resume_landed[c] = cycle;
       if (trace_port == c) $display("trace %0d: channel %0d resumed", cycle, c);
       disturb_cycle[c] = cycle;
       fault_armed[c] = 1;
@@ -1451,6 +1481,8 @@ module wdma_tb;
       commit_hold[c] = 0;
       commit_holds[c] = 0;
       resume_cycle[c] = -100000;
+      resume_writing[c] = 0;
+      resume_landed[c] = -100000;
       flush_watched_commits[c] = 0;
       flush_watched_data[c] = 0;
       last_b_cycle[c] = -10;
@@ -1855,6 +1887,7 @@ module wdma_tb;
   // translation faults and resume, unequal tiles on the other channels
   task automatic run_faults();
     longint flag_page;
+    longint pages;
     logic [31:0] status;
     bit committed_meanwhile;
     bit flag_stop;
@@ -1908,6 +1941,8 @@ module wdma_tb;
       model.fix_pages(model.asid[2]);
       start_resume(2);
       ring_write(3, REG_COMMAND, 32'd1);
+      resume_writing[2] = 0;
+      resume_landed[2] = cycle;
       resumes[2]++;
     end
     wait_idle();
@@ -1924,6 +1959,28 @@ module wdma_tb;
     rule(accepted_while_stopped[2] >= 48, "channel 2: stopped taking beats soon after a fault although its buffer had room");
     rule(committed_meanwhile, "channel 1 committed no tile while channel 2 was stopped");
     rule(error_stops[2] == 0, "channel 2: STATUS.error set although no response failed");
+
+    // resumes that meet faulted beats in the lookup stages: the first page of each tile faults until
+    // the channel is resumed and the second faults once, so every later page is deferred and its
+    // beats keep arriving, slowly enough that the buffer still has room when the resume ends
+    for (int c = 0; c < CHANNELS; c++) begin
+      supervise[c] = 1;
+      stream_gap_pct[c] = 75;
+    end
+    resume_delay = 10;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        pages = region(c) + 64'h40_0000 + longint'(k) * 4 * 4096;
+        map_pages(c, pages, 3 * 4096);
+        model.set_faults(model.asid[c], vpn_of(pages), -1, 1);
+        model.set_faults(model.asid[c], vpn_of(pages + 4096), 1, 0);
+        send(c, make_descriptor(pages, 4096, 3, 4096, 1, 0, 1, 0, flag_va(c, 20 + k)));
+      end
+      wait_idle();
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      rule(fault_stops[c] >= 4 + ((c == 2) ? 5 : 0), $sformatf("channel %0d: %0d fault stops, expected one for each of the last four tiles",
+                                                               c, fault_stops[c]));
     finish_run();
   endtask
 
@@ -2098,6 +2155,27 @@ module wdma_tb;
     for (int c = 0; c < CHANNELS; c++)
       rule(flush_watched_commits[c] > 0, $sformatf("channel %0d had no commit write in flight when FLUSH was written", c));
     rule(flush_watched_requests > 0, "no IOMMU request was outstanding when FLUSH was written");
+
+    // every line misses the micro-TLB (20 pages in turn) and hits the shared cache, so the miss
+    // engines are busy at each flush; one page of a channel is remapped before each
+    iommu_latency_min = 4;
+    iommu_latency_max = 12;
+    for (int c = 0; c < CHANNELS; c++) begin
+      pages = region(c) + 64'h200_0000;
+      map_pages(c, pages, 20 * 4096);
+      send(c, make_descriptor(pages, 64, 20, 4096, 12, 64, 1, 0, flag_va(c, 16)));
+    end
+    for (int k = 0; k < 10; k++) begin
+      wait_cycles(80 + 11 * k);
+      model.remap(model.asid[k % CHANNELS], k % CHANNELS, vpn_of(region(k % CHANNELS) + 64'h200_0000 + (k % 20) * 4096), fresh_ppn());
+      read_flush_count(completed);
+      flush_active = 1;
+      ring_write(0, REG_FLUSH, 32'd1);
+      wait_flush(completed + 1);
+      flush_active = 0;
+      flush_end_cycle = cycle;
+    end
+    wait_idle();
     finish_run();
   endtask
 
@@ -2340,7 +2418,33 @@ module wdma_tb;
     wait_idle();
     reset_sweep();
     reset_remap();
+    test_mode_reset();
     finish_run();
+  endtask
+
+  // with test_mode at 1 the reset port replaces the synchronizer, so the core leaves reset at the first clk edge
+  task automatic test_mode_reset();
+    longint pages;
+    test_mode = 1'b1;
+    wait_cycles(4);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_reset_ring_from = ring_cycle;
+    core_reset_ring_to = -1;
+    model.core_reset();
+    repeat (20) @(posedge clk);
+    #(period_ns * 0.45);
+    rst_n = 1'b1;
+    core_reset_ring_to = ring_cycle;
+    wait_cycles(8);
+    default_asids();
+    for (int c = 0; c < CHANNELS; c++) begin
+      pages = region(c) + 64'h20_0000_0000;
+      map_pages(c, pages, 4 * 4096);
+      send(c, make_descriptor(pages, 4096, 4, 4096, 1, 0, 1, 0, flag_va(c, 40)));
+    end
+    wait_idle();
+    test_mode = 1'b0;
   endtask
 
   // the page table changes while the core is in reset, so every write after it must use the new pages
@@ -2413,6 +2517,7 @@ module wdma_tb;
     int at_release [CHANNELS];
     longint accepted_before;
     longint entered;
+    int completed;
     bit polling = 1;
     for (int c = 0; c < CHANNELS; c++) begin
       round_trip_min[c] = 20;
@@ -2438,6 +2543,21 @@ module wdma_tb;
     ring_write(0, REG_IDENT, 32'd0);
     ring_read(0, REG_IDENT, value);
     rule(value === IDENT_VALUE, "IDENT changed by a write");
+
+    // frames that enter with ack set are carried out by no node
+    read_flush_count(completed);
+    ring_access(1'b0, 0, REG_IDENT, 32'h1357_9BDF, value, 1'b1);
+    ring_access(1'b1, 0, REG_FLUSH, 32'd1, value, 1'b1);
+    ring_access(1'b1, 1, REG_ASID, 32'h0000_0FEE, value, 1'b1);
+    ring_access(1'b1, 3, REG_ASID, 32'h0000_0BEE, value, 1'b1);
+    wait_ring(RING_GAP + 4);
+    ring_read(1, REG_ASID, value);
+    rule(value[19:0] === 20'(asid_of(0)), $sformatf("channel 0: ASID reads %h after a write frame that entered with ack 1", value));
+    ring_read(3, REG_ASID, value);
+    rule(value[19:0] === 20'(asid_of(2)), $sformatf("channel 2: ASID reads %h after a write frame that entered with ack 1", value));
+    ring_read(0, REG_FLUSH_STATUS, value);
+    rule(value[0] === 1'b0 && int'(value[11:8]) == completed,
+         $sformatf("FLUSH_STATUS reads %h after a FLUSH frame that entered with ack 1, %0d flushes before", value, completed));
 
     // core writes to one node in consecutive ring cycles, so the later ones are refused and sent again
     fork
@@ -2487,6 +2607,45 @@ module wdma_tb;
            $sformatf("channel %0d: TILES_COMMITTED reads %0d after the ring reset, expected %0d to %0d", c, value,
                      at_release[c], model.commits_ok[c]));
     end
+    finish_run();
+  endtask
+
+  // a core clock of 2.9 ns, so the core takes a ring write more than one ring cycle after its frame
+  // passed the node; address space identifiers, resumes and flushes cross while other frames follow
+  task automatic run_clock_ratio();
+    int values [CHANNELS];
+    longint pages;
+    int completed;
+    for (int c = 0; c < CHANNELS; c++) begin
+      round_trip_min[c] = 10;
+      round_trip_max[c] = 30;
+      supervise[c] = 1;
+    end
+    resume_delay = 30;
+    cycle_limit = 12000;
+    wait_cycles(2);
+    for (int k = 0; k < 3; k++) begin
+      for (int c = 0; c < CHANNELS; c++) values[c] = asid_of(c) + 20'h1_0000 * (k + 1) + c;
+      set_asids(values);
+      for (int c = 0; c < CHANNELS; c++) begin
+        pages = region(c) + longint'(k) * 64'h10_0000;
+        map_pages(c, pages, 4 * 4096);
+        map_pages(c, flag_va(c, 0), 4096);
+        model.add_rule(c, 0, 2'b10, 1, (pages >> 6) + 8 * k + c);
+        send(c, make_descriptor(pages, 4096, 4, 4096, 1, 0, 1, 0, flag_va(c, k)));
+      end
+      read_flush_count(completed);
+      flush_active = 1;
+      ring_write(0, REG_FLUSH, 32'd1);
+      wait_flush(completed + 1);
+      flush_active = 0;
+      flush_end_cycle = cycle;
+      wait_idle();
+    end
+    rule(model.rules_left() == 0, $sformatf("%0d error responses were never given", model.rules_left()));
+    for (int c = 0; c < CHANNELS; c++)
+      rule(resumes[c] == 3 && error_stops[c] == 3,
+           $sformatf("channel %0d: %0d error stops and %0d resumes, expected three of each", c, error_stops[c], resumes[c]));
     finish_run();
   endtask
 
@@ -2547,6 +2706,7 @@ module wdma_tb;
       "sets": run_sets();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "clock_ratio": run_clock_ratio();
       default: begin
         fail($sformatf("no run named %s", test_name));
         $finish(0);
