@@ -2,11 +2,30 @@ source flow/setup.tcl
 load_stage 4_gplace
 estimate_parasitics -placement
 
-# A buffer at each partition port that switches. The buffers are held, since hold repair would
+# A buffer at each port that switches, at both levels. The buffers are held, since hold repair would
 # otherwise turn the inputs' buffers into delay cells, which the top's paths to these pins pay for.
 if {[info exists port_buffer]} {
   foreach inst [[ord::get_db_block] getInsts] {
     set before([$inst getName]) 1
+  }
+  # Ports that meet a held buffer already, such as the top's far streams, keep theirs alone: the
+  # command passes over held nets.
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set held_buffers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+        incr held_buffers
+      } else {
+        incr others
+      }
+    }
+    if {$held_buffers > 0 && $others == 0} {
+      $net setDoNotTouch 1
+    }
   }
   buffer_ports -buffer_cell $port_buffer -max_utilization $max_utilization
   set port_buffers [lmap inst [[ord::get_db_block] getInsts] {

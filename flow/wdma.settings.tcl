@@ -74,6 +74,8 @@ set place_pad 0
 # repair
 set setup_margin 0
 set max_utilization 85
+# a held buffer at each port that switches and has none yet; the far streams' stand in the north strip
+set port_buffer BUFx4_ASAP7_75t_SL
 
 # clock tree
 set clock_estimate_layer M5
