@@ -437,4 +437,58 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      -
      -
      - against the new partition views the far streams miss and global route stops near (257, 120) um; equivalence of 5_dplace.v with the RTL passes
-
+   * - empty-2
+     - wdma_channel
+     - final
+     - +8.0
+     - 0
+     - +7.9 FF
+     - 1,665 congested gcells
+     - 0
+     - 86,227
+     - 13,116
+     - from synthesis with the kit-cell reset bypass, port buffers, the 480 ps stream budget and crossing hold repaired in the layout; utilization 62.1%
+   * - grid-a
+     - wdma
+     - global route, stopped
+     - −41.3 (global route)
+     -
+     -
+     - 61 edges short of tracks
+     -
+     - 13,097
+     -
+     - the earlier top floorplan against the ci-empty-1 partition; the north partitions' south edge cut a gcell 0.11 um deep (record: top_route_empty_build)
+   * - grid-b
+     - wdma
+     - detailed route
+     - −57.9
+     - −1,292
+     - +4.6 FF
+     - 25 tracks
+     - 87
+     -
+     -
+     - north partitions moved to cover 0.45 um of the gcell at their edge; violations at the mirrored partitions' fabric pins
+   * - grid-c
+     - wdma
+     - final
+     - +18.3
+     - 0
+     - +7.8 FF
+     - 29 tracks
+     - 296
+     -
+     -
+     - sliver rule at every partition edge, mirrored partitions on M7 tracks; violations are doubled M6-M7 supply vias in the north strip
+   * - empty-2
+     - wdma
+     - final
+     - +8.2
+     - 0
+     - +6.9 FF
+     - 51 congested gcells (24 tracks)
+     - 0
+     - 13,097
+     -
+     - the partition grid over the supply pins only; GDS written
