@@ -74,8 +74,9 @@ set place_pad 0
 # repair
 set setup_margin 0
 set max_utilization 85
-# a held buffer at each port that switches and has none yet; the far streams' stand in the north strip
-set port_buffer BUFx4_ASAP7_75t_SL
+# a held buffer at each port that switches and has none yet; the far streams' stand in the north strip.
+# In LVT, since over 4,000 of them in SLVT took the top to the SLVT limit of 28%.
+set port_buffer BUFx4_ASAP7_75t_L
 
 # clock tree
 set clock_estimate_layer M5
