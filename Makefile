@@ -31,8 +31,8 @@ early: $(BUILD)/wdma_channel/5_dplace.odb $(BUILD)/wdma/5_dplace.odb
 checks: check-wdma_channel check-wdma
 	tclsh scripts/flow_gate.tcl $(BUILD) signoff/pending
 
-# sign-off of the sources with mutants, which runs beside the layout in CI
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# sign-off of the sources with coverage and mutants, which runs beside the layout in CI
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function-%:
 	signoff run signoff/$*.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
 
