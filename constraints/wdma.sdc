@@ -37,6 +37,9 @@ if {$sdc_mode eq "func"} {
     # ring node's flops would otherwise count as a crossing of one core period
     set_false_path -setup -from [get_ports scan_en]
   }
+  # Each partition gates its scan outputs with scan_en, so they stay low in functional operation. Its
+  # timing view keeps the chains' arcs for shift and cannot see the gate.
+  set_case_analysis 0 [get_pins {u_channel*/scan_out[*]}]
 } else {
   # shift selects the scan data of every flop
   set_case_analysis 1 [get_ports scan_en]

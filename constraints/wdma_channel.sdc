@@ -76,9 +76,10 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$ring -min 0 $ring_outputs
 
   # The tester holds both resets high while it shifts, so they have no hold or removal check here, and
-  # as in functional operation only their wires are bounded, from the port's own edge: the tester's
-  # 4 ns and 0.1 ns for the top's wire.
-  set_max_delay 4100 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  # as in functional operation only their wires to the registers are bounded, from the port's own edge:
+  # the tester's 4 ns and 0.1 ns for the top's wire. In test mode rst_n also reaches the fabric
+  # outputs past the synchronizer, but it holds still through the shift.
+  set_max_delay 4100 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
   # The synchronizers are left out of the chains and nothing captures their state during shift, so
   # the crossings into their first stages have no hold check, as in functional operation. The

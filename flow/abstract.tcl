@@ -8,6 +8,9 @@ read_db $build/$stage.odb
 set sdc_mode func
 # the views leave out the input drivers, which the top gives itself
 set sdc_views 1
+# Signoff reads one view for both modes, so scan_en stays free as in the layout and the views keep
+# the chains' arcs to scan_out, which the top times in shift.
+set sdc_flow 1
 # behind the tree the views carry its insertion delay, and port budgets follow it
 set clock_tree_built [expr {$stage in {6_cts 7_groute 8_droute 9_final}}]
 read_sdc constraints/${level}_func.sdc
