@@ -1223,6 +1223,25 @@ module wdma_tb;
     end
   end
 
+  // a stopped channel whose beats hit the micro-TLB takes one in every cycle while its buffer has room
+  longint rate_watch_from [CHANNELS];
+  longint rate_watch_to [CHANNELS];
+  int rate_watch_refusals [CHANNELS];
+
+  always @(posedge clk) begin
+    if (model != null && rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (stop_since[c] >= 0 && stream_valid[c] && stream_ready[c] !== 1'b1 &&
+            stream_accepted[c] >= rate_watch_from[c] && stream_accepted[c] < rate_watch_to[c]) begin
+          rate_watch_refusals[c]++;
+          if (rate_watch_refusals[c] == 1)
+            fail($sformatf("channel %0d: stopped by a fault since cycle %0d, refused beat %0d although its line hits the micro-TLB and %0d of %0d buffer lines hold bytes",
+                           c, stop_since[c], stream_accepted[c], model.resident_lines(c), BUFFER_LINES));
+        end
+      end
+    end
+  end
+
   task automatic supervisor(int c);
     logic [31:0] status;
     logic [31:0] low;
@@ -1476,6 +1495,9 @@ module wdma_tb;
       stall_cycles[c] = 0;
       fills_while_stopped[c] = 0;
       commits_while_stopped[c] = 0;
+      rate_watch_from[c] = -1;
+      rate_watch_to[c] = -1;
+      rate_watch_refusals[c] = 0;
       stop_since[c] = -1;
       last_b_commit[c] = 0;
       commit_hold[c] = 0;
@@ -1885,6 +1907,44 @@ module wdma_tb;
   endtask
 
   // translation faults and resume, unequal tiles on the other channels
+  // every channel is stopped by faults on 112 lines, which take buffer lines 0 to 112, and then
+  // streams 250 beats to one line of a page that its micro-TLB holds
+  task automatic stopped_rate();
+    longint hit_page [CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      supervise[c] = 0;
+      stream_gap_pct[c] = 0;
+      hit_page[c] = region(c) + 64'h60_0000;
+      map_pages(c, hit_page[c], 3 * 4096);
+      model.set_faults(model.asid[c], vpn_of(hit_page[c] + 4096), -1, 1);
+      model.set_faults(model.asid[c], vpn_of(hit_page[c] + 2 * 4096), -1, 1);
+      send(c, make_descriptor(hit_page[c], 64, 1, 0, 1, 0, 1, 0, flag_va(c, 30)));
+    end
+    wait_idle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      stop_since[c] = -1;
+      rate_watch_from[c] = stream_accepted[c] + 112 + 4;
+      rate_watch_to[c] = stream_accepted[c] + 112 + 250;
+      send(c, make_descriptor(hit_page[c] + 4096, 64, 112, 64, 1, 0, 1, 0, flag_va(c, 31)));
+      send(c, make_descriptor(hit_page[c] + 64, 64, 250, 0, 1, 0, 1, 0, flag_va(c, 32)));
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      while (stream_accepted[c] < rate_watch_to[c] && cycle < cycle_limit - 1000) @(posedge clk);
+    wait_cycles(20);
+    for (int c = 0; c < CHANNELS; c++) begin
+      rule(stop_since[c] >= 0, $sformatf("channel %0d: no fault stop on the pages after its hit page", c));
+      model.fix_pages(model.asid[c]);
+      start_resume(c);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_write(c + 1, REG_COMMAND, 32'd1);
+      resume_writing[c] = 0;
+      resume_landed[c] = cycle;
+      resumes[c]++;
+    end
+    wait_idle();
+  endtask
+
   task automatic run_faults();
     longint flag_page;
     longint pages;
@@ -1900,7 +1960,7 @@ module wdma_tb;
     supervise[2] = 1;
     check_fill[2] = 1;
     resume_delay = 300;
-    cycle_limit = 14000;
+    cycle_limit = 17000;
     wait_cycles(2);
     default_asids();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1981,6 +2041,7 @@ module wdma_tb;
     for (int c = 0; c < CHANNELS; c++)
       rule(fault_stops[c] >= 4 + ((c == 2) ? 5 : 0), $sformatf("channel %0d: %0d fault stops, expected one for each of the last four tiles",
                                                                c, fault_stops[c]));
+    stopped_rate();
     finish_run();
   endtask
 
