@@ -454,6 +454,7 @@ module wdma_tb;
   longint stream_accepted [CHANNELS];
   bit stream_hold [CHANNELS];
   longint stream_pause_at [CHANNELS];
+  longint stream_release_at [CHANNELS];
 
   function automatic logic [63:0] strobe_for(int tile_id, int beat, logic [63:0] walk_strb);
     tile_rec t = model.tiles[tile_id];
@@ -505,7 +506,8 @@ module wdma_tb;
       end else if (stream_valid[c]) begin
         continue;
       end
-      if (stream_tiles[c].size() > 0 && !stream_hold[c] && stream_accepted[c] != stream_pause_at[c] && !chance(stream_gap_pct[c])) begin
+      if (stream_tiles[c].size() > 0 && !stream_hold[c] && stream_accepted[c] != stream_pause_at[c] && cycle >= stream_release_at[c] &&
+          !chance(stream_gap_pct[c])) begin
         tile_id = stream_tiles[c][0];
         stream_data[c] <= beat_value(data_mode, c, stream_serial[c]);
         stream_strb[c] <= strobe_for(tile_id, stream_beat[c], model.tiles[tile_id].beats[stream_beat[c]].strb);
@@ -548,10 +550,17 @@ module wdma_tb;
   int trace_port = -1;
   initial if (!$value$plusargs("trace_port=%d", trace_port)) trace_port = -1;
 
+  // commit responses held until one is let through, whose handshake can release the stream
+  bit commit_gate [CHANNELS];
+  bit commit_pass [CHANNELS];
+  int release_after_commit [CHANNELS];
+
+
   function automatic int pick_response(int p);
     int pick = -1;
     int eligible = 0;
     for (int k = 0; k < schedule[p].size(); k++) begin
+      if (commit_gate[p] && !commit_pass[p] && model.flight[p][schedule[p][k].id].commit) continue;
       if (schedule[p][k].due <= cycle + 1) begin
         eligible++;
         if (round_trip_min[p] == round_trip_max[p]) begin
@@ -629,6 +638,11 @@ module wdma_tb;
             commit_hold_cycle[p] = cycle;
             commit_holds[p]++;
           end
+        end
+        if (f.commit && commit_pass[p]) begin
+          commit_pass[p] = 0;
+          if (release_after_commit[p] >= 0) stream_release_at[p] = cycle + release_after_commit[p];
+          release_after_commit[p] = -1;
         end
         model.b_event(p, b_driven_id[p]);
       end
@@ -1498,6 +1512,10 @@ module wdma_tb;
       rate_watch_from[c] = -1;
       rate_watch_to[c] = -1;
       rate_watch_refusals[c] = 0;
+      commit_gate[c] = 0;
+      commit_pass[c] = 0;
+      release_after_commit[c] = -1;
+      stream_release_at[c] = 0;
       stop_since[c] = -1;
       last_b_commit[c] = 0;
       commit_hold[c] = 0;
@@ -1945,6 +1963,67 @@ module wdma_tb;
     wait_idle();
   endtask
 
+  // a faulted beat that reaches lookup 2 in the cycle in which a resume ends; the resume waits for a
+  // held commit response, so its end follows that handshake by a fixed count, and the beat is offered
+  // at an offset that differs by channel; tiles of one line from an idle buffer take line 0 in one of two rounds
+  task automatic resume_meets_beat(int offset);
+    longint page [CHANNELS];
+    longint waited;
+    for (int c = 0; c < CHANNELS; c++) begin
+      supervise[c] = 0;
+      stream_gap_pct[c] = 0;
+      commit_gate[c] = 1;
+      page[c] = region(c) + 64'h70_0000;
+      map_pages(c, page[c], 3 * 4096);
+      send(c, make_descriptor(page[c], 64, 1, 0, 1, 0, 1, 0, flag_va(c, 40)));
+    end
+    for (int round = 1; round <= 3; round++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        waited = cycle;
+        while ((commit_pass[c] || !model.flight[c][COMMIT_ID].valid) && cycle < waited + 3000) @(posedge clk);
+        if (commit_pass[c] || !model.flight[c][COMMIT_ID].valid)
+          fail($sformatf("channel %0d: the tile before round %0d, whose beat was offered %0d cycles after the commit response that ended a resume's wait, was not committed within 3000 cycles",
+                         c, round, offset + c));
+      end
+      if (round == 3) break;
+      for (int c = 0; c < CHANNELS; c++) begin
+        model.set_faults(model.asid[c], vpn_of(page[c] + round * 4096), -1, 1);
+        stream_release_at[c] = 64'h7FFF_FFFF_FFFF_FFFF;
+        stop_since[c] = -1;
+        send(c, make_descriptor(page[c] + round * 4096, 64, 1, 0, 1, 0, 1, 0, flag_va(c, 40 + round)));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        waited = cycle;
+        while (stop_since[c] < 0 && cycle < waited + 2000) @(posedge clk);
+        rule(stop_since[c] >= 0, $sformatf("channel %0d: no fault on the page of round %0d", c, round));
+      end
+      wait_cycles(10);
+      for (int c = 0; c < CHANNELS; c++) begin
+        model.fix_pages(model.asid[c]);
+        start_resume(c);
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        ring_write(c + 1, REG_COMMAND, 32'd1);
+        resume_writing[c] = 0;
+        resume_landed[c] = cycle;
+        resumes[c]++;
+      end
+
+      // the resume now waits for the commit response
+      wait_cycles(60);
+      for (int c = 0; c < CHANNELS; c++) begin
+        disturb_cycle[c] = cycle;
+        release_after_commit[c] = offset + c;
+        commit_pass[c] = 1;
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      commit_gate[c] = 0;
+      stream_release_at[c] = 0;
+    end
+    wait_idle();
+  endtask
+
   task automatic run_faults();
     longint flag_page;
     longint pages;
@@ -2042,6 +2121,7 @@ module wdma_tb;
       rule(fault_stops[c] >= 4 + ((c == 2) ? 5 : 0), $sformatf("channel %0d: %0d fault stops, expected one for each of the last four tiles",
                                                                c, fault_stops[c]));
     stopped_rate();
+    resume_meets_beat(126);
     finish_run();
   endtask
 
