@@ -555,7 +555,6 @@ module wdma_tb;
   bit commit_pass [CHANNELS];
   int release_after_commit [CHANNELS];
 
-
   function automatic int pick_response(int p);
     int pick = -1;
     int eligible = 0;
@@ -1924,9 +1923,7 @@ module wdma_tb;
     finish_run();
   endtask
 
-  // translation faults and resume, unequal tiles on the other channels
-  // every channel is stopped by faults on 112 lines, which take buffer lines 0 to 112, and then
-  // streams 250 beats to one line of a page that its micro-TLB holds
+  // stop on 112 faulted lines from an idle buffer, then 250 beats to one line of a page in the micro-TLB
   task automatic stopped_rate();
     longint hit_page [CHANNELS];
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1963,9 +1960,9 @@ module wdma_tb;
     wait_idle();
   endtask
 
-  // a faulted beat that reaches lookup 2 in the cycle in which a resume ends; the resume waits for a
-  // held commit response, so its end follows that handshake by a fixed count, and the beat is offered
-  // at an offset that differs by channel; tiles of one line from an idle buffer take line 0 in one of two rounds
+  // faulted beats that allocate their line as a resume ends. Each resume waits for a held commit response,
+  // so it ends a fixed count of cycles after that handshake, and each channel offers its beat at its own
+  // offset from it. One-line tiles from an idle buffer alternate between lines 0 and 1.
   task automatic resume_meets_beat(int offset);
     longint page [CHANNELS];
     longint waited;
@@ -2009,7 +2006,7 @@ module wdma_tb;
         resumes[c]++;
       end
 
-      // the resume now waits for the commit response
+      // resume waits for the commit response
       wait_cycles(60);
       for (int c = 0; c < CHANNELS; c++) begin
         disturb_cycle[c] = cycle;
@@ -2024,6 +2021,7 @@ module wdma_tb;
     wait_idle();
   endtask
 
+  // translation faults and resume, unequal tiles on the other channels
   task automatic run_faults();
     longint flag_page;
     longint pages;
