@@ -43,10 +43,20 @@ def main():
             cell.clear()
     for path in arguments.gds:
         layout.read(path)
+    # A block's vias may share a name with the top's and differ in shape, so they are renamed
+    # before the block's layout replaces its abstract.
     block_options = db.LoadLayoutOptions()
     block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for path in arguments.block:
-        layout.read(path, block_options)
+        block = db.Layout()
+        block.read(path)
+        block_name = block.top_cell().name
+        for cell in block.each_cell():
+            if cell.name.startswith("VIA_"):
+                block.rename_cell(cell.cell_index(), f"{block_name}_{cell.name}")
+        renamed = os.path.join(os.path.dirname(os.path.abspath(arguments.out)), f"{block_name}_renamed.gds")
+        block.write(renamed)
+        layout.read(renamed, block_options)
 
     # the top alone, without the libraries' unused cells
     merged = db.Layout()
