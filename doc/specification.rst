@@ -103,3 +103,13 @@ Test
 ----
 
 The design has full scan with the kit's SDFH flops, which have only an inverted output, so chains invert. Every register but the reset and data synchronizers is a scan flop. Clock gates (``ICGx1``) take ``scan_en`` on their test enable. Each partition has eight chains and the top one, stitched by location after the first global placement and balanced to within 5% of each other across both levels. ``scan_out`` is low while ``scan_en`` is 0.
+
+Die
+---
+
+The die is 476.39 x 340.47 um (162,196 um2, 1.40:1). It follows from the partition's utilization of 63%. The partition's 13,116 um2 of synthesized cells grow by 1.28 with scan, repair, hold and port buffers, taps and the clock tree, and with the ten register files (2,809 um2) that gives a core of 31,153 um2 at 63%, or 196.56 x 158.49 um in the first outline's proportions, and a partition of 197.64 x 159.57 um with its margin. Two partitions side by side with the 70 um spine and two 5 um edge strips give the width; two above each other with the 10 um channel and the strips give the height. Both are snapped up to the rows and sites and take a 0.54 um margin. The derivation is set out in Dunnage-WDMA specification, physical implementation, section Outline. The die area is the design's goal on ``die_area_um2``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 04b6956, whose sources every layout and sign-off result of the first full pass was built from. A later change to rtl/ needs a reason from a report, a review or a failing test, and its commit names it.
