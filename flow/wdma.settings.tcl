@@ -6,7 +6,10 @@ set top wdma
 # libraries
 set vts {L R SL}
 set macro_masters {fakeram7_64x256 fakeram_32x46}
-set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG* *xp33_ASAP7_75t_*}
+# The hold buffers (HB*) are left out as well. Hold repair made them of slew buffers on nets of 65 to
+# 82 um, where the router's timer gave HB1xp67 42 ps at the far end and the cell's own table over
+# 400 ps (464 ps at sign-off), and HB2xp67 still broke the 320 ps limit.
+set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG* *xp33_ASAP7_75t_* HB*_ASAP7_75t_*}
 
 # floorplan: partitions two by two around the spine
 set partitions {u_channel0 {NW R0} u_channel1 {NE MY} u_channel2 {SW R0} u_channel3 {SE MY}}
@@ -36,7 +39,9 @@ set side_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
 set clock_pin_layer M5
 set south_reach 60.0
-set stream_buffer BUFx12f_ASAP7_75t_R
+# in SLVT, since sign-off's extraction gives the runs over the north partition a slow edge that the
+# partition's setup at its pins pays for; SLVT gained 15 ps against RVT
+set stream_buffer BUFx12f_ASAP7_75t_SL
 
 # power grid
 # the spine and strips draw little, and the strips' port wires cross them on M4 and M6
@@ -87,8 +92,8 @@ set clock_max_sink_slew 60
 set memory_clock_pins {^[rw]?clk$}
 set repair_corners {SS FF}
 set cts_setup_margin 10
-# hold inside the block is a few ps worse in flat timing than alone
-set hold_margin 5
+# sign-off found the fabric's awready inputs 3.4 ps short of hold at FF where the flow saw +8.3 ps
+set hold_margin 15
 
 # global and detailed routing
 set route_adjustment 0.25
