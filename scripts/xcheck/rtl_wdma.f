@@ -22,5 +22,6 @@ rtl/wdma.sv
 models/fakeregfile_128x64.v
 models/fakeram7_64x256.v
 models/fakeram_32x46.v
+-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 scripts/xcheck/xcheck_tb.sv

@@ -12,6 +12,7 @@ rtl/axi_write_port.sv
 rtl/channel_ring_node.sv
 rtl/wdma_channel.sv
 models/fakeregfile_128x64.v
+-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 +define+XCHECK_CHANNEL
 scripts/xcheck/xcheck_tb.sv
