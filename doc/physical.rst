@@ -47,6 +47,9 @@ alike. The flow reads the functional constraints with ``scan_en`` left free (``s
 repair also covers the shift paths, but not hold on the crossings between ``clk`` and ``ring_clk``
 or the resets' removal, which have no hold check in the functional mode.
 Sign-off reads each mode on its own, with ``scan_en`` held by case analysis.
+Hold is repaired with a margin, since sign-off's extraction and timer found hold up to 12 ps worse
+than the flow's own: 20 ps in the partition, whose stream inputs missed by 4.5 ps at FF with 5, and
+15 ps at the top, whose fabric ``awready`` inputs missed by 3.4 ps with 5.
 
 Outline
 -------
@@ -63,20 +66,21 @@ first cut's proportions (185 x 149 um) and is never narrower than the macro row.
    * - quantity
      - value
    * - synthesized standard-cell area
-     - 12,668 um2
-   * - growth to the placed area (measured 1.26 at the end of routing, 1.28 allowed)
-     - 16,215 um2
+     - 13,116 um2
+   * - growth to the placed area (1.28)
+     - 16,788 um2
    * - ten ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 2,809 um2
-   * - core = placed area / 0.63
-     - 193.64 x 156.06 um (30,220 um2)
+   * - core = (placed area + register files) / 0.63
+     - 196.56 x 158.49 um (31,153 um2)
    * - die, with a 0.54 um margin
-     - 194.72 x 157.14 um
-   * - utilization of the routed layout (cells, taps and macros)
-     - 62.3%
+     - 197.64 x 159.57 um
+   * - utilization of the routed layout (cells, taps and register files)
+     - 63.9%
 
-Most of the growth is hold buffers: the register files want 50 ps of hold at every corner, and the
-scan chains join neighbouring flops.
+Most of the growth is hold buffers and port buffers: the register files want 50 ps of hold at every
+corner, the scan chains join neighbouring flops, and each of the 1,629 ports that switch has its own
+buffer.
 
 The die is four partitions two by two, with the spine between the west and east pairs, the channel
 between the north and south pairs, and a strip along each edge for the port buffers.
@@ -88,8 +92,8 @@ between the north and south pairs, and a strip along each edge for the port buff
      - width (um)
      - height (um)
    * - partitions
-     - 2 x 194.72
-     - 2 x 157.14
+     - 2 x 197.64
+     - 2 x 159.57
    * - spine
      - 70
      -
@@ -99,11 +103,17 @@ between the north and south pairs, and a strip along each edge for the port buff
    * - edge strips
      - 2 x 5
      - 2 x 5
-   * - die, snapped to sites and rows
-     - 470.56
-     - 335.61
+   * - core, snapped up to sites (0.054 um) and rows (0.27 um)
+     - 475.31
+     - 339.39
+   * - die, with a 0.54 um margin
+     - 476.39
+     - 340.47
 
-The die is 1.40:1.
+The die is 476.39 x 340.47 um, 162,196 um2 and 1.40:1. The channel measures 10.35 um on the routed
+layout, since the north pair moves up until its edges cover a fair part of the global router's gcells.
+The die area is the goal on ``die_area_um2``, and a change of the partition's synthesized area moves
+it by the same derivation.
 
 Partition floorplan
 -------------------
@@ -132,12 +142,24 @@ it. The 20 um squares around the monitor's two bump sites, where M8 and M9 are a
 either, so no cell draws current there.
 
 The far partitions' streams run over the north partitions on M7, where no cell can stand. Each of their
-1,156 ports gets a ``BUFx12f`` in the north strip at the x of its pin. An input's buffer drives the
+1,156 ports gets a ``BUFx12f`` (SLVT) in the north strip at the x of its pin. An input's buffer drives the
 167 um run straight into the partition's pin. An output gets a second ``BUFx12f`` in the channel row,
 which drives the run up to the port's buffer. The buffers are placed when the floorplan is made and
 held there (``stream_repeaters.tcl``). Left to the placer, they drifted into the side strips, whose
 tracks the fabric ports need. A repeater in the channel on the input side cost 57 ps, since the run
 leaves it a slow edge, and gained nothing.
+
+Every other port that switches gets a held ``BUFx4_ASAP7_75t_L`` after global placement, about 4,000
+at the top, and the partition gives each of its 1,629 such ports a held ``BUFx4_ASAP7_75t_SL``. The
+top's buffers are LVT because in SLVT they alone took the top's SLVT share to the 28% limit. They are
+held so that hold repair cannot turn them into delay cells.
+
+The far streams' runs are the top's tightest paths at sign-off. Each M7 run is 2.1 kOhm and couples
+about 40 fF onto its neighbours, 0.16 um away, and the extraction that sign-off reads puts that charge
+at the far end of the run, so the edge at the partition's pin is about 250 ps slow and the partition's
+setup there rises with it. The SLVT buffers gained 15 ps on these paths against RVT. The top's hold
+buffers (``HB*``) are not used, since hold repair made them of slew buffers on 65 to 82 um nets, which
+then broke the slew limit at sign-off.
 
 .. list-table:: Spine macros
    :header-rows: 1
@@ -292,6 +314,14 @@ since the top's own cells drive those pins.
 
 The partition's tied AXI fields (``awlen``, ``awsize``, ``awburst``, ``wlast``) have no arc in its views,
 so the top holds those pins at their values by case analysis. Their ports would otherwise have no path.
+The views keep the scan chains' arcs to ``scan_out``, which the top times in shift. In functional
+operation each partition gates its scan outputs with ``scan_en``, which the view cannot show, so the
+top holds the partitions' ``scan_out`` pins at 0 by case analysis in that mode.
+
+In scan shift the resets are bounded as in functional operation, by their wires from the port's own
+edge to the registers (4.1 ns in the partition, 4 ns at the top), with no hold or removal check, since
+the tester holds them high while it shifts. With ``test_mode`` at 1, ``rst_n`` also reaches the fabric
+outputs past the core's synchronizer, a path that stays still through the shift and has no bound.
 
 The budgets leave nothing for on-chip variation on the clock paths that the two levels do not share.
 The registers of both levels see the clock about 500 ps after the top's port (the trunk, the balance
@@ -476,7 +506,8 @@ stay empty cells; any other empty or unplaced cell stops the stream.
 
 The partition's views are written from ``9_final`` in one session a corner, so that each Liberty file
 keeps its own clock-to-output, and from the constraints without ``set_driving_cell``, since the driver
-would otherwise enter every arc. The clock pin's insertion delay in these views is what the top's trunk
+would otherwise enter every arc. ``scan_en`` is left free there, as in the layout, because one view
+serves both modes at the top. The clock pin's insertion delay in these views is what the top's trunk
 balances against.
 
 .. list-table:: Outputs of each level in ``build/<level>/``

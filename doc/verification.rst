@@ -223,7 +223,7 @@ Not covered
 Mutation
 --------
 
-The sign-off's mutation check draws 30 mutants over all modules and 20 in control logic. At the top level the bench catches 28 of 30 and 19 of 20. The channel partition, which the same bench tests in place with every channel copy mutated, draws its own mutants, and of those it catches 23 of 30 and 16 of 20, below the bar of 26 for all modules.
+The sign-off's mutation check draws 30 mutants over all modules and 20 in control logic. At the top level the bench catches 28 of 30 and 19 of 20. The channel partition, which the same bench tests in place with every channel copy mutated, draws its own mutants, and of those it catches 26 of 30 and 16 of 20, which meets both bars.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +238,10 @@ The sign-off's mutation check draws 30 mutants over all modules and 20 in contro
      - ``partial``, one write for each partial line
    * - one tracker entry left out of the flush's count of old writes
      - ``flush``, a flush with one write of each ID in flight
+   * - a line's fault flag cleared outside resume, or following the results of other lines
+     - ``faults``, a channel stopped on 112 faulted lines must take a beat in every cycle while its beats hit the micro-TLB
+   * - a line's fault flag kept at resume
+     - ``faults``, a faulted beat that takes its line in the last cycle of a resume must still be written and its tile committed
 
 These survivors of the partition change no behaviour that the Dunnage-WDMA interface defines, or were not shown to:
 
@@ -246,14 +250,12 @@ These survivors of the partition change no behaviour that the Dunnage-WDMA inter
 
    * - mutant
      - reason
-   * - a line's fault flag left unmarked at allocation, cleared outside resume and kept at resume, or following the results of other lines
-     - The line is then neither faulted nor translated, so the miss engine looks it up again, finds its page deferred and marks the result faulted without an IOMMU request, and resume translates it as before. Only the engine's own retries change.
    * - the reset of tile slot 0's flag state written to slot 1
      - Every slot's flag state is set to pending when the slot is allocated, and it is read only for open slots.
    * - the drain's test of an open slot stuck at 1, or made on the wrong slot
      - A slot whose last beat has merged and that has not drained is always open, so the first is equivalent. The second lets a younger tile drain only once it is the oldest. Its commit waits for the older commit in any case, and the worst commit latency in every run stays at 7 cycles.
-   * - bit 2 of the issue round-robin pointer stuck at 0
-     - It changes only the order in which eligible lines are issued, which the interface leaves free.
+   * - bit 2 of the issue round-robin pointer stuck at 0 in its comparison, or bit 5 of the pointer never set
+     - It changes only the order in which eligible lines are issued, which the interface leaves free. One eligible line is still issued in every cycle.
    * - the ring node's held write data captured in every ring cycle, and the core taking a held write in every cycle while its request is up
      - The core takes the data within three ``clk`` cycles (2.5 ns) of the request, before the next ``ring_clk`` edge (5 ns), so at the specified clocks it takes the same value. Repeated takes write the same ``ASID`` again, and repeated resume pulses fall inside the resume that the first started, whose scan of the buffer lasts 128 cycles.
    * - the clock gate of micro-TLB entry 6 never enabled
