@@ -492,3 +492,36 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      - 13,097
      -
      - the partition grid over the supply pins only; GDS written
+   * - empty-3
+     - wdma_channel
+     - final
+     - +17.7
+     - 0
+     - +11.5 FF
+     - 1,124 edges over by 1,328 tracks
+     - 0
+     - 86,227
+     - 13,116
+     - hold margin 20, resets bounded to the registers in shift, views with the chains' arcs; sign-off whole: every check passes but the mutants' stale pending row (record: first_full_pass)
+   * - empty-3
+     - wdma
+     - final
+     - +7.2
+     - 0
+     - +15.1 FF
+     - 27 edges over by 27 tracks
+     - 0
+     - 13,095
+     -
+     - port buffers in LVT, far streams' buffers in SLVT, no HB cells, hold margin 15; sign-off setup −2.9 ps on two far streams (record: first_full_pass)
+   * - spacing-1
+     - wdma
+     - final
+     - −96.6
+     - −2,349
+     - +7.5 FF
+     - 4 edges over by 4 tracks
+     - 0
+     -
+     -
+     - three times the spacing on the far streams' M7 runs; −244 ps at global route; dropped
