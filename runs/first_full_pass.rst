@@ -101,3 +101,28 @@ Results
      - 27 edges over by 27 tracks, all with free tracks
 
 Not checked here: the top's IR drop is judged by the sign-off run and stays open (signoff/pending).
+
+Sign-off of the final databases
+-------------------------------
+
+.. list-table:: Whole runs of the sign-off command on the empty-3 databases
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - open or failed
+   * - ``wdma_channel``
+     - every check passed but ``mutants``, whose only failing item asked for the stale pending row to
+       go (26 of 30 caught); the run after the row went is in the README
+     - none
+   * - ``wdma``
+     - FAIL: 25 passed
+     - slack (setup −2.9 ps at SS, two far streams), ir (30.6 mV VDD, 27.9 mV VSS against 1.9%), drc
+       (M4.W.3 and V1.S.3), levels (the partition's report then said FAIL)
+
+The top's remaining DRC markers are of two kinds. All 3,711 M4.W.3 markers lie inside the partitions'
+register files, each the 96 nm M4 enclosure of the partition's macro-grid vias. The partition's own
+run takes the register files as their LEF pins and passes; the top's deck does so only for its own
+black boxes, not for those nested in the partition's layout. The 88 V1.S.3 markers stand in the spine
+beside the translation cache, were there in the top's first whole run as well, and are not yet traced.
+With the SLVT far-stream buffers the top's worst VDD drop moved to them, in the north strip.
