@@ -112,13 +112,14 @@ Sign-off of the final databases
      - verdict
      - open or failed
    * - ``wdma_channel``
-     - every check passed but ``mutants``, whose only failing item asked for the stale pending row to
-       go (26 of 30 caught); the run after the row went is in the README
+     - PASS, 27 checks passed (an earlier run on the same database had failed only the mutants' item
+       that asked for the stale pending row to go)
      - none
    * - ``wdma``
      - FAIL: 25 passed
      - slack (setup −2.9 ps at SS, two far streams), ir (30.6 mV VDD, 27.9 mV VSS against 1.9%), drc
-       (M4.W.3 and V1.S.3), levels (the partition's report then said FAIL)
+       (M4.W.3 and V1.S.3), levels (the partition's report then said FAIL; a run of levels alone
+       after the partition's PASS passed)
 
 The top's remaining DRC markers are of two kinds. All 3,711 M4.W.3 markers lie inside the partitions'
 register files, each the 96 nm M4 enclosure of the partition's macro-grid vias. The partition's own
@@ -126,3 +127,8 @@ run takes the register files as their LEF pins and passes; the top's deck does s
 black boxes, not for those nested in the partition's layout. The 88 V1.S.3 markers stand in the spine
 beside the translation cache, were there in the top's first whole run as well, and are not yet traced.
 With the SLVT far-stream buffers the top's worst VDD drop moved to them, in the north strip.
+
+``runs/signoff_excerpts/`` holds the verdict lines of both whole runs as the sign-off command printed
+them (``signoff run signoff/NAME.toml --record``), filtered to the check, fail, note, figures and
+verdict lines, with the build folder's path shortened to ``build/``. ``runs/signoff.csv`` holds the
+figures that those runs recorded.
