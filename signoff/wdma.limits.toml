@@ -92,3 +92,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 99.5
+
+# the die outline that 63% partition utilization gives, 476.39 x 340.47 um (1.40:1), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 162200

@@ -47,3 +47,8 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.025]
+
+# the partition outline that 63% utilization gives, 197.64 x 159.57 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 31540
