@@ -89,19 +89,24 @@ if {$sdc_mode eq "shift"} {
   # compute stream: the top's 330 ps, 100 ps of its wire over the north partition and 50 ps of derates
   # on the clock paths that the levels do not share
   set_input_delay {*}$core -max 480 $stream_inputs
-  set_input_delay {*}$core -min 0 $stream_inputs
+  # Every stream pin is reached through the top's port buffer and wire, which at FF arrive 12 ps after
+  # the partition's mean clock at the earliest, so the minimum input delay is 10 ps. Less would buy hold
+  # buffers that the far streams' setup pays for.
+  set_input_delay {*}$core -min 10 $stream_inputs
   set_output_delay {*}$core -max 480 $stream_outputs
   set_output_delay {*}$core -min 0 $stream_outputs
 
   # fabric write port: the top's 375 ps and 45 ps of its edge strip
   set_input_delay {*}$core -max 420 $axi_inputs
-  set_input_delay {*}$core -min 0 $axi_inputs
+  # at FF the strip's buffer and wire arrive 26 ps after the mean clock at the earliest
+  set_input_delay {*}$core -min 20 $axi_inputs
   set_output_delay {*}$core -max 420 $axi_outputs
   set_output_delay {*}$core -min 0 $axi_outputs
 
   # spine: registered at both ends, 500 ps for the spine's register and wire
   set_input_delay {*}$core -max 500 $spine_inputs
-  set_input_delay {*}$core -min 0 $spine_inputs
+  # at FF the spine register and its wire arrive 43 ps after the mean clock at the earliest
+  set_input_delay {*}$core -min 40 $spine_inputs
   set_output_delay {*}$core -max 500 $spine_outputs
   set_output_delay {*}$core -min 0 $spine_outputs
 

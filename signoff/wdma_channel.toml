@@ -44,19 +44,19 @@ reason = "every write is a single 64-byte INCR beat, so these AXI fields are fix
 [[timing.port]]
 name = ["stream*"]
 modes = ["func"]
-input_ns = [0.0, 0.480]
+input_ns = [0.010, 0.480]
 output_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["axi*"]
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.020, 0.420]
 output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["desc*", "xlat*", "flush*", "drain*", "commit*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.040, 0.500]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
