@@ -70,6 +70,38 @@ flat:
 	  grep -E '^flat ' $(BUILD)/flat_$$corner.log; \
 	done; exit $$status
 
+# timing reports of both levels and of the hierarchy timed flat, one corner a session: setup at SS,
+# hold at SS and FF
+REPORTS := $(BUILD)/reports
+REPORT_THREADS ?= 2
+TIMING_LEVELS := wdma_channel wdma flat
+MODES := func shift
+timing_inputs_wdma_channel = flow/setup.tcl flow/wdma_channel.settings.tcl constraints/wdma_channel.sdc \
+  constraints/wdma_channel_$(1).sdc $(BUILD)/wdma_channel/9_final.odb $(BUILD)/wdma_channel/final.spef
+timing_inputs_wdma = flow/setup.tcl flow/wdma.settings.tcl constraints/wdma.sdc constraints/wdma_$(1).sdc \
+  $(BUILD)/wdma/9_final.odb $(BUILD)/wdma/final.spef $(VIEWS)/wdma_channel.lef $(foreach corner,$(CORNERS),$(VIEWS)/wdma_channel_$(corner).lib)
+timing_inputs_flat = constraints/wdma.sdc constraints/wdma_$(1).sdc $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+
+define timing_session
+	@mkdir -p $(REPORTS)/$(1)
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) CHECKS='$(4)' BUILD=$(BUILD) THREADS=$(REPORT_THREADS) $(ROUTER) -exit -no_splash \
+	  scripts/timing_report.tcl > $(REPORTS)/$(1)/$(2)_$(3).log 2>&1 || (tail -20 $(REPORTS)/$(1)/$(2)_$(3).log; exit 1)
+endef
+
+define timing_rules
+$(REPORTS)/$(1)/$(2)_SS_setup.rpt $(REPORTS)/$(1)/$(2)_SS_hold.rpt &: scripts/timing_report.tcl $(call timing_inputs_$(1),$(2))
+	$(call timing_session,$(1),$(2),SS,setup hold)
+$(REPORTS)/$(1)/$(2)_FF_hold.rpt: scripts/timing_report.tcl $(call timing_inputs_$(1),$(2))
+	$(call timing_session,$(1),$(2),FF,hold)
+endef
+$(foreach level,$(TIMING_LEVELS),$(foreach mode,$(MODES),$(eval $(call timing_rules,$(level),$(mode)))))
+
+TIMING_REPORTS := $(foreach level,$(TIMING_LEVELS),$(foreach mode,$(MODES),\
+  $(foreach check,SS_setup SS_hold FF_hold,$(REPORTS)/$(level)/$(mode)_$(check).rpt)))
+
+.PHONY: timing-reports
+timing-reports: $(TIMING_REPORTS)
+
 # hand-off views of both levels, from the final databases
 HANDOFF := $(BUILD)/handoff
 TOP_VIEWS := $(BUILD)/wdma/views

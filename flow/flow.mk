@@ -93,7 +93,7 @@ define gds_merge
 	@tail -1 $(BUILD)/$(1)/final_gds.log
 endef
 
-$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/9_final.odb
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/9_final.odb
 	@test -s $@
 
 $(STAMPS)/gds: flow/gds_merge.py $$(GDS_BLOCKS_$$*) $$(GDS_BLOCK_LEFS_$$*) FORCE
@@ -129,5 +129,5 @@ $(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/check_floorpl
 views-wdma_channel: $(foreach corner,$(CORNERS),$(VIEWS)/wdma_channel_$(corner).lib) $(VIEWS)/wdma_channel.lef
 
 # keep every stage's database
-.PRECIOUS: $(BUILD)/%/synth.v $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).odb) $(VIEWS)/wdma_channel_%.lib $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds \
+.PRECIOUS: $(BUILD)/%/synth.v $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).odb) $(VIEWS)/wdma_channel_%.lib $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final.gds \
   $(foreach stamp,synth $(STAGES) gds,$(STAMPS)/$(stamp)) $(BUILD)/wdma_channel/stamps/views_%
