@@ -99,30 +99,61 @@ $(foreach level,$(TIMING_LEVELS),$(foreach mode,$(MODES),$(eval $(call timing_ru
 TIMING_REPORTS := $(foreach level,$(TIMING_LEVELS),$(foreach mode,$(MODES),\
   $(foreach check,SS_setup SS_hold FF_hold,$(REPORTS)/$(level)/$(mode)_$(check).rpt)))
 
-.PHONY: timing-reports
+.PHONY: timing-reports handoff-check
 timing-reports: $(TIMING_REPORTS)
 
 # hand-off views of both levels, from the final databases
 HANDOFF := $(BUILD)/handoff
 TOP_VIEWS := $(BUILD)/wdma/views
 
-$(TOP_VIEWS)/wdma_%.lib: $(BUILD)/wdma/9_final.odb flow/abstract.tcl
+$(TOP_VIEWS)/wdma_%.lib: $(BUILD)/wdma/9_final.odb flow/abstract.tcl $(call flow_common,wdma) $(VIEWS)/wdma_channel_%.lib $(VIEWS)/wdma_channel.lef
 	mkdir -p $(TOP_VIEWS)
 	$(call router_stage,wdma,flow/abstract.tcl,views_$*,CORNER=$* STAGE=9_final)
+$(TOP_VIEWS)/wdma.lef: $(TOP_VIEWS)/wdma_SS.lib
 
-handoff: all $(foreach corner,SS TT FF,$(TOP_VIEWS)/wdma_$(corner).lib)
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/wdma/final.gds $(HANDOFF)/wdma.gds
-	cp $(BUILD)/wdma_channel/final.gds $(HANDOFF)/wdma_channel.gds
-	cp $(TOP_VIEWS)/wdma.lef $(HANDOFF)/wdma.lef
-	for corner in SS TT FF; do cp $(TOP_VIEWS)/wdma_$$corner.lib $(HANDOFF)/wdma_$$corner.lib; done
-	cp $(BUILD)/wdma/final.v $(HANDOFF)/wdma.v
-	cp $(BUILD)/wdma_channel/final.v $(HANDOFF)/wdma_channel.v
-	cp $(BUILD)/wdma/final.spef $(HANDOFF)/wdma.spef
-	cp $(BUILD)/wdma_channel/final.spef $(HANDOFF)/wdma_channel.spef
-	cp $(BUILD)/wdma/final.sdc $(HANDOFF)/wdma_func.sdc
-	cp constraints/wdma.sdc $(HANDOFF)/wdma.sdc
-	printf 'set sdc_mode shift\nsource wdma.sdc\n' > $(HANDOFF)/wdma_shift.sdc
+HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(foreach suffix,.gds .lef .v .spef $(CORNERS:%=_%.lib) $(MODES:%=_%.sdc),\
+  $(HANDOFF)/$(level)$(suffix)))
+
+$(HANDOFF)/%.gds: $(BUILD)/%/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/%.v: $(BUILD)/%/final.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+# ASAP7 has one set of extraction rules, so one SPEF of each level serves every corner
+$(HANDOFF)/%.spef: $(BUILD)/%/final.spef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/wdma_channel.lef $(CORNERS:%=$(HANDOFF)/wdma_channel_%.lib): $(HANDOFF)/%: $(VIEWS)/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/wdma.lef $(CORNERS:%=$(HANDOFF)/wdma_%.lib): $(HANDOFF)/%: $(TOP_VIEWS)/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# constraints of each level and mode, written back from a session that applied them to the final database
+define handoff_sdc
+$(HANDOFF)/$(1)_$(2).sdc: scripts/handoff_sdc.tcl $(call timing_inputs_$(1),$(2))
+	@mkdir -p $(HANDOFF)
+	LEVEL=$(1) MODE=$(2) OUT=$$@ BUILD=$(BUILD) THREADS=$(REPORT_THREADS) $(ROUTER) -exit -no_splash scripts/handoff_sdc.tcl \
+	  > $(BUILD)/$(1)/handoff_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/handoff_$(2).log; rm -f $$@; exit 1)
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-check
+
+# Each level, mode and corner is timed in a session that reads the hand-off views alone, with the
+# kit's cells and memories. The check runs every time, so that a failed check never stands as done.
+HANDOFF_CHECKS := $(BUILD)/handoff_check
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; for level in $(LEVELS); do for mode in $(MODES); do for corner in $(CORNERS); do \
+	  log=$(HANDOFF_CHECKS)/$${level}_$${mode}_$$corner.log; \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) THREADS=$(REPORT_THREADS) \
+	    $(ROUTER) -exit -no_splash scripts/handoff_check.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^handoff check ' $$log || { tail -5 $$log; status=1; }; \
+	done; done; done; exit $$status
 
 # every level from its sources to GDS, then the sign-off command and the project's own checks
 signoff: all
