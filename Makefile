@@ -99,8 +99,12 @@ $(foreach level,$(TIMING_LEVELS),$(foreach mode,$(MODES),$(eval $(call timing_ru
 TIMING_REPORTS := $(foreach level,$(TIMING_LEVELS),$(foreach mode,$(MODES),\
   $(foreach check,SS_setup SS_hold FF_hold,$(REPORTS)/$(level)/$(mode)_$(check).rpt)))
 
-.PHONY: timing-reports handoff-check
+.PHONY: timing-reports timing-excerpts handoff-check
 timing-reports: $(TIMING_REPORTS)
+
+# the excerpts in runs/timing, cut from the reports
+timing-excerpts: $(TIMING_REPORTS)
+	$(PYTHON) scripts/timing_excerpts.py $(REPORTS) runs/timing
 
 # hand-off views of both levels, from the final databases
 HANDOFF := $(BUILD)/handoff
