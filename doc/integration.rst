@@ -6,30 +6,59 @@ Dunnage-WDMA is delivered as one hardened block, ``wdma``, that contains four pl
 Hand-off views
 --------------
 
+``make handoff`` writes the views of both levels to ``build/handoff/`` from the final databases of the
+layout, and then runs ``make handoff-check``. The top's views stand for the block in the cluster, and
+the partition's views are needed to time the top from its netlist.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
+     - use
      - make target
-     - file
-   * - layout
-     - ``make handoff``
-     - ``build/handoff/wdma.gds``, ``build/handoff/wdma_channel.gds``
-   * - abstract
-     - ``make handoff``
-     - ``build/handoff/wdma.lef``
-   * - timing, one file for each corner
-     - ``make handoff``
-     - ``build/handoff/wdma_SS.lib``, ``wdma_TT.lib``, ``wdma_FF.lib``
-   * - netlist
-     - ``make handoff``
-     - ``build/handoff/wdma.v``, ``build/handoff/wdma_channel.v``
-   * - parasitics
-     - ``make handoff``
-     - ``build/handoff/wdma_SS.spef`` and the partition's
-   * - constraints
-     - ``make handoff``
-     - ``build/handoff/wdma_func.sdc``, ``build/handoff/wdma_shift.sdc``
+     - step
+   * - ``wdma.gds``, ``wdma_channel.gds``
+     - layout, the top's with the partition's merged in
+     - ``final-<level>``
+     - ``flow/gds_merge.py`` on ``final.def``
+   * - ``wdma.lef``, ``wdma_channel.lef``
+     - abstract for placement and routing
+     - ``handoff``, the partition's ``views-wdma_channel``
+     - ``flow/abstract.tcl`` on ``9_final``, in the SS session
+   * - ``wdma_SS.lib``, ``wdma_TT.lib``, ``wdma_FF.lib``, and the same for ``wdma_channel``
+     - timing model at each corner
+     - ``handoff``, the partition's ``views-wdma_channel``
+     - ``flow/abstract.tcl`` on ``9_final``, one session a corner
+   * - ``wdma.v``, ``wdma_channel.v``
+     - routed netlist with scan, for timing and equivalence
+     - ``final-<level>``
+     - ``flow/final.tcl``
+   * - ``wdma.spef``, ``wdma_channel.spef``
+     - parasitics of the routed netlist at every corner
+     - ``final-<level>``
+     - ``flow/final.tcl``
+   * - ``wdma_func.sdc``, ``wdma_shift.sdc``, and the same for ``wdma_channel``
+     - constraints of each mode for the routed netlist
+     - ``handoff``
+     - ``scripts/handoff_sdc.tcl`` on ``9_final``, in an SS session
+
+ASAP7 has one set of extraction rules, so one SPEF of each level serves SS, TT and FF. The netlists
+keep the filler and tap cells, which have no Liberty view and are read as empty cells. The top's
+netlist instantiates ``wdma_channel``, which is timed by the partition's Liberty view or netlist.
+
+The constraint files need no other file. They are written back from a session that applied the
+level's constraints to its final database, so the port budgets name the register whose clock
+arrival is nearest the mean at SS (``-reference_pin``), in place of the call to the sign-off helper.
+That register is kept at every corner. At FF it can lie a few picoseconds from the mean, so hold at FF
+is timed slightly lower from the hand-off files than at sign-off, which chooses again at each corner
+(``runs/timing/timing.rst``).
+
+``make handoff-check`` times every level, mode and corner in a session that reads only the hand-off
+files and the kit's cell and memory libraries, and fails on a missing view, on a constraint file that
+reads any other file, on a warning while the constraints are read, and on a port or pin that
+``check_setup`` lists and that no ``set_max_delay`` of its own bounds. The resets are listed, since
+they have no input delay, and pass on their bounds. The timing of both levels and of the flat
+hierarchy from the same databases is reported by ``make timing-reports`` (``runs/timing/``).
 
 Views are rebuilt from the repository, never committed. The README states which of them come from a database that has passed sign-off.
 
