@@ -67,7 +67,11 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 if {$sdc_mode eq "shift"} {
   # tester: 4 ns each way, and 0.1 ns for the top's wire
   set_input_delay {*}$core -max 4100 [concat $test_inputs $stream_inputs $axi_inputs $spine_inputs]
-  set_input_delay {*}$core -min 0 [concat $test_inputs $stream_inputs $axi_inputs $spine_inputs]
+  # the top's buffers, wires and spine registers reach these pins in shift as in functional operation
+  set_input_delay {*}$core -min 0 $test_inputs
+  set_input_delay {*}$core -min 10 $stream_inputs
+  set_input_delay {*}$core -min 20 $axi_inputs
+  set_input_delay {*}$core -min 40 $spine_inputs
   set_output_delay {*}$core -max 4100 [concat $test_outputs $stream_outputs $axi_outputs $spine_outputs]
   set_output_delay {*}$core -min 0 [concat $test_outputs $stream_outputs $axi_outputs $spine_outputs]
   set_input_delay {*}$ring -max 4100 $ring_inputs

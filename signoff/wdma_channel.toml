@@ -71,6 +71,25 @@ modes = ["func"]
 input_ns = [0.0, 0.350]
 output_ns = [0.0, 0.350]
 
+# in shift the top reaches the stream, fabric and spine pins through the same buffers, wires and registers
+[[timing.port]]
+name = ["stream*"]
+modes = ["shift"]
+input_ns = [0.010, 4.1]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = ["axi*"]
+modes = ["shift"]
+input_ns = [0.020, 4.1]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = ["desc*", "xlat*", "flush*", "drain*", "commit*"]
+modes = ["shift"]
+input_ns = [0.040, 4.1]
+output_ns = [0.0, 4.1]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
