@@ -35,4 +35,43 @@ puts $handle [format "clk %.2f" [mean_clock_arrival clk]]
 close $handle
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+
+  # The writer merges the M6 pin straps' pieces again, so the supply pins are written back as the pieces
+  # that the power grid laid (the same cut as in the grid stage, in database units).
+  set handle [open $views/$level.lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set pin ""
+  set layer ""
+  set out {}
+  set pieces 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN (\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*END (\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> name]} {
+      set layer $name
+    }
+    if {$pin in {VDD VSS} && $layer eq "M6" && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]} {
+      set low [dbu $x0]
+      set length [expr {[dbu $x1] - $low}]
+      set count [expr {int(round(double($length) / [dbu 5.4]))}]
+      if {$length > 2 * [dbu 5.4]} {
+        set step [expr {$length / $count}]
+        for {set index 0} {$index < $count} {incr index} {
+          set from [expr {$low + $index * $step}]
+          set to [expr {$index == $count - 1 ? [dbu $x1] : $from + $step}]
+          lappend out [format "%sRECT  %s %s %s %s ;" $indent [microns $from] $y0 [microns $to] $y1]
+          incr pieces
+        }
+        continue
+      }
+    }
+    lappend out $line
+  }
+  set handle [open $views/$level.lef w]
+  puts -nonewline $handle [join $out \n]
+  close $handle
+  puts "views: supply pins written as $pieces pieces"
 }

@@ -50,6 +50,29 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# The top's analysis takes a block's current at the centre of each of its supply pin shapes, so a pin strap
+# across the whole partition would draw it all at one point. The M6 straps are written as abutting pieces
+# about one top M7 pitch long, so that the current enters about where the cells draw it. The metal is the same.
+set piece_length [dbu 5.4]
+set pieces 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getDX] <= 2 * $piece_length} continue
+      set count [expr {int(round(double([$box getDX]) / $piece_length))}]
+      set step [expr {[$box getDX] / $count}]
+      for {set index 0} {$index < $count} {incr index} {
+        set low [expr {[$box xMin] + $index * $step}]
+        set high [expr {$index == $count - 1 ? [$box xMax] : $low + $step}]
+        odb::dbSBox_create $swire [$box getTechLayer] $low [$box yMin] $high [$box yMax] STRIPE
+        incr pieces
+      }
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+puts "power grid: M6 pin straps written as $pieces pieces"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
