@@ -189,7 +189,8 @@ foreach side {-1 1} {
   cut_rows $block $site
 }
 
-# descriptor queue: a column west of the keep-out, near the command pins, pins west
+# descriptor queue: a column west of the keep-out, pins west, centred between the VDD bump at 75 um and
+# the VSS bump at 125 um above it, since the monitor's sites leave the keep-out's corner without bumps
 set queue {}
 foreach inst [$block getInsts] {
   if {[regexp "^$queue_pattern\$" [$inst getName] -> index]} {
@@ -201,7 +202,8 @@ if {[dict size $queue] != 4} {
 }
 set queue_master [[lindex [dict values $queue] 0] getMaster]
 set queue_x [expr {[lindex $keepout 0] - $macro_gap - $macro_halo - [microns [$queue_master getWidth]]}]
-set y [expr {$bump_first_row + $clear + $macro_gap + $macro_halo}]
+set queue_height [expr {4 * [microns [$queue_master getHeight]] + 3 * $macro_gap}]
+set y [expr {$bump_first_row + 1.5 * $bump_pitch - $queue_height / 2}]
 foreach index [lsort -integer [dict keys $queue]] {
   set inst [dict get $queue $index]
   place_macro -macro_name [$inst getName] -location [list $queue_x $y] -orientation R0

@@ -44,13 +44,15 @@ set south_reach 60.0
 set stream_buffer BUFx12f_ASAP7_75t_SL
 
 # power grid
-# the spine and strips draw little, and the strips' port wires cross them on M4 and M6
+# The strips' port buffers and the spine's memories draw most of the top's own current, so the rails and
+# straps below M7 are the partition's: M1 and M2 rails, M5 every 2.16 um and wide M6 pairs.
 set rail_width 0.018
-set rail_layers {M1}
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set rail_layers {M1 M2}
+set m5_strap {-width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.3}
+set m6_strap {-width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_strap {-width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0}
-set macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
+# each queue macro draws 8 mA through 0.1 um M4 stripes, so its straps cross them every 1.08 um
+set macro_m5_strap {-width 0.216 -spacing 0.108 -pitch 1.08 -offset 0.3}
 set bump_pitch 50.0
 set bump_first_row 25.0
 set bump_pad 16.0
