@@ -78,8 +78,11 @@ equivalence-%: $(BUILD)/%/eqcheck/in/netlist.v $(BUILD)/%/eqcheck/in/ref.v
 
 # simulation of a file list with a top and seed; netlists run on the kit's models without timing
 SIM_SEED ?= 1
-SIM_THREAD_ARGS = --threads 4
+SIM_THREADS ?= 4
+SIM_THREAD_ARGS = --threads $(SIM_THREADS)
 SIM_NETLIST_ARGS = -nospecify
+# a dump of the design takes its unpacked arrays too, register files and tables among them
+SIM_DUMP_ARGS = +vcd_arrays
 define simulate
 	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(SIM_SEED)
 endef
