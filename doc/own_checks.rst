@@ -117,6 +117,185 @@ Flow gate
 
 ``scripts/flow_gate.tcl`` holds the last stage of each level to its own reports: setup and hold at the worst corner after the clock tree (setup with ideal clocks before it), congestion left by the global route, and the router's violations. A miss fails the gate unless the pending list names it under ``LEVEL_flow_KIND``, and a listed item that is met fails it too, so the list stays current. It was seen failing on a planted report of negative slack.
 
+Static IR drop
+--------------
+
+``make ir`` solves the static drop of both rails of both levels at 1.25 times the virus power, and
+judges the top, the partition and their sum against the shares of power integrity
+(``doc/power_integrity.rst``). By default it reads the build's own routed databases
+(``build/wdma/9_final.odb`` and ``build/wdma_channel/9_final.odb``), which make brings up to date
+first. ``IR_RUN=NAME`` reads a kept run instead, laid out as ``IR_KEEP/NAME/9_final.odb`` and
+``IR_KEEP/NAME/channel/9_final.odb``, and writes to ``build/ir/NAME/``. Nothing is written beside
+the databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+   * - ``make ir``
+     - the virus window, five partition solutions, two top solutions, and the verdict
+   * - ``make ir-record``
+     - the same, then the maps and the worst windows into ``build/ir/record/NAME/``
+   * - ``make ir-selftest``
+     - the partition check on three faulty inputs, each of which must fail
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``IR_RUN``
+     - empty
+     - a kept run under ``IR_KEEP`` (``/var/cache/wdma-keep``), instead of ``build/``
+   * - ``IR_TOP_DB``, ``IR_PARTITION_DB``
+     - ``9_final.odb`` of each level
+     - the databases; either can be named on its own
+   * - ``IR_TOP_SPEF``, ``IR_PARTITION_SPEF``
+     - ``final.spef`` beside each database
+     - parasitics for the power
+   * - ``IR_VIEWS``
+     - ``views/`` beside the partition's database
+     - the partition's LEF and Liberty, which the top reads
+   * - ``IR_STAGE``
+     - ``9_final``
+     - another stage's database, whose parasitics are then estimated from the placement
+   * - ``IR_THREADS``
+     - 3
+     - threads of the router and the simulator
+
+Current model
+~~~~~~~~~~~~~
+
+The virus is the testbench's ``workload`` run (seed 1) in its steady four-channel window. The
+simulator runs it on the RTL under ``scripts/ir/virus_window.sv``, which dumps the design with its
+arrays. The window starts at the first ``clk`` edge at which every channel has 600 accepted beats and
+lasts 4096 cycles, as the line-rate measurement of ``run_workload`` does. Where the testbench prints
+``FIGURE virus_from_ns`` and ``FIGURE virus_to_ns``, those bounds are taken instead. In this window
+every channel takes a beat each cycle and every stream data bit toggles each cycle.
+
+``scripts/ir/activity.py`` counts each bit's transitions between 0 and 1 inside the window, divides
+them by the ``clk`` cycles in it, and takes the share of the time at 1 as its duty. It writes one
+table for the top and one for each ``u_channelN``. The router then sets these on the netlist:
+
+- Each register's ``Q`` or ``QN`` takes the rate and duty of the RTL bit of its name, with the
+  synthesis suffix (``$_DFF_P_`` and the like) taken off. ``QN`` takes the duty inverted.
+- Each clock gate's ``GCLK`` takes the rate of the RTL gate's own ``GCLK``.
+- Each input port takes the rate of its port. The clocks keep the rate of their SDC period.
+- The timer carries these through the logic to every other net.
+
+At least 95% of the registers must find their bit, and every input its port, or the run stops.
+Cells then draw their Liberty power at TT (0.7 V, 25 C) with the parasitics of ``final.spef``, and
+every SRAM and register file draws 2.5 mW whatever its Liberty says. Every current is multiplied by
+1.25.
+
+The partition is solved once with each channel's activity (``wdma_channel/channelN/``). At the top,
+each partition copy is replaced by 5.4 um tiles that carry its own channel's power map and the
+pieces of its M6 pins, as described in power integrity, so each copy draws its own channel's
+current where its cells stand.
+
+The vectorless model is solved beside it as an upper bound, with every net making one transition
+per ``clk`` cycle (each clock net two) and the same parasitics, SRAM figure and factor of 1.25. It
+is reported on lines of its own and never judged.
+
+Feed points
+~~~~~~~~~~~
+
+The top is fed at its bumps and the partition at its M6 supply pins, as power integrity describes
+under Feed points. The top's sites must agree with the ``bumps.csv`` beside its database, and every
+site needs an M9 strap of its net under its pad.
+
+Verdict
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, per rail
+     - what is taken
+     - limit at 1.25 times the virus
+   * - partition
+     - the worst drop at any cell pin of the partition, in the solution with the busiest channel's
+       activity (the highest power)
+     - the partition's ``ir_drop_pct`` times 1.25
+   * - top
+     - the worst drop at any top cell pin or partition tile pin, from the bumps
+     - the top's ``ir_drop_pct`` times 1.25
+   * - total
+     - the larger of the top's worst drop at its own cells and, over the four copies, the top's worst
+       drop at a copy's pins plus the worst drop of the partition solved with that copy's channel
+     - the sum of both ``ir_drop_pct`` times 1.25, that is 3%
+
+Adding the two worst drops of a copy is an upper bound of the drop at any one cell, because the
+top's worst pin and the partition's worst cell need not lie on one path. ``scripts/ir/ir_report.py``
+prints one line for each figure and rail, ending in ``PASS`` or ``FAIL``, then the worst copy's sum,
+the vectorless bound, the power of each solution, and ``ir: PASS`` or ``ir: FAIL``. It exits with 1
+when a figure is over its limit and with 2 when any result is missing, comes from another model, or
+holds a line that it cannot read. A router run stops without a summary when an input is missing
+(a database, parasitics, the activity, the bump list, a partition solution) or one of the rules above
+fails, and make then stops before the verdict, so a check that cannot run never passes.
+
+Results
+~~~~~~~
+
+``build/ir/virus/`` holds the window's simulation and its activity tables. Each solution's folder
+under ``build/ir/NAME/`` (``build/ir/build/`` for the build's own databases) (``wdma_channel/channel0`` to ``3``, ``wdma_channel/vectorless``,
+``wdma/virus``, ``wdma/vectorless``) holds ``summary.txt``, ``power.txt``, ``activity.txt`` (matched
+registers and any left over), ``instances.tsv`` (each instance's power at the virus, before the
+factor), ``floorplan.txt``, ``VDD.voltage.csv`` and ``VSS.voltage.csv`` (each pin's voltage), and
+``ir.log``. The verdict goes to ``verdict.txt`` and the figures to ``figures.csv``.
+
+``make ir-record`` writes four maps (``top_VDD.png``, ``top_VSS.png``, ``partition_VDD.png``,
+``partition_VSS.png``, 1600 pixels wide) of the worst drop in each bin of 1 um at the top and
+0.25 um in the partition, over the die outline, the partitions, the spine SRAMs, the monitor's
+keep-out and the bump sites, with a scale in mV that marks the limit. The partition's maps are of the
+busiest channel. ``windows.rst`` and ``windows.csv`` list the ten worst 10 x 10 um windows of each
+level and rail, on a grid from the die's corner, with the worst and mean drop of the pins in each,
+the three cell types that draw the most current there and the instance that draws most. Over a
+partition copy, a window of the top lists the copy's own cells at that place, mirrored for the copies
+placed MY.
+
+Self-test
+~~~~~~~~~
+
+``make ir-selftest`` first requires the unchanged partition to pass, since a fault that is caught
+only proves something against a clean result. It then runs these cases under
+``build/ir/NAME/selftest/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - must end in
+   * - ``double``
+     - every current of the four partition solutions doubled (``IR_CURRENT_FACTOR=2``)
+     - ``FAIL`` on the partition's VDD line, exit 1
+   * - ``strap``
+     - the partition's M5 straps taken out, their vias left (``IR_REMOVE_LAYER=M5``)
+     - no summary (the analyzer finds the rails unconnected), so no verdict
+   * - ``garbled``
+     - one voltage of a copied result made unreadable
+     - exit 2
+
+Limits of the method
+~~~~~~~~~~~~~~~~~~~~
+
+- The rates are the RTL's, so glitches are left out, and inside the logic the timer estimates rates
+  from its inputs as if they were independent. Registers that synthesis merged or renamed take the
+  rate that the timer carries to them.
+- One window of one seed is the virus. Its traffic keeps the buffers full, but the SRAMs and register
+  files draw the specification's 2.5 mW, not what the window asks of them.
+- The testbench's clock resolves to 0.834 ns, so the rates are counted per cycle and the power is at
+  the SDC's 0.833 ns.
+- The analysis is static at TT. The bumps, the package, dynamic drop, decoupling, electromigration and
+  the SS corner's leakage are left out, as power integrity states.
+- At the top, each 5.4 um tile takes the partition's current at its pins, and each copy's partition
+  drop comes from a solution fed at ideal pins, so the total is a sum and not one solution.
+- The partition's verdict is that of the busiest channel, and the total takes each copy's own
+  channel.
+
 Not covered
 -----------
 

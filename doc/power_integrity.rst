@@ -9,28 +9,9 @@ Power grid: 1.9% for the top and 0.5% for the partition, both at the virus power
 ``ir_drop_pct`` in each level's limits file. The project's own analysis runs at 1.25 times the virus
 power, so it holds the top to 2.375% (16.6 mV) and the partition to 0.625% (4.4 mV) at that current.
 
-The analysis is ``scripts/ir/ir.tcl``, run in the router on a placed or routed database or DEF of one
-level, and ``scripts/ir/ir_report.py``, which reads its results and gives the verdict.
-``scripts/ir/ir.mk`` runs both:
-
-.. list-table::
-   :header-rows: 1
-
-   * - target
-     - runs
-   * - ``make ir-wdma_channel``
-     - the partition, fed at its M6 supply pins
-   * - ``make ir-wdma``
-     - the top, fed at its bumps, after the partition, whose power map it uses
-   * - ``make ir``
-     - both, and fails if either does
-
-``IR_STAGE`` names the database (``5_dplace`` until the layout is routed, ``final`` after), and
-``IR_FORMAT=def`` takes its DEF. Results go to ``build/ir/LEVEL/``: ``ir_report.rst`` with the worst
-drop per rail and the ten worst 10 x 10 um windows, ``ir_map.png`` with the drop of every pin, and
-``VDD.voltage.csv``, ``VSS.voltage.csv``, ``power.txt``, ``power_map.csv`` and ``summary.txt``. The report exits 1 when a rail is over its limit and 2 when a result
-cannot be read. ``ir.tcl`` stops with an error when it cannot build the current model or the feed
-points, so that a check that cannot run never passes.
+The analysis is ``scripts/ir/ir.tcl``, run in the router on a database or DEF of one level.
+``make ir`` runs it on both routed levels with the activity of the virus window and judges the
+result, as the project's own checks describe (``doc/own_checks.rst``, section Static IR drop).
 
 At the top each partition is replaced by tiles that carry its power map. The flow holds some nets under
 ``dont_touch`` until the final stage (the stream repeaters' among them), which stops a partition's
@@ -46,8 +27,8 @@ every 50 um, each site whose pad lies wholly on the die. VDD takes the sites who
 the centre line (0 for the first site east of it, -1 for the first west of it) and row index add up to
 an even number, VSS the others. The two sites at the centre line plus and minus 25 um in the first row
 carry the monitor's supply and are left out. Every site must have an M9 strap of its own net under
-its pad, and where the power grid stage has written ``bumps.csv`` beside the database, its sites must
-be the same. Either fault stops the analysis.
+its pad, and the sites must be those of the ``bumps.csv`` that the power grid stage writes beside the
+database. A missing list or either fault stops the analysis.
 
 The partition is fed at its supply pins, the M6 straps that the top reaches from M7, all at the supply
 voltage. This is the partition's share of the budget: from its pins to its cells.
@@ -56,12 +37,13 @@ Current model
 -------------
 
 The virus keeps all four channels at full line rate, toggles every data bit, reads and writes every
-buffer SRAM each cycle and looks up a translation every cycle. Until the testbench's workload run gives
-the activity of that traffic, the model is vectorless:
+buffer SRAM each cycle and looks up a translation every cycle. ``make ir`` takes its activity from the
+workload run's steady window. The grids below were sized before that, with a vectorless model, which
+``make ir`` still solves as an upper bound (``IR_MODEL=vectorless``):
 
 - Cells draw their Liberty power at TT (0.7 V, 25 C), with every net but the clocks making one
   transition per ``clk`` cycle and each clock net two. Parasitics are estimated from the placement, or
-  extracted where the database is routed.
+  read from ``final.spef`` where the database is routed.
 - Every SRAM draws 2.5 mW, whatever its Liberty says. The partition's power map spreads it over the
   SRAM's outline.
 - Before the clock tree and repair, a net with more than 32 sinks has no buffers yet, so the switching
@@ -77,10 +59,10 @@ the activity of that traffic, the model is vectorless:
 ``IR_DENSITY_MW_MM2`` replaces the model by a uniform power density over every instance's outline,
 for a floorplan without timing. The top grid sizing below used it.
 
-``IR_PROPAGATE=1`` sets the activity on the inputs only and lets the analyzer carry it through the
-logic, which is closer to real data than a toggle on every net. The global activity also toggles the
-nets that are constant in functional operation (``scan_en``, ``test_mode``, the resets and their
-buffer trees), since it overrides case analysis. In the partition their buffers draw 7.7 mW of 251.
+The last column below set the activity on the inputs alone and let the timer carry it through the
+logic. The global activity also toggles the nets that are constant in functional operation
+(``scan_en``, ``test_mode``, the resets and their buffer trees), since it overrides case analysis. In
+the placed partition their buffers drew 7.7 mW of 251.
 
 .. list-table:: Virus power of the placed levels (vectorless)
    :header-rows: 1
@@ -244,7 +226,7 @@ The analysis is static and at TT. It leaves out the drop in the bumps and the pa
 and decoupling, electromigration (the kit states no current limits, and ``-enable_em`` of the analyzer
 gives the currents for a check of one's own), glitches, and the SS corner's higher leakage. The SRAM
 power is the specification's figure, and their models are typical only, so every figure here is an
-estimate. No switching activity file is read yet, so the workload run's activity is not used.
+estimate.
 Inside each 5.4 um tile at the top, the partition's current is taken at one point of its pins. The
 monitor's own supply is not analysed. The sign-off's own ``ir`` check feeds the same bumps but draws
 the workload's power, not 1.25 times the virus.
