@@ -94,7 +94,10 @@ def draw(path, title, pins, plan, limit_mv, step, passes):
     bar = figure.colorbar(image, cax=bar_axis)
     bar.set_label("static drop at 1.25 times the virus power (mV)")
     bar.ax.axhline(limit_mv, color="white", linewidth=2)
-    bar.ax.text(-0.3, limit_mv, f"limit {limit_mv:.1f}", transform=bar.ax.get_yaxis_transform(), ha="right", va="center", fontsize=9)
+    top = max(worst, limit_mv)
+    ticks = [tick for tick in bar.get_ticks() if 0 <= tick <= top and abs(tick - limit_mv) > 0.06 * top]
+    bar.set_ticks(ticks + [limit_mv])
+    bar.set_ticklabels([f"{tick:g}" for tick in ticks] + [f"limit {limit_mv:.1f}"])
 
     def box(bounds, colour, style="-", width=1.2):
         axis.add_patch(Rectangle((bounds[0], bounds[1]), bounds[2] - bounds[0], bounds[3] - bounds[1],
