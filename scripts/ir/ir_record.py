@@ -147,12 +147,17 @@ def contents(instances, bounds):
     return ranked, best
 
 
+def listing(ranked, best):
+    cells = ", ".join(f"{master.replace('_ASAP7_75t', '')} {mw:.3f}" for master, mw in ranked)
+    return f"{cells}; most: ``{best[0]}`` ({best[1] * 1e3:.0f} uW)"
+
+
 def describe(bounds, instances, plan, channels):
     """The cells that draw the most current in a window; a partition's tiles stand for its own cells."""
     parts = []
     ranked, best = contents([row for row in instances if copy_of(row[0]) is None], bounds)
     if ranked:
-        parts.append(", ".join(f"{master} {mw:.3f}" for master, mw in ranked) + f"; most: {best[0]} ({best[1] * 1e3:.0f} uW)")
+        parts.append(listing(ranked, best))
     for name, _, orient, box in plan["partition"]:
         x0, y0 = max(bounds[0], box[0]), max(bounds[1], box[1])
         x1, y1 = min(bounds[2], box[2]), min(bounds[3], box[3])
@@ -167,8 +172,7 @@ def describe(bounds, instances, plan, channels):
         index = int(name.replace("u_channel", ""))
         ranked, best = contents(channels[index], local)
         if ranked:
-            parts.append(f"{name}: " + ", ".join(f"{master} {mw:.3f}" for master, mw in ranked) +
-                         f"; most: {best[0]} ({best[1] * 1e3:.0f} uW)")
+            parts.append(f"{name}: {listing(ranked, best)}")
     return " | ".join(parts) if parts else "no cell that draws current"
 
 
@@ -215,8 +219,7 @@ def main():
                     what = describe((x, y, x + WINDOW_UM, y + WINDOW_UM), instances, plan, channel_cells)
                 else:
                     ranked, best = contents(instances, (x, y, x + WINDOW_UM, y + WINDOW_UM))
-                    what = (", ".join(f"{master} {mw:.3f}" for master, mw in ranked) + f"; most: {best[0]} ({best[1] * 1e3:.0f} uW)"
-                            if ranked else "no cell that draws current")
+                    what = listing(ranked, best) if ranked else "no cell that draws current"
                 table.append((level, rail, x, y, worst, mean, what))
 
     with open(os.path.join(arguments.out, "windows.csv"), "w", newline="") as handle:
