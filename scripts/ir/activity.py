@@ -101,7 +101,12 @@ def read_changes(handle, variables, begin, end):
             value, code = raw[1:].split()
         elif head in (b"0", b"1", b"x", b"X", b"z", b"Z"):
             value, code = raw[:1], raw[1:].strip()
-        elif head in (b"r", b"R", b"$") or not raw.strip():
+        elif head == b"$":
+            # after $dumpoff every signal reads x, so a window that reaches it would lose its toggles
+            if raw.startswith(b"$dumpoff") and time <= end:
+                raise ValueError(f"the dump stops at {time}, inside the window that ends at {end}")
+            continue
+        elif head in (b"r", b"R") or not raw.strip():
             continue
         else:
             raise ValueError(f"cannot read the dump line {raw[:60]!r}")

@@ -29,10 +29,6 @@ module ir_virus_window;
     repeat (WINDOW_CYCLES) @(posedge bench.clk);
     to_ns = $realtime;
     $display("ir_window from_ns %0.3f to_ns %0.3f cycles %0d", from_ns, to_ns, WINDOW_CYCLES);
-
-    // the dump stops soon after the window, to keep it small
-    repeat (16) @(posedge bench.clk);
-    if (dump_file != "") $dumpoff;
   end
 
 endmodule
