@@ -135,3 +135,8 @@ reason = "request and acknowledge of the two held-data handshakes between the ri
 scheme = "qualified"
 from = ["u_channel_ring_node.snap_data_q", "u_channel_ring_node.write_data_q", "u_channel_ring_node.write_is_asid_q"]
 reason = "held data, stable while its request is up and captured only after the synchronized request"
+
+# power activity of the workload run, from its steady four-channel window
+[power]
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"

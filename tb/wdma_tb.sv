@@ -736,6 +736,7 @@ module wdma_tb;
   bit iommu_spurious;
   int iommu_driven_tag;
   int spurious_iommu_sent = 0;
+  int iommu_requests_taken = 0;
   int iommu_slow_latency = 0;
   longint fault_cycle [CHANNELS];
   longint fault_accepted [CHANNELS];
@@ -790,6 +791,7 @@ module wdma_tb;
         if (iommu_slow_latency > 0) t.due = cycle + iommu_slow_latency;
         t.taken = cycle;
         iommu_pending.push_back(t);
+        iommu_requests_taken++;
       end
       if (iommu_driving && iommu_resp_valid && iommu_resp_ready) begin
         if (!iommu_spurious) begin
@@ -1557,9 +1559,23 @@ module wdma_tb;
   endtask
 
   // sustained full-rate traffic at a round trip of TRACKER_DEPTH - 1
+  realtime virus_from_ns = 0;
+  realtime virus_to_ns = 0;
+
+  // the workload's pages: 16 per channel, all in one set of the translation cache, which holds four
+  function automatic longint workload_page(int c, int k);
+    return region(c) + longint'(c) * 4096 + longint'(k) * CACHE_SETS * 4096;
+  endfunction
+
+  // flags in the last line of a page, which no beat writes
+  function automatic longint workload_flag(int c, int k);
+    return workload_page(c, k / 8) + 63 * 64 + (k % 8) * 8;
+  endfunction
+
   task automatic run_workload();
     real pct;
     longint start;
+    int requests;
     for (int c = 0; c < CHANNELS; c++) begin
       round_trip_min[c] = TRACKER_DEPTH - 1;
       round_trip_max[c] = TRACKER_DEPTH - 1;
@@ -1567,29 +1583,37 @@ module wdma_tb;
     iommu_latency_min = 6;
     iommu_latency_max = 6;
     data_mode = 1;
-    cycle_limit = 12000;
+    cycle_limit = 14000;
     wait_cycles(2);
     default_asids();
-    for (int c = 0; c < CHANNELS; c++) begin
-      map_pages(c, region(c), 8 * 4096);
-      map_pages(c, flag_va(c, 0), 4096);
-    end
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < 16; k++) map_pages(c, workload_page(c, k), 4096);
 
-    // each beat moves to the next of eight pages, so the micro-TLB is looked up every cycle
-    for (int k = 0; k < 11; k++)
-      for (int c = 0; c < CHANNELS; c++)
-        send(c, make_descriptor(region(c), 64, 8, 4096, 64, 64, 1, 0, flag_va(c, k)));
+    // One tile of 5,040 whole lines per channel, each beat in the next of its 16 pages, which fill
+    // the micro-TLB. No tile ends in the window, so no commit takes an AW slot from the buffer reads,
+    // and a page that the micro-TLB lost would be asked for again, since the shared cache keeps only
+    // four of them.
+    for (int c = 0; c < CHANNELS; c++)
+      send(c, make_descriptor(workload_page(c, 0), 64, 16, CACHE_SETS * 4096, 63, 64, 5, 0, workload_flag(c, 0)));
     while (stream_accepted[0] < 600 || stream_accepted[1] < 600 || stream_accepted[2] < 600 || stream_accepted[3] < 600)
       @(posedge clk);
+    virus_from_ns = $realtime;
+    requests = iommu_requests_taken;
     measure_rate(4096, pct);
+    virus_to_ns = $realtime;
+    requests = iommu_requests_taken - requests;
     $display("FIGURE line_rate_pct %0.2f", pct);
+    $display("FIGURE virus_from_ns %0.3f", virus_from_ns);
+    $display("FIGURE virus_to_ns %0.3f", virus_to_ns);
+    rule(pct >= 99.5, $sformatf("line rate %0.2f%% at a round trip of %0d cycles with every line in the micro-TLB", pct, TRACKER_DEPTH - 1));
+    rule(requests == 0, $sformatf("%0d IOMMU requests while each channel wrote 16 pages that its micro-TLB holds", requests));
     wait_idle();
 
     // lines that hit the micro-TLB go on at full rate while the next tile's flag page is translated
     iommu_slow_latency = 300;
-    map_pages(0, flag_va(0, 0) + 4096, 4096);
-    send(0, make_descriptor(region(0), 64, 8, 4096, 64, 64, 1, 0, flag_va(0, 11)));
-    send(0, make_descriptor(region(0), 64, 1, 0, 1, 0, 1, 0, flag_va(0, 0) + 4096));
+    map_pages(0, flag_va(0, 0), 4096);
+    send(0, make_descriptor(workload_page(0, 0), 64, 8, CACHE_SETS * 4096, 63, 64, 1, 0, workload_flag(0, 1)));
+    send(0, make_descriptor(workload_page(0, 0), 64, 1, 0, 1, 0, 1, 0, flag_va(0, 0)));
     while (iommu_pending.size() == 0) @(posedge clk);
     start = stream_accepted[0];
     wait_cycles(200);
