@@ -481,6 +481,8 @@ module wdma_tb;
           strb = walk_strb & ((plane == 0) ? 64'h0000_0000_FFFF_FFFF : 64'hFFFF_FFFF_0000_0000);
         else strb = (plane == 0) ? walk_strb : '0;
       end
+      // lower half, an empty beat, then the upper half
+      6: strb = walk_strb & ((beat % 3 == 0) ? 64'h0000_0000_FFFF_FFFF : (beat % 3 == 1) ? '0 : 64'hFFFF_FFFF_0000_0000);
       default: strb = walk_strb;
     endcase
     return strb;
@@ -550,6 +552,18 @@ module wdma_tb;
   int trace_port = -1;
   initial if (!$value$plusargs("trace_port=%d", trace_port)) trace_port = -1;
 
+  // data writes of one port in AW order, and data writes of one port counted
+  int order_watch_port = -1;
+  longint order_seen[$];
+  int early_watch_port = -1;
+  int early_writes = 0;
+
+  function automatic longint virtual_line(longint physical_line);
+    longint ppn = physical_line >> (PAGE_OFFSET_W - 6);
+    if (!model.owner.exists(ppn)) return -1;
+    return (model.owner[ppn].vpn << (PAGE_OFFSET_W - 6)) | (physical_line & 63);
+  endfunction
+
   // commit responses held until one is let through, whose handshake can release the stream
   bit commit_gate [CHANNELS];
   bit commit_pass [CHANNELS];
@@ -602,6 +616,8 @@ module wdma_tb;
         fail($sformatf("port %0d: commit write issued again after its error response at cycle %0d, before the channel was resumed",
                        p, commit_hold_cycle[p]));
       model.aw_event(p, int'(axi_awid[p]), axi_awaddr[p], axi_awlen[p], axi_awsize[p], axi_awburst[p]);
+      if (axi_awid[p] != COMMIT_ID && p == order_watch_port) order_seen.push_back(virtual_line(longint'(axi_awaddr[p]) >> 6));
+      if (axi_awid[p] != COMMIT_ID && p == early_watch_port) early_writes++;
     end
     if (axi_wvalid[p] && axi_wready[p]) model.w_event(p, axi_wdata[p], axi_wstrb[p], axi_wlast[p]);
     while (model.paired_now[p].size() > 0) begin
@@ -1661,6 +1677,67 @@ module wdma_tb;
   endtask
 
   // partial lines, consecutive beats to one line, zero and short strides, address wrap
+  // Issue order from a channel that has been idle since reset. Eight whole lines take buffer lines 0
+  // to 7 and issue in that order. Then 48 half lines take the head line 8, lines 0 to 7 and lines 9 to
+  // 47, and all become eligible when the tile ends. Round-robin from line 7 then issues them by buffer
+  // line from 8 upward and then from 0.
+  task automatic issue_order(int c, longint base);
+    localparam int FIRST = 8;
+    localparam int SECOND = 48;
+    int index [SECOND];
+    int next;
+    longint expected[$];
+    int committed;
+    committed = model.commits_ok[c];
+    map_pages(c, base, 2 * 4096);
+    send(c, make_descriptor(base, FIRST * 64, 1, 0, 1, 0, 1, 0, flag_va(c, 60)));
+    while (model.commits_ok[c] == committed) @(posedge clk);
+    wait_cycles(50);
+    next = 0;
+    for (int b = 0; b < SECOND; b++) begin
+      if (b == 0) begin
+        index[b] = FIRST;
+      end else begin
+        if (next == FIRST) next++;
+        index[b] = next++;
+      end
+    end
+    for (int offset = 1; offset <= BUFFER_LINES; offset++)
+      for (int b = 0; b < SECOND; b++)
+        if (index[b] == (FIRST - 1 + offset) % BUFFER_LINES) expected.push_back((base >> 6) + b);
+    order_seen.delete();
+    order_watch_port = c;
+    send(c, make_descriptor(base + 2048, 64, SECOND, 64, 1, 0, 1, 0, flag_va(c, 61)), 4);
+    foreach (expected[k]) expected[k] += 2048 / 64;
+    while (model.commits_ok[c] <= committed + 1) @(posedge clk);
+    order_watch_port = -1;
+    for (int k = 0; k < SECOND; k++) begin
+      if (k >= order_seen.size() || order_seen[k] != expected[k]) begin
+        fail($sformatf("channel %0d: data write %0d of a tile whose %0d lines became eligible together went to line %h, expected %h in round-robin order",
+                       c, k, SECOND, (k < order_seen.size()) ? order_seen[k] << 6 : -1, expected[k] << 6));
+        break;
+      end
+    end
+  endtask
+
+  // lower half, an empty beat and the upper half of each line: the empty beat leaves the merge state
+  // alone, so each line is full when its upper half merges and issues before the tile ends
+  task automatic full_after_empty(int c, longint base);
+    localparam int LINES = 40;
+    int before_end;
+    map_pages(c, base, 4096);
+    early_writes = 0;
+    early_watch_port = c;
+    send(c, make_descriptor(base, 64, 3, 0, LINES, 64, 1, 0, flag_va(c, 62)), 6);
+    while (descriptors_taken[c] == 0 || stream_tiles[c].size() > 0) @(posedge clk);
+    before_end = early_writes;
+    early_watch_port = -1;
+    $display("channel %0d: %0d of %0d lines written around an empty beat were issued before the tile's last beat", c, before_end, LINES);
+    rule(before_end >= LINES - 8, $sformatf("channel %0d: only %0d of %0d lines that an empty beat split were issued before the tile ended",
+                                             c, before_end, LINES));
+    wait_idle();
+  endtask
+
   task automatic run_partial();
     longint top;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1680,6 +1757,10 @@ module wdma_tb;
     map_pages(2, top, 192);
     map_pages(2, 0, 1024);
     map_pages(3, region(3), 24 * 1024);
+    fork
+      issue_order(3, region(3) + 64'h40_0000);
+      full_after_empty(2, region(2) + 64'h40_0000);
+    join
 
     // 48-byte rows at a 48-byte stride
     send(0, make_descriptor(region(0), 48, 64, 48, 1, 0, 1, 0, flag_va(0, 0)), 0, 1);
