@@ -753,6 +753,10 @@ module wdma_tb;
   int iommu_driven_tag;
   int spurious_iommu_sent = 0;
   int iommu_requests_taken = 0;
+
+  // the answer for one page is held until a given cycle
+  longint iommu_hold_key = -1;
+  longint iommu_release_cycle = 0;
   int iommu_slow_latency = 0;
   longint fault_cycle [CHANNELS];
   longint fault_accepted [CHANNELS];
@@ -844,7 +848,7 @@ module wdma_tb;
         pick = -1;
         eligible = 0;
         for (int k = 0; k < iommu_pending.size(); k++) begin
-          if (iommu_pending[k].due <= cycle + 1) begin
+          if (iommu_pending[k].due <= cycle + 1 && (iommu_pending[k].key != iommu_hold_key || cycle >= iommu_release_cycle)) begin
             eligible++;
             if (iommu_latency_min == iommu_latency_max) begin
               if (pick < 0) pick = k;
@@ -964,6 +968,10 @@ module wdma_tb;
   longint probe_sent = -1;
   longint ring_release_cycle = -1;
 
+  // the ring cycle in which the last COMMAND write reaches its node, and the clk cycle then
+  longint command_node_cycle = -1;
+  longint command_node_clk = -1;
+
   // ring cycles of a core reset, and the core writes that reached their node within it
   longint core_reset_ring_from = -1;
   longint core_reset_ring_to = -1;
@@ -989,6 +997,8 @@ module wdma_tb;
       while (ring_flight.size() > 0) ring_pending.push_front(ring_flight.pop_back());
     end else begin
       if (ring_high_edges == 0) ring_release_cycle = ring_cycle;
+
+      if (ring_cycle == command_node_cycle) command_node_clk = cycle;
 
       // returned frames
       if (ring_out_valid === 1'b1 && probe_active && ring_cycle - probe_sent == RING_NODE_CYCLES + 1) begin
@@ -1069,6 +1079,7 @@ module wdma_tb;
         op = ring_pending.pop_front();
         op.sent = ring_cycle;
         if (op.write && op.hop == 0 && op.address == REG_FLUSH && op.data[0]) flush_sent();
+        if (op.write && op.hop >= 1 && op.hop <= CHANNELS && op.address == REG_COMMAND) command_node_cycle = ring_cycle + 1 + op.hop;
         if (trace_ring) $display("trace ring %0d: in %h", ring_cycle, ring_frame(op));
         ring_flight.push_back(op);
         ring_in_valid <= 1'b1;
@@ -2126,6 +2137,46 @@ module wdma_tb;
     wait_idle();
   endtask
 
+  // A resume written to a running channel, followed by a fault that arrives while the core still sees
+  // the write's request: the channel must stay stopped, and must not ask for the faulted page again,
+  // until the next resume is written.
+  task automatic resume_before_fault(int c);
+    longint good = region(c) + 64'h78_0000;
+    longint bad = good + 4096;
+    logic [31:0] status;
+    supervise[c] = 0;
+    map_pages(c, good, 2 * 4096);
+    model.set_faults(model.asid[c], vpn_of(bad), -1, 1);
+    iommu_hold_key = table_key(model.asid[c], vpn_of(bad));
+    iommu_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    stop_since[c] = -1;
+    send(c, make_descriptor(good + 2048, 4096, 1, 0, 1, 0, 1, 0, flag_va(c, 50)));
+    while (!page_outstanding(iommu_hold_key)) @(posedge clk);
+    wait_cycles(50);
+    command_node_clk = -1;
+    fork
+      ring_write(c + 1, REG_COMMAND, 32'd1);
+      begin
+        while (command_node_clk < 0) @(posedge clk);
+        iommu_release_cycle = command_node_clk + 8;
+      end
+    join
+    while (stop_since[c] < 0) @(posedge clk);
+    $display("channel %0d: resume reached its node at cycle %0d, fault answered at cycle %0d", c, command_node_clk, stop_since[c]);
+    wait_cycles(400);
+    ring_read(c + 1, REG_STATUS, status);
+    rule(status[1] === 1'b1 && status[3] === 1'b0,
+         $sformatf("channel %0d: STATUS %h 400 cycles after a fault that followed a resume to the running channel, expected stopped with no resume", c, status));
+    iommu_hold_key = -1;
+    model.fix_pages(model.asid[c]);
+    start_resume(c);
+    ring_write(c + 1, REG_COMMAND, 32'd1);
+    resume_writing[c] = 0;
+    resume_landed[c] = cycle;
+    resumes[c]++;
+    wait_idle();
+  endtask
+
   // translation faults and resume, unequal tiles on the other channels
   task automatic run_faults();
     longint flag_page;
@@ -2225,6 +2276,8 @@ module wdma_tb;
                                                                c, fault_stops[c]));
     stopped_rate();
     resume_meets_beat(126);
+    wait_cycles(400);
+    resume_before_fault(0);
     finish_run();
   endtask
 
