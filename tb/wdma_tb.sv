@@ -2807,6 +2807,31 @@ module wdma_tb;
     default_asids();
   endtask
 
+  // The first frames after the reset read ASID of every channel, channel 3 first, so that all four
+  // reach their nodes at the seventh ring edge after the release, before the core's first report
+  // has crossed. The reset cleared every node and the core, so each must read 0.
+  task automatic first_reads();
+    ring_op_t op;
+    int ids [CHANNELS];
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      op.id = ring_next_id++;
+      op.write = 1'b0;
+      op.hop = c + 1;
+      op.address = REG_ASID;
+      op.data = '0;
+      op.sent = 0;
+      op.tries = 0;
+      op.acked = 0;
+      ring_pending.push_back(op);
+      ids[c] = op.id;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (!ring_result.exists(ids[c])) @(posedge ring_clk);
+      rule(ring_result[ids[c]] === 32'd0, $sformatf("channel %0d: ASID reads %h in the first frame after reset, expected 0", c, ring_result[ids[c]]));
+      ring_result.delete(ids[c]);
+    end
+  endtask
+
   // ring reset alone in mid-traffic
   task automatic run_ring_reset();
     logic [31:0] value;
@@ -2821,7 +2846,7 @@ module wdma_tb;
       round_trip_max[c] = 50;
     end
     cycle_limit = 8000;
-    wait_cycles(2);
+    first_reads();
     default_asids();
     for (int c = 0; c < CHANNELS; c++) begin
       map_pages(c, flag_va(c, 0), 4096);
