@@ -2177,6 +2177,53 @@ module wdma_tb;
     wait_idle();
   endtask
 
+  // A channel stopped by a fault takes descriptors until its tile slots are full, and its later
+  // descriptors then fill the shared queue, so the command link is held for every channel, and a
+  // descriptor for another channel waits, until the stopped channel is resumed.
+  task automatic queue_behind_stop(int c, int other);
+    longint good = region(c) + 64'h7C_0000;
+    longint bad = good + 4096;
+    int taken_before;
+    int other_before;
+    int held;
+    logic [31:0] value;
+    supervise[c] = 0;
+    map_pages(c, good, 2 * 4096);
+    map_pages(other, region(other) + 64'h7C_0000, 4096);
+    model.set_faults(model.asid[c], vpn_of(bad), -1, 1);
+    stop_since[c] = -1;
+    taken_before = descriptors_taken[c];
+    other_before = descriptors_taken[other];
+    send(c, make_descriptor(bad, 64, 1, 0, 1, 0, 1, 0, flag_va(c, 70)));
+    while (stop_since[c] < 0) @(posedge clk);
+    for (int k = 0; k < QUEUE_ENTRIES + 8; k++)
+      send(c, make_descriptor(good + 64 * k, 64, 1, 0, 1, 0, 1, 0, flag_va(c, 71 + k)));
+    send(other, make_descriptor(region(other) + 64'h7C_0000, 4096, 1, 0, 1, 0, 1, 0, flag_va(other, 70)));
+
+    // the link stays held while the channel is stopped
+    held = 0;
+    while (held < 600) begin
+      @(posedge clk);
+      held = (cmd_valid && !cmd_ready) ? held + 1 : 0;
+      if (cycle > cycle_limit - 2000) break;
+    end
+    ring_read(0, REG_QUEUE_STATUS, value);
+    $display("channel %0d: stopped, %0d of its descriptors taken, command link held %0d cycles, QUEUE_STATUS %0d",
+             c, descriptors_taken[c] - taken_before, held, value[5:0]);
+    rule(held >= 600, $sformatf("channel %0d: the command link was not held behind the descriptors of the stopped channel", c));
+    rule(value[5:0] === 6'(QUEUE_ENTRIES), $sformatf("QUEUE_STATUS reads %0d while the link is held, expected %0d", value[5:0], QUEUE_ENTRIES));
+    rule(descriptors_taken[other] == other_before,
+         $sformatf("channel %0d: its descriptor was taken while the queue was full of a stopped channel's descriptors", other));
+
+    model.fix_pages(model.asid[c]);
+    start_resume(c);
+    ring_write(c + 1, REG_COMMAND, 32'd1);
+    resume_writing[c] = 0;
+    resume_landed[c] = cycle;
+    resumes[c]++;
+    wait_idle();
+  endtask
+
   // translation faults and resume, unequal tiles on the other channels
   task automatic run_faults();
     longint flag_page;
@@ -2193,7 +2240,7 @@ module wdma_tb;
     supervise[2] = 1;
     check_fill[2] = 1;
     resume_delay = 300;
-    cycle_limit = 17000;
+    cycle_limit = 20000;
     wait_cycles(2);
     default_asids();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -2278,6 +2325,7 @@ module wdma_tb;
     resume_meets_beat(126);
     wait_cycles(400);
     resume_before_fault(0);
+    queue_behind_stop(1, 2);
     finish_run();
   endtask
 
