@@ -1616,7 +1616,7 @@ module wdma_tb;
     for (int c = 0; c < CHANNELS; c++)
       for (int k = 0; k < 16; k++) map_pages(c, workload_page(c, k), 4096);
 
-    // One tile of 5,040 whole lines per channel, each beat in the next of its 16 pages, which fill
+    // one tile of 5,040 whole lines per channel, each beat in the next of its 16 pages, which fill
     // the micro-TLB. No tile ends in the window, so no commit takes an AW slot from the buffer reads,
     // and a page that the micro-TLB lost would be asked for again, since the shared cache keeps only
     // four of them.
@@ -1687,8 +1687,7 @@ module wdma_tb;
     finish_run();
   endtask
 
-  // partial lines, consecutive beats to one line, zero and short strides, address wrap
-  // Issue order from a channel that has been idle since reset. Eight whole lines take buffer lines 0
+  // issue order from a channel that has been idle since reset. Eight whole lines take buffer lines 0
   // to 7 and issue in that order. Then 48 half lines take the head line 8, lines 0 to 7 and lines 9 to
   // 47, and all become eligible when the tile ends. Round-robin from line 7 then issues them by buffer
   // line from 8 upward and then from 0.
@@ -1749,6 +1748,7 @@ module wdma_tb;
     wait_idle();
   endtask
 
+  // partial lines, consecutive beats to one line, zero and short strides, address wrap
   task automatic run_partial();
     longint top;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -2137,7 +2137,7 @@ module wdma_tb;
     wait_idle();
   endtask
 
-  // A resume written to a running channel, followed by a fault that arrives while the core still sees
+  // a resume written to a running channel, followed by a fault that arrives while the core still sees
   // the write's request: the channel must stay stopped, and must not ask for the faulted page again,
   // until the next resume is written.
   task automatic resume_before_fault(int c);
@@ -2177,7 +2177,7 @@ module wdma_tb;
     wait_idle();
   endtask
 
-  // A channel stopped by a fault takes descriptors until its tile slots are full, and its later
+  // a channel stopped by a fault takes descriptors until its tile slots are full, and its later
   // descriptors then fill the shared queue, so the command link is held for every channel, and a
   // descriptor for another channel waits, until the stopped channel is resumed.
   task automatic queue_behind_stop(int c, int other);
@@ -2855,7 +2855,7 @@ module wdma_tb;
     default_asids();
   endtask
 
-  // The first frames after the reset read ASID of every channel, channel 3 first, so that all four
+  // the first frames after the reset read ASID of every channel, channel 3 first, so that all four
   // reach their nodes at the seventh ring edge after the release, before the core's first report
   // has crossed. The reset cleared every node and the core, so each must read 0.
   task automatic first_reads();
