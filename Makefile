@@ -8,7 +8,7 @@ include scripts/ir/ir.mk
 
 LEVEL_CONFIGS := signoff/wdma_channel.toml signoff/wdma.toml
 
-.PHONY: all model bench early checks ci ci-layout signoff handoff clean picture flat
+.PHONY: all model bench early checks ci ci-layout signoff handoff clean picture flat size
 
 all: final-wdma_channel views-wdma_channel final-wdma
 
@@ -69,6 +69,16 @@ flat:
 	  CORNER=$$corner BUILD=$(BUILD) $(ROUTER) -exit -no_splash scripts/flat_timing.tcl > $(BUILD)/flat_$$corner.log 2>&1 || status=1; \
 	  grep -E '^flat ' $(BUILD)/flat_$$corner.log; \
 	done; exit $$status
+
+# placed instances of each level's final layout by the step that placed them, against the estimates
+# The target has no prerequisites, so that it reads the layouts in the build folder as they stand and
+# never starts a build; the script fails when a layout or netlist is missing.
+SIZE_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(GDS_MACROS_wdma_channel) $(GDS_MACROS_wdma),$(PLATFORM_DIR)/lef/$(macro).lef) $(VIEWS)/wdma_channel.lef
+.PHONY: size
+size:
+	@mkdir -p $(BUILD)/size
+	$(PYTHON) scripts/size_breakdown.py $(BUILD) $(SIZE_LEFS) --out $(BUILD)/size/size_breakdown.txt
 
 # timing reports of both levels and of the hierarchy timed flat, one corner a session: setup at SS,
 # hold at SS and FF
