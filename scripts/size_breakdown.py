@@ -212,11 +212,12 @@ def hold_origins(components, ports, nets, pins, classes):
             return "register " + ("SI" if pin == "SI" else "D" if pin == "D" else pin)
         return "logic"
 
-    # each hold buffer's chain, back through buffers to what drives it and on to what it feeds
+    # each hold buffer's or delay cell's chain, back through buffers to what drives it and on to what it feeds
     origins = collections.Counter()
+    origin_ports = collections.defaultdict(set)
     sinks = collections.Counter()
     for inst, kind in classes.items():
-        if kind != "hold":
+        if kind != "hold" and not DELAY.match(components.get(inst, "")):
             continue
         origin = "unresolved"
         source = inst
@@ -227,6 +228,8 @@ def hold_origins(components, ports, nets, pins, classes):
             source, pin = driver[net]
             if source == "PIN" or not BUFFER.match(components[source]) or classes[source] not in ("hold", "repair", "port"):
                 origin = kind_of(source, pin)
+                if source == "PIN":
+                    origin_ports[origin].add(pin)
                 break
         origins[origin] += 1
 
@@ -244,6 +247,8 @@ def hold_origins(components, ports, nets, pins, classes):
                 break
             frontier = following
         sinks[" and ".join(sorted(reached)) or "nothing"] += 1
+    for origin, names in origin_ports.items():
+        origins[f"{origin} ({len(names)} ports)"] = origins.pop(origin)
     return origins, sinks
 
 
@@ -324,9 +329,9 @@ def report(results, out):
              + ", ".join(f"{master} {number}" for master, number in removed.most_common(6)))
         line(f"  growth over synthesis, cells        {standard / result['synth_count']:9.2f}")
         line(f"  growth over synthesis, area         {cell_area / result['synth_area']:9.2f}  (taps included)")
-        line("  hold buffers by what drives their chain: "
+        line("  hold buffers and delay cells by what drives their chain: "
              + ", ".join(f"{origin} {number}" for origin, number in result["origins"].most_common()))
-        line("  hold buffers by what their chain feeds: "
+        line("  hold buffers and delay cells by what their chain feeds: "
              + ", ".join(f"{sink} {number}" for sink, number in result["sinks"].most_common()))
         line()
         copies = COPIES if level == PARTITION else 1
