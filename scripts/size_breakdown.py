@@ -263,6 +263,7 @@ def measure(build, level, sizes, pins):
 
     table = collections.OrderedDict((kind, [0, 0.0, collections.Counter(), []]) for kind, _ in CLASSES)
     macros = collections.Counter()
+    steps = collections.Counter()
     for name, kind in classes.items():
         master = components[name]
         if kind == "block":
@@ -272,6 +273,8 @@ def measure(build, level, sizes, pins):
         entry[0] += 1
         entry[1] += sizes[master]
         entry[2][re.sub(r"_ASAP7_75t_\w+$", "", master)] += 1
+        if kind == "repair":
+            steps[re.sub(r"\d+$", "", name)] += 1
         if kind == "other" and len(entry[3]) < 10:
             entry[3].append(f"{name} ({master})")
 
@@ -287,6 +290,7 @@ def measure(build, level, sizes, pins):
         "synth_area": sum(sizes[master] for master in synth_cells.values()),
         "synth_blocks": len(synthesized) - len(synth_cells),
         "kept": kept,
+        "steps": steps,
         "removed": removed,
     }
     result["origins"], result["sinks"] = hold_origins(components, ports, nets, pins, classes)
@@ -310,6 +314,8 @@ def report(results, out):
             if delay and kind != "hold":
                 common += f"; {delay} delay cells"
             line(f"  {title:36} {count:9d} {area:11.1f}  {common}")
+            if kind == "repair":
+                line("    by name: " + ", ".join(f"{step} {number}" for step, number in result["steps"].most_common()))
             for example in examples:
                 line(f"    e.g. {example}")
         macro_text = ", ".join(f"{number} {master}" for master, number in sorted(result["macros"].items()))
