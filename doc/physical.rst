@@ -78,9 +78,41 @@ first cut's proportions (185 x 149 um) and is never narrower than the macro row.
    * - utilization of the routed layout (cells, taps and register files)
      - 63.9%
 
-Most of the growth is hold buffers and port buffers: the register files want 50 ps of hold at every
-corner, the scan chains join neighbouring flops, and each of the 1,629 ports that switch has its own
-buffer.
+Most of the growth is hold buffers and repair. The scan chains join neighbouring flops, whose shift
+paths the flow repairs for hold, and each of the 1,629 ports that switch has its own buffer.
+
+The layouts are larger than the specification's estimates, mostly because the partition is. Its
+synthesis alone gives 1.23 times the estimate, and layout adds hold buffers (most of them on the scan
+chains), repair, taps, the clock tree and port buffers. The table counts placed instances (standard
+cells, taps and macros, fill apart) of the empty-3 layouts with ``make size``, and
+``runs/size_breakdown.rst`` gives them by class.
+
+.. list-table:: Measured size against the estimates (empty-3, ``make size``)
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed
+     - placed over estimate
+   * - ``wdma_channel``
+     - 70,000
+     - 86,227
+     - 121,673
+     - 1.74
+   * - ``wdma``, partitions apart
+     - 35,000
+     - 13,090
+     - 35,930
+     - 1.03
+   * - block, top and four partitions
+     - 315,000
+     - 357,998
+     - 522,622
+     - 1.66
+
+In the partition the standard cells, taps included, grow 1.30 times in area over synthesis (empty-3,
+``make size``), against the 1.28 of ``placed_growth``.
 
 The die is four partitions two by two, with the spine between the west and east pairs, the channel
 between the north and south pairs, and a strip along each edge for the port buffers.

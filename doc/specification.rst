@@ -47,6 +47,10 @@ Sizing
      - 77,554
      - 23,524
 
+The block as a whole was estimated at about 315,000 placed instances, 70,000 in each partition and
+35,000 at the top. The laid-out sizes against these estimates are given in Dunnage-WDMA specification,
+physical implementation, section Outline.
+
 With a depth of 16 a channel keeps one line per cycle up to a fabric round trip of 15 cycles. At a longer round trip R the tracker's 20 entries allow 20 writes in R + 5 cycles (60.6% at R = 28, 20% at R = 95), as derived in the channel part of this specification. The tracker holds ``TRACKER_STAGE_ENTRIES`` (4) more entries than the depth, one for each cycle that a write ID is held by the tracker's own stages outside the AW-to-B window.
 
 Clocks, resets and modes
