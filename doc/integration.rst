@@ -1,7 +1,244 @@
 Dunnage-WDMA integration notes
 ==============================
 
-Dunnage-WDMA is delivered as one hardened block, ``wdma``, that contains four placed copies of the hardened channel partition ``wdma_channel``. Chip integration places sixteen copies, one in each compute cluster. This note lists what the cluster must provide and what it can rely on. Ports and registers are specified in the Dunnage-WDMA interface, and sizes and budgets in the Dunnage-WDMA specification.
+Dunnage-WDMA is delivered as one hardened block, ``wdma``, that contains four placed copies of the
+hardened channel partition ``wdma_channel`` around a spine of shared logic. The chip places sixteen
+copies, one in each compute cluster. These notes give what the cluster must provide and what it can
+rely on at the block's boundary. Ports and registers are specified in the Dunnage-WDMA interface, and
+sizes, budgets and the floorplan in the Dunnage-WDMA specification and its physical implementation.
+
+Outline and pins
+----------------
+
+The block is 476.39 x 340.47 um (Dunnage-WDMA specification, section Die). Its signals are routed on
+M2 to M7, and M8 and M9 carry only its supply. The supply pins are the M9 straps, 2.0 um wide, which
+run north to south over the whole outline. Every signal pin lies on the edge of its interface.
+
+.. list-table:: Pins by edge (physical implementation, section Top floorplan)
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layers
+     - pins
+   * - ``stream0_``, ``stream1_``
+     - north
+     - M5
+     - 1,156
+   * - ``stream2_``, ``stream3_``
+     - north
+     - M7
+     - 1,156
+   * - ``axi0_``, ``axi2_``
+     - west
+     - M4, M6
+     - 1,320
+   * - ``axi1_``, ``axi3_``
+     - east
+     - M4, M6
+     - 1,320
+   * - ``cmd_``, ``rst_n``
+     - south, west of the keep-out, within 60 um of the spine
+     - M5, M7
+     - 131
+   * - ``iommu_``, ``ring_`` (with ``ring_clk`` and ``ring_rst_n``)
+     - south, east of the keep-out, within 60 um of the spine
+     - M5, M7
+     - 195
+   * - ``scan_in``, ``scan_out`` (channels 0 and 2 west, channels 1 and 3 and the top east), ``scan_en``, ``test_mode``
+     - south, beyond the links
+     - M5, M7
+     - 68
+   * - ``clk``
+     - south, 1 um west of the keep-out
+     - M5
+     - 1
+
+The pin edges and the bump map below are those of an unmirrored copy. A copy mirrored about its
+vertical axis swaps its west and east pins, and since the bump checkerboard is built from the centre
+line, it also swaps VDD and VSS at every bump site against an unmirrored copy in the same place.
+
+Bumps, keep-out and supply
+--------------------------
+
+The block is fed from a checkerboard of VDD and VSS bumps at 50 um pitch with 16 um pads. The sites lie
+symmetric about the block's vertical centre line (x = 238.19 um), in columns at the centre line plus and
+minus 25 um and then every 50 um, and in rows from 25 um above the south edge every 50 um. The outline
+holds 7 rows of 10 sites. Counting columns from the centre line (0 for the first east of it, -1 for the
+first west) and rows from the south, a site is VDD where column and row add up to an even number, and
+VSS otherwise. The power grid stage writes the sites to ``build/wdma/bumps.csv``.
+
+The process and thermal monitor stands in a keep-out of 30 x 40 um centred on the south edge
+(x = 223.19 to 253.19 um, y = 0 to 40 um). The block places no cell and no row there, and blocks M1 to
+M7. The two bump sites nearest the keep-out (x = 213.19 and 263.19 um, y = 25 um, that is the centre
+line plus and minus 25 um) carry the monitor's own supply, so the block leaves 34 sites on each rail.
+Around each of these two sites the block keeps M8 and M9 clear over a 20 um square, the 16 um pad with
+2 um on every side (``monitor_clearance`` in ``flow/wdma.settings.tcl``, laid by ``flow/pdn_wdma.tcl``),
+at x = 203.19 to 223.19 um and 253.19 to 273.19 um, y = 15 to 35 um. The same squares have no rows and
+a placement blockage, so no cell of the block draws current under them.
+
+.. list-table:: Monitor areas
+   :header-rows: 1
+
+   * - area
+     - x (um)
+     - y (um)
+     - kept free on
+   * - keep-out
+     - 223.19 to 253.19
+     - 0 to 40
+     - cells, M1 to M7
+   * - west monitor site
+     - 203.19 to 223.19
+     - 15 to 35
+     - cells, M8, M9
+   * - east monitor site
+     - 253.19 to 273.19
+     - 15 to 35
+     - cells, M8, M9
+
+The block takes 21 mV (3%) of static drop per rail at 1.25 times the power-virus power, from the bumps
+to its cells. At the virus power itself that is 2.4% of the supply, shared as 1.9% (13.3 mV) at the top,
+from the bumps to the partitions' pins and the top's own cells, and 0.5% (3.5 mV) in each partition,
+from its M6 supply pins to its cells (Dunnage-WDMA specification, physical implementation, section
+Power grid). The drop in the bumps and the package is not part of this share. The current that the
+block draws at the virus power is the last sign-off run's ``power_mw`` figure over the supply voltage.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - scan shift
+     - pin
+   * - ``clk``
+     - 1.2 GHz (0.833 ns)
+     - 100 MHz from the tester, in phase with ``ring_clk``
+     - south, 1 um west of the keep-out
+   * - ``ring_clk``
+     - 200 MHz (5 ns), asynchronous to ``clk``
+     - 100 MHz from the tester, in phase with ``clk``
+     - south, east of the keep-out
+
+The two clocks need no phase or frequency relation in functional operation. Every value that passes
+between them is held in a register of the sending domain while a request and acknowledge cross through
+two-flop synchronizers. The block is timed with 25 ps of setup and 8 ps of hold uncertainty on both
+clocks and 5% on-chip variation. Its registers see the clock through its own trunk and trees, and the
+port budgets below count from the mean arrival of ``clk`` at its registers. The Liberty views carry the
+clock pin's insertion delay, and the hand-off constraints name the register whose arrival is nearest
+the mean (see Hand-off views).
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring. Both are active low and may be asserted
+asynchronously, and each is released inside the block through two flops of its own clock, so the
+cluster need not synchronize them. With ``test_mode`` at 1 the block takes both directly from the ports.
+
+``rst_n`` must also reset the four AXI partners (it is their ARESETn), the IOMMU link partner, the
+command-link sender and the four stream senders. A core reset then ends every transfer on both sides at
+once, and the senders begin again at a descriptor and tile boundary. If a partner cannot be reset with
+the block, the cluster must hold the block in reset until that partner is idle. ``ring_rst_n`` resets
+only the ring, and can be applied while traffic runs.
+
+The resets have no input delay. The block bounds only their wires from the port's own edge: ``rst_n``
+within one core period (833 ps) and ``ring_rst_n`` within 2,833 ps at the top, and each partition bounds
+them again inside it.
+
+Port budgets
+------------
+
+The budgets are the time left to the cluster outside the block, counted from the mean arrival of the
+clock at the block's registers. The block is timed with a minimum delay of 0 at every port, so an input
+must not change before that arrival, and an output can change from it on. Every input is taken to be
+driven by ``BUFx4_ASAP7_75t_L`` and every output to see 10 fF. Every port that switches has a buffer of
+its own at the block's edge (``BUFx4`` in LVT, and ``BUFx12f`` in SLVT in the north strip for the
+streams of channels 2 and 3), so each input presents one buffer's pin.
+
+.. list-table:: Budgets (signoff/wdma.toml, constraints/wdma.sdc)
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input and output delay, functional
+     - scan shift
+   * - compute streams 0 to 3 (``streamN_``)
+     - ``clk``
+     - 330 ps, minimum 0
+     - 4 ns, minimum 0
+   * - AXI write ports 0 to 3 (``axiN_``)
+     - ``clk``
+     - 375 ps, minimum 0
+     - 4 ns, minimum 0
+   * - command and IOMMU links (``cmd_``, ``iommu_``)
+     - ``clk``
+     - 450 ps, minimum 0
+     - 4 ns, minimum 0
+   * - register ring (``ring_in_``, ``ring_out_``)
+     - ``ring_clk``
+     - 2 ns, minimum 0
+     - 4 ns, minimum 0
+   * - test (``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``)
+     - ``clk``
+     - 250 ps, minimum 0 (idle)
+     - 4 ns, minimum 0
+   * - resets
+     - none
+     - wire bounds above
+     - 4 ns wire bound, held high
+
+Fixed AXI fields
+----------------
+
+Every write is a single 64-byte INCR beat, so these outputs are constant. The partitions tie them and
+the timing views give them no arc, so the cluster may tie the partner's inputs to these values instead
+of wiring them. Read channels are absent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+   * - ``axiN_awlen[7:0]``
+     - 0 (one beat)
+   * - ``axiN_awsize[2:0]``
+     - 6 (64 bytes)
+   * - ``axiN_awburst[1:0]``
+     - 1 (INCR)
+   * - ``axiN_wlast``
+     - 1
+
+``axiN_awid`` is 0 to 19 for data writes and 127 for commit writes, and ``axiN_bready`` is high whenever
+the core is out of reset (Dunnage-WDMA interface, section Fabric write ports).
+
+Scan
+----
+
+The block has 33 scan chains of the kit's ``SDFH`` flops, eight for each channel and one for the top.
+
+.. list-table:: Chains (physical implementation, section Scan; lengths from the floorplan check of empty-3)
+   :header-rows: 1
+
+   * - ports
+     - chains
+     - flops a chain
+   * - ``scan_in[8k+7:8k]``, ``scan_out[8k+7:8k]``
+     - channel k
+     - 2,945 to 2,949
+   * - ``scan_in[32]``, ``scan_out[32]``
+     - the top
+     - 2,922
+
+To shift, the tester sets ``test_mode`` and ``scan_en`` to 1, holds ``rst_n`` and ``ring_rst_n`` high and
+drives ``clk`` and ``ring_clk`` in phase at 100 MHz, with 4 ns of input and output delay on every port.
+``SDFH`` has only an inverted output, so every chain inverts at every flop, and a chain's output is its
+input inverted once for each flop. The last chain of each level passes from ``clk`` flops to ``ring_clk``
+flops through a lockup latch, the only change of clock in any chain. Each ``scan_out`` is gated
+with ``scan_en`` and stays low in functional operation. ``make scanshift`` traces every chain's length and
+polarity from the netlists and shifts a pattern through all 33 in simulation.
 
 Hand-off views
 --------------
@@ -62,54 +299,43 @@ hierarchy from the same databases is reported by ``make timing-reports`` (``runs
 
 Views are rebuilt from the repository, never committed. The README states which of them come from a database that has passed sign-off.
 
-Clocks and resets
------------------
-
-The cluster supplies ``clk`` at 1.2 GHz and ``ring_clk`` at 200 MHz, asynchronous to each other. In scan shift both are driven by the tester at 100 MHz, in phase. ``clk`` enters on the south edge beside the monitor keep-out.
-
-``rst_n`` must also reset the four AXI partners (it is their ARESETn), the IOMMU link partner, the command-link sender and the four stream senders. A core reset then ends every transfer on both sides at once, and the senders begin again at a descriptor and tile boundary. If a partner cannot be reset with the block, the cluster must hold the block in reset until that partner is idle. ``ring_rst_n`` resets only the ring, and can be applied while traffic runs.
-
-Both resets may be asserted asynchronously. Each is released inside the block through two flops of its own clock, so the cluster need not synchronize them. In test mode the block takes them directly from the ports.
-
-Ports and edges
----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - edge
-     - budget from the block's mean clock arrival
-   * - compute streams 0 to 3
-     - north
-     - 330 ps
-   * - AXI ports 0 and 2
-     - west
-     - 375 ps
-   * - AXI ports 1 and 3
-     - east
-     - 375 ps
-   * - command link
-     - south, west of the monitor
-     - 450 ps
-   * - IOMMU link
-     - south, east of the monitor
-     - 450 ps
-   * - register ring
-     - south, east of the monitor
-     - 2 ns
-   * - test, clock and resets
-     - south
-     - 4 ns in scan shift
-
-The budgets are the time left to the cluster outside the block, counted from the mean arrival of the clock at the block's registers, with a minimum of 0. The block's timing views assume that every input is driven by ``BUFx4_ASAP7_75t_L`` and every output sees 10 fF.
-
-Power
------
-
-The block is fed from VDD and VSS bumps that alternate at a 50 um pitch over the whole outline. The two sites nearest the south-edge keep-out carry the process and thermal monitor's own supply, and the block's M8 and M9 grid stays clear of them. The keep-out (30 x 40 um, centred on the south edge) holds no cell of the block and no routing on M1 to M7. Signals of the block route up to M7; M8 and M9 carry only the block's supply.
-
 Software sequence
 -----------------
 
 Software programs each channel's ``ASID`` over the ring, then sends descriptors on the command link. Each tile's commit flag, written after every byte of the tile has been acknowledged, tells software that the tile is in memory. After a fault, software reads ``STATUS`` and ``FAULT_VA``, repairs the mapping, and writes ``COMMAND.resume``. Before it reuses a page that it has remapped, software writes ``FLUSH`` and waits for ``FLUSH_STATUS.busy`` to fall. A ring write that comes back with ``ack`` 0 must be sent again.
+
+Known limits and open items
+---------------------------
+
+The block is not signed off. The partition passes sign-off, and the top misses on the items below.
+These limits hold for every copy:
+
+* The memories' timing views are typical only and carry a 10% derate, so every timing figure that
+  rests on them is an estimate.
+* A channel keeps one line per cycle only while the fabric round trip stays below 16 cycles
+  (``TRACKER_DEPTH``). At a round trip of R cycles it runs at 20/(R + 5) of line rate.
+* The 32 rows of the descriptor queue are shared, so descriptors for a stopped channel can fill it and
+  hold the command link for every channel until resume.
+* The IR analysis is static and at TT. It leaves out the bumps, the package, dynamic drop and
+  electromigration, and the monitor's own supply is not analysed (power integrity, section What the
+  analysis leaves out).
+* The top's abstract (``wdma.lef``) obstructs M1 to M9 over the whole outline, the keep-out and the
+  monitor's two clear squares included, so a tool that reads it finds no room for the monitor and its
+  supply. Until the abstract leaves those areas open, the cluster must cut them from the obstruction.
+* No scan description or test patterns are delivered, and only the functional and shift modes are
+  constrained.
+* The layouts hold 522,622 placed instances, fill apart, against the estimate of 315,000 (empty-3,
+  ``make size``, ``runs/size_breakdown.rst``), which a flat timing or power run of the cluster carries.
+
+Open items, from ``signoff/pending`` after the empty-3 sign-off runs:
+
+* ``wdma:slack:setup/func/SS``: setup misses by 2.9 ps at SS on two far-stream inputs.
+* ``wdma:ir:drop/VDD`` and ``wdma:ir:drop/VSS``: sign-off's static drop at the top is 30.6 mV on VDD and
+  27.9 mV on VSS against 13.3 mV.
+* ``wdma_ir_drop``: the project's own analysis of the routed top reads 33.4 mV on VDD and 32.1 mV on
+  VSS at 1.25 times the virus power against 16.6 mV.
+* ``wdma:drc:rule/M4.W.3``: 3,711 markers inside the partitions' register files, a limit of the
+  command's deck at the top.
+* ``wdma:drc:rule/V1.S.3``: 88 markers of V1 corner spacing in the spine beside the translation cache.
+* ``wdma_channel_flow_overflow`` and ``wdma_flow_overflow``: global routing exceeds its reserve at both
+  levels, which detailed routing clears.
