@@ -470,7 +470,7 @@ M8 and M9 keep a gap of 2.17 um. Vias between M6 and M7 have a cut pitch of 0.34
 M8 and M9 of 0.114 um, to keep the deck's via spacing.
 
 The bumps form a checkerboard of VDD and VSS at 50 um pitch, symmetric about the die's vertical centre
-line (x = 235.28 um), with the first row 25 um above the south edge. The die holds 7 rows of 10 sites.
+line (x = 238.19 um), with the first row 25 um above the south edge. The die holds 7 rows of 10 sites.
 The two sites nearest the keep-out (x = centre +- 25 um, y = 25 um) carry the monitor's own supply, and
 M8 and M9 keep 2 um clear around their 16 um pads. That leaves 34 bumps on each rail, one per 4,645 um2
 of die. Each pad covers two M9 straps of its net. The power grid stage writes the bump list to
