@@ -37,7 +37,7 @@ The test command, which CI runs, is:
 
 It runs the sign-off command's function checks (lock, design description, testbench, coverage, mutants) on both levels beside the layout, builds both levels from synthesis to GDS, then runs the sign-off command's early checks on each placed level, the project's floorplan and scan check, the flow's slack gate, equivalence of each level's last netlist with the RTL, and the four-state reset check. From an empty clone with an empty HOME, `.ci/run` passed in 19 minutes on this machine (commit 1b5eeba), beside a whole sign-off run, with the misses that `signoff/pending` lists.
 
-Other targets: `make model` (the protocol models, outside CI), `make signoff` (every level rebuilt, the sign-off command's whole run and the project's own checks), `make handoff` (GDS, LEF, Liberty, netlists, parasitics and SDC under `build/handoff/`), `make flat`, `make ir`, `make xcheck`, `make scanshift`, `make picture`.
+Other targets: `make model` (the protocol models, outside CI), `make signoff` (every level rebuilt, the sign-off command's whole run and the project's own checks), `make handoff` (GDS, LEF, Liberty, netlists, parasitics and SDC under `build/handoff/`), `make flat`, `make ir`, `make xcheck`, `make scanshift`, `make size` (placed instances of each level by class against the estimates), `make picture`.
 
 Required on the machine: the sign-off command `signoff`, which is the project's sign-off; OpenROAD and KLayout, with KLayout's Python module for the GDS merge; Python with matplotlib for `make ir`; Verilator; Debian's `rumur` for the models; and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also gives their versions and which step each runs. `build/` may be a link to a folder elsewhere; every result is rebuilt from the repository.
 
@@ -50,7 +50,7 @@ Required on the machine: the sign-off command `signoff`, which is the project's 
 | `tb/` | self-checking testbench and reference model |
 | `model/` | Murphi protocol models |
 | `constraints/`, `flow/` | SDC by level and mode; layout stages and settings |
-| `scripts/` | the project's own checks: floorplan and scan, IR drop, flat timing, reset X check, scan shift, flow gate, layout picture |
+| `scripts/` | the project's own checks: floorplan and scan, IR drop, flat timing, reset X check, scan shift, flow gate, size breakdown, layout picture |
 | `signoff/` | sign-off configurations, the locked limits, pending items |
 | `runs/` | runs table and run records |
 | `tools/` | the tool layer |
