@@ -196,11 +196,11 @@ to what drives its chain, and on to what the chain feeds::
     hold buffers and delay cells by what their chain feeds: register SI 15521, register SE 865, register D 767,
       logic 702, logic and register D 575, logic and register SI 451, register file 356, fabric port 196, ...
 
-Of the partition's 19,534 hold buffers and delay cells, 15,972 feed a scan input, most often as two
-``HB1xp67`` between one flop's ``QN`` and the next flop's ``SI``. The flow reads the functional
-constraints with ``scan_en`` left free (``sdc_flow``), so hold repair covers the shift paths, and it
-repairs them at both corners with the partition's margin of 20 ps. A chain link has no logic, so
-almost every link whose two flops see a different clock arrival takes buffers. Another 865 delay cells
+Of the partition's 19,534 hold buffers and delay cells, 15,972 feed a scan input, in chains of ``HB``
+cells between one flop's ``QN`` and the next flop's ``SI``. The flow reads the functional constraints
+with ``scan_en`` left free (``sdc_flow``), so hold repair covers the shift paths, and it repairs them at
+both corners with the partition's margin of 20 ps. A chain link has no logic, so its hold rests on the
+clock skew between the two flops and that margin alone. Another 865 delay cells
 are the buffers of the ``scan_en`` tree, which repair builds with ``-case_ports``. The register files'
 pins account for 356, and the stream inputs for 683, one on each of the 577 inputs and 106 more.
 
