@@ -203,7 +203,8 @@ then broke the slew limit at sign-off.
      - stacked directly north of the keep-out, 3 um east of the centre line
      - MY, pins east toward the IOMMU pins
    * - ``u_descriptor_queue.u_queue_ram0`` to ``3`` (6.08 x 11.2 um)
-     - a column just west of the keep-out, from 3 um above the western monitor square
+     - a column just west of the keep-out, centred between the VDD bump at y = 75 um and the VSS bump at
+       y = 125 um above it
      - R0, pins west toward the command pins
 
 Pins
@@ -299,38 +300,55 @@ partition's budgets add the top's own wire and buffer delay to them, so that a p
 top's path to it fit one cycle together. Wires are taken at the platform's values (M7: 12.5 ohm/um,
 0.147 fF/um) with the 5% derate.
 
-.. list-table:: Partition port budgets (input and output delay, -min 0)
+.. list-table:: Partition port budgets (input and output delay)
    :header-rows: 1
 
    * - ports
      - top budget
      - top wire and buffers
      - partition budget
+     - partition minimum input delay
    * - ``stream_*``
      - 330 ps
      - 100 ps: port buffer and 170 um of M7 over the north partition, and 50 ps of derates on the
        unshared clock paths (below)
      - 480 ps
+     - 10 ps
    * - ``axi_*``
      - 375 ps
      - 45 ps: port buffer and 5 um of strip
      - 420 ps
+     - 20 ps
    * - ``desc_*``, ``xlat_*``, ``flush_*``, ``drain_*``, ``commit_*``
      - registered at both ends
      - 500 ps: the spine register's clock-to-output, up to 120 um of spine wire with one repeater, and margin
      - 500 ps, leaving 308 ps inside the partition
+     - 40 ps
    * - ``ring_in_*``, ``ring_out_*`` (``ring_clk``)
      - 2,000 ps
      - 200 ps between ring nodes
      - 2,200 ps
+     - 0
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` in ``func``
      - 250 ps
      - 100 ps
      - 350 ps
+     - 0
    * - every port in ``shift``
      - 4,000 ps
      - 100 ps
      - 4,100 ps
+     - as in ``func``
+
+Every output has a minimum output delay of 0. The minimum input delays come from the routed hierarchy
+timed flat at FF: the earliest arrival at any copy's pins of each interface, counted from the
+partition's mean clock arrival as the port budgets are, less a few picoseconds. The stream pins are
+reached through the top's port buffer and wire no earlier than 12 ps after that mean arrival, the fabric
+pins 26 ps and the spine pins 43 ps (registered at the top). In scan shift the same buffers, wires and
+registers reach them, so the minimum delays stay. With a minimum of 0 the partition's hold repair put
+about 500 more delay cells on those inputs, most of them on the streams, whose setup at the top then paid
+for them. The minimum delays hold only while the top keeps its port buffers, its spine registers and its
+clock balance, and a change there must be timed flat again (``make flat``).
 
 The resets assert asynchronously and are released through each level's own synchronizers, so in
 functional operation they have no input delay and no hold check. Only their wires are bounded, from the
@@ -439,6 +457,13 @@ drop as well, but its via stacks from M2 to M5 took a quarter of M3 and left the
      - 0.544 um, pair spacing 0.096
      - 5.4 um
 
+The M6 straps are the partition's supply pins. They are laid, and written into its LEF, as abutting
+pieces 5.46 um long (36 to a strap), about one top M7 pitch. The metal is the same as one strap, but
+the analysis at the top, which takes a block's current at the centre of each of its supply pin shapes,
+then draws the partition's current about where its cells draw it. With whole straps it put each
+partition's 183 mA on its vertical centre line, 3 um from the nearest M7 via, and read about 25 mV
+there that the grid does not have.
+
 .. list-table:: Top grid
    :header-rows: 1
 
@@ -446,11 +471,22 @@ drop as well, but its via stacks from M2 to M5 took a quarter of M3 and left the
      - use
      - width
      - pitch
-   * - M1, M5, M6
-     - spine and strips (rails, 0.12 um straps at 5.4 um, 0.288 um straps at 5.4 um), light where the
-       port wires cross the strips on M4 and M6
-     -
-     -
+   * - M1, M2
+     - rails along the rows of the spine, strips and channel
+     - 0.018 um
+     - 0.27 um rows
+   * - M5
+     - VSS and VDD straps, 1.08 um apart
+     - 0.216 um
+     - 2.16 um
+   * - M5
+     - straps across each spine macro's M4 supply stripes
+     - 0.216 um
+     - 1.08 um
+   * - M6
+     - VDD and VSS pairs over the spine, strips and channel
+     - 0.544 um, pair spacing 0.096
+     - 5.4 um
    * - M7
      - VDD and VSS alternating 2.7 um apart over the die, joined to the partitions' M6 pins and to the
        top's M6
