@@ -69,6 +69,12 @@ Checks
      - tiles that the ``partial`` and ``flush`` runs mark, at the end of the run
    * - a channel whose lines all hit the micro-TLB accepts a beat in every cycle while the flag page of its next tile is being translated
      - 200 cycles of ``workload``
+   * - the line rate is at least 99.5%, and no IOMMU request is made, while every channel writes 16 pages that its micro-TLB holds and the shared cache keeps only four of
+     - the 4,096-cycle window of ``workload``
+   * - lines that become eligible together are issued by buffer line, from the line above the last one selected
+     - 48 lines on channel 3 in ``partial``
+   * - a line written by a lower half, an empty beat and an upper half is full, so it is issued before its tile ends
+     - 40 lines on channel 2 in ``partial``, of which at least 32 must be issued before the last beat
    * - a commit is issued only once its tile is drained, carries the oldest uncommitted tile's sequence number in its 8-byte lane at the flag's line, and at most one commit of a channel is in flight
      - every commit write
    * - the commit's ``awvalid`` rises at most 12 uncontended cycles after the latest of the B handshake of the tile's last data acknowledgment, the B handshake of the previous tile's commit, and the handshake of the tile's last beat
@@ -79,6 +85,12 @@ Checks
      - every IOMMU request
    * - a page that faulted is not requested again before its channel is resumed
      - every IOMMU request
+   * - a fault that comes while the core still sees a resume written to the running channel stops the channel until the next resume
+     - ``faults``, a fault eight cycles after the write reaches the node
+   * - a stopped channel's descriptors fill the queue (``QUEUE_STATUS`` 32) and hold the command link, and a descriptor for another channel is taken only after the resume
+     - ``faults``, 600 cycles of a held link
+   * - every channel reads ``ASID`` 0 in the first frames after reset, which reach their nodes before the core's first report
+     - start of ``ring_reset``
    * - every ``ready`` and ``valid`` output of a domain is low from the first edge after its reset port falls to the second edge after it rises; ``axiN_bready``, ``cmd_ready`` and ``iommu_resp_ready`` are high from the fourth ``clk`` edge after ``rst_n`` rises, and ``axiN_bready`` stays high while the core is out of reset; ``streamN_ready`` is low until a descriptor of its channel has been taken
      - every edge
    * - ``scan_out`` is low while ``scan_en`` is 0
@@ -121,11 +133,11 @@ Each run is selected by ``+test=NAME``, and ``+seed=N`` changes the random choic
    * - run
      - traffic
    * - ``workload``
-     - All four channels at full line rate for 44 tiles of 512 beats. Each beat goes to the next of eight pages, so the micro-TLB is looked up every cycle. Data alternate between two complementary patterns with full enables, so every data bit toggles with every beat. The round trip is fixed at ``TRACKER_DEPTH`` - 1 (15 cycles). Prints ``FIGURE line_rate_pct`` over 4,096 cycles of steady traffic. Then channel 0 streams one more tile over the same eight pages while the flag page of the tile after it is translated with an IOMMU latency of 300 cycles, and must take a beat in each of 200 cycles.
+     - All four channels at full line rate, each with one tile of 5,040 beats. Each beat goes to the next of 16 pages, which share one set of the translation cache, so the micro-TLB is looked up every cycle and must hold all 16 pages. Data alternate between two complementary patterns with full enables, so every data bit toggles with every beat. The round trip is fixed at ``TRACKER_DEPTH`` - 1 (15 cycles). The window of 4,096 cycles from the 600th beat holds no tile end, so no commit takes an AW slot, and every buffer macro is read and written in every cycle. This is the power virus. The run prints ``FIGURE line_rate_pct`` over the window and its start and end as ``FIGURE virus_from_ns`` and ``FIGURE virus_to_ns``, which both levels' sign-off configurations take as the power window. Then channel 0 streams one more tile over eight of the pages while the flag page of the tile after it is translated with an IOMMU latency of 300 cycles, and must take a beat in each of 200 cycles.
    * - ``deep``
-     - The same traffic with a round trip of 28 cycles. Prints ``FIGURE deep_line_rate_pct`` over 2,048 cycles and checks it within one point of the rate that the Dunnage-WDMA specification, section Sizing, gives: 20 entries for R + 5 cycles, 20/33 (60.6%).
+     - Tiles of 512 beats over eight pages with a round trip of 28 cycles. Prints ``FIGURE deep_line_rate_pct`` over 2,048 cycles and checks it within one point of the rate that the Dunnage-WDMA specification, section Sizing, gives: 20 entries for R + 5 cycles, 20/33 (60.6%).
    * - ``partial``
-     - 48-byte rows at a 48-byte stride, the same at an offset over two planes, 16-byte rows filling a line in four beats (each checked for exactly one AW per line), zero strides, strides shorter than a row, random enables with one empty beat, 80-byte and 16-byte rows over three dimensions, a row across the top of the address space. Then, from an idle buffer, every channel writes the lower halves of 112 lines and then their upper halves, which must merge into the open lines (one AW per line). Then, with a round trip of 40 cycles, each channel runs twenty pairs of tiles from an idle buffer: a tile of n lines (n = 1 to 20) and a one-line tile that rewrites its last line, so the newer, linked line takes each buffer line from the start of the buffer. Next every channel writes one tile of two planes over 101 lines: the lower halves and a whole last line, then the upper halves and an empty last beat. Each of the 100 partial lines must take its upper half and leave as one write. Last, six descriptors per channel whose base (address bits 38 to 4), row length, counts and three strides are drawn over their fields, with two blocks each, so the walk of every dimension is checked against the model.
+     - First, from channels that have been idle since reset: on channel 3 eight whole lines and then 48 half lines, whose issue order is checked, and on channel 2 a tile of 40 lines each written as a lower half, an empty beat and an upper half. Then 48-byte rows at a 48-byte stride, the same at an offset over two planes, 16-byte rows filling a line in four beats (each checked for exactly one AW per line), zero strides, strides shorter than a row, random enables with one empty beat, 80-byte and 16-byte rows over three dimensions, a row across the top of the address space. Then, from an idle buffer, every channel writes the lower halves of 112 lines and then their upper halves, which must merge into the open lines (one AW per line). Then, with a round trip of 40 cycles, each channel runs twenty pairs of tiles from an idle buffer: a tile of n lines (n = 1 to 20) and a one-line tile that rewrites its last line, so the newer, linked line takes each buffer line from the start of the buffer. Next every channel writes one tile of two planes over 101 lines: the lower halves and a whole last line, then the upper halves and an empty last beat. Each of the 100 partial lines must take its upper half and leave as one write. Last, six descriptors per channel whose base (address bits 38 to 4), row length, counts and three strides are drawn over their fields, with two blocks each, so the walk of every dimension is checked against the model.
    * - ``rewrite``
      - 150 half lines that overflow the buffer, then bytes 32 to 47, then whole lines, in two tiles; one line written 24 times; rows rewritten by a later tile. Round trip 60 to 120 cycles with back-pressure.
    * - ``shared``
@@ -133,7 +145,7 @@ Each run is selected by ``+test=NAME``, and ``+seed=N`` changes the random choic
    * - ``errors``
      - SLVERR, DECERR and EXOKAY on data writes by address and by count, SLVERR and EXOKAY on commit writes, a tile whose lines split into two writes after every buffer line had a full earlier use with errors on the upper halves, an error on a tile's last write. On channel 3 the round trip is 12 cycles and commit responses are held back 200 cycles, so an error on the first write of its fourth tile stops the channel while its second and third tiles are acknowledged and wait for their commits, which must be written during the stop. Each stop is resumed over the ring. Channels 0, 1 and 3 are held to the buffer rule. Then on every channel: the first write of each of 160 consecutive lines fails; errors on the last 16 lines of tiles of 128, 112, ... 16 lines, each started from an idle channel with a round trip of 140 cycles, so the lines take the buffer lines in order and every buffer line gets an error while the line 16 above it holds nothing unacknowledged; and, 900 cycles after the last resume, an error on a commit write, which must not be written again before the resume.
    * - ``faults``
-     - A tile whose last line alone is in a faulting page, a page that faults again after the first resume, a faulting page inside a long tile, a faulting flag page (which must stop the channel with the flag's line in ``FAULT_VA``), a resume to a running channel. Meanwhile channel 0 runs one 1,024-line tile, channel 1 sixteen 64-line tiles and channel 3 four 256-line tiles. Checks five fault stops, the buffer rule, that the faulted channel takes at least 48 beats after a fault, and that channel 1 commits while channel 2 is stopped.
+     - A tile whose last line alone is in a faulting page, a page that faults again after the first resume, a faulting page inside a long tile, a faulting flag page (which must stop the channel with the flag's line in ``FAULT_VA``), a resume to a running channel. Meanwhile channel 0 runs one 1,024-line tile, channel 1 sixteen 64-line tiles and channel 3 four 256-line tiles. Checks five fault stops, the buffer rule, that the faulted channel takes at least 48 beats after a fault, and that channel 1 commits while channel 2 is stopped. At the end, channel 0 gets a resume while it runs and a fault eight cycles after the write reaches its node, and must not ask for the page again until it is resumed. Then channel 1 is stopped by a fault and sent 40 one-line tiles, and channel 2 one tile after them.
    * - ``flush``
      - Two data pages and the flag page of channel 0 and two pages of channel 1 are remapped, then ``FLUSH`` is written during traffic, with IOMMU latencies of 30 to 70 cycles so that requests are outstanding. Channel 3 is stopped by a fault and is resumed only after the flush has completed. Then two more remaps and two ``FLUSH`` writes in consecutive ring cycles, so the second is refused and sent again, while a commit of channel 3 is in flight. Commit responses come 120 cycles late and channel 2 moves to a new page with every row, so commits and translations are outstanding at each flush. Then one flush for each channel while that channel's commit (answered after 400 cycles) is the only write in flight, and one while the only thing outstanding is an IOMMU request answered after 600 cycles. Then twenty flushes, each while every channel has a single data write in flight, answered 500 cycles after its AW handshake, with write ID 0 to 19 in turn (the tile of round j has j + 1 lines, the others answered after 100 cycles, so that no ID is freed before the round's last write takes the next). Last, channel 1 writes the lower halves of 112 lines and its stream is held while both pages are remapped and flushed, and the upper halves must merge into the open lines and reach the new pages, one write per line. Checks that every channel had a commit in flight at some ``FLUSH`` write and that 80 data writes were watched in the ID rounds.
    * - ``sets``
@@ -141,7 +153,7 @@ Each run is selected by ``+test=NAME``, and ``+seed=N`` changes the random choic
    * - ``core_reset``
      - ``rst_n`` alone for 60 cycles in mid-traffic, in the cycle after beat 0 of a descriptor was taken, with writes outstanding. Descriptors are offered from the first cycle after the release. The address space identifiers are written while the core is in reset, and those writes must be refused until the release. ``TILES_COMMITTED`` of every channel is read during the reset and after it. After the traffic, eight short core resets follow at offsets of 1 to 50 cycles from the last ``ASID`` report, so one of them meets each phase of the status copy, and every ``ASID`` read during them must return the value reported before the reset. Last, every channel writes one page in each of the 64 sets, the core is reset while all 256 pages are remapped, and the same lines written after the release must go to the new pages, each requested once. Memory and commits of the new traffic and of the tiles committed before are then checked.
    * - ``ring_reset``
-     - ``ring_rst_n`` alone for three ring cycles with frames in the ring and traffic on all channels. A probe frame enters at the second ``ring_clk`` edge after the release (it may be dropped), and an ``IDENT`` read enters at the third and must be carried. Also checks an unlisted address, a write to a read-only register, frames with hop 5, 6 and 7, and core writes to one node in consecutive ring cycles, which must be refused and return with the hop above. After the reset the address space identifiers and ``TILES_COMMITTED`` are read.
+     - The first four frames after the initial reset read ``ASID`` of every channel. Then ``ring_rst_n`` alone for three ring cycles with frames in the ring and traffic on all channels. A probe frame enters at the second ``ring_clk`` edge after the release (it may be dropped), and an ``IDENT`` read enters at the third and must be carried. Also checks an unlisted address, a write to a read-only register, frames with hop 5, 6 and 7, and core writes to one node in consecutive ring cycles, which must be refused and return with the hop above. After the reset the address space identifiers and ``TILES_COMMITTED`` are read.
 
 Findings are named as in the Dunnage-WDMA design review, and the cases of the second review of the plan as "second review, case N".
 
@@ -169,7 +181,9 @@ Findings are named as in the Dunnage-WDMA design review, and the cases of the se
    * - DR-9, two misses to one set, fills across a flush
      - ``sets``, ``flush``
    * - DR-10 to DR-13, power grid, utilization, gate simulation and cell count
-     - not covered by the testbench; ``workload`` is the activity for power
+     - not covered by the testbench; the window of ``workload`` is the activity for power
+   * - RV-11, a stopped channel's descriptors fill the queue
+     - ``faults``
    * - second review, case 1 (stale acknowledged bits on a reused line)
      - ``errors``
    * - second review, case 2 (a newer line issued before the older line's bytes)
@@ -194,7 +208,7 @@ From the project root, with ``$FLOW_HOME`` set, build with the files of ``design
      tb/wdma_model_pkg.sv tb/wdma_tb.sv
    build/tb/obj/Vwdma_tb +test=workload +seed=1
 
-The kit's cell model supplies ``ICGx1_ASAP7_75t_R``. The simulator takes the same files and plusargs (see tools/). The eleven runs take about 14 s together in Verilator at seed 1 (``errors`` and ``flush`` about 2 s each), and about as long in the simulator. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
+The kit's cell model supplies ``ICGx1_ASAP7_75t_R``. The simulator takes the same files and plusargs (see tools/). The twelve runs take about 18 s together in Verilator at seed 1 (``errors``, ``faults`` and ``flush`` up to 3 s each), and about as long in the simulator. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
 
 Interpretations
 ---------------
@@ -205,6 +219,7 @@ The bench reads these points of the Dunnage-WDMA interface as follows:
 * The ring domain is in reset until the second ``ring_clk`` edge after ``ring_rst_n`` rises, the core domain until the second ``clk`` edge after ``rst_n`` rises. A frame that enters at the second edge may be dropped or carried, and is only checked to come back intact if it comes back.
 * A core write counts as arriving during a core reset when it reaches its node at least three ring cycles after ``rst_n`` falls and before ``rst_n`` rises, which allows two ring cycles for the reset to cross.
 * A frame on ``ring_in`` in cycle n is on ``ring_out`` in cycle n + 5.
+* The allocation head's priority encoder gives the lowest free line, and the round-robin choice gives the lowest eligible line above the last one selected, or the lowest eligible line when there is none above it.
 
 Not covered
 -----------
@@ -212,18 +227,17 @@ Not covered
 * Scan shift and ``test_mode`` at 1 (``scan_in`` is held at 0).
 * A ``FLUSH`` write lost in a ring reset, and an ``ASID`` write lost in a core or ring reset.
 * A core reset during a flush, and a ring reset during a resume.
-* Descriptor queue full with one channel stalled (head-of-line blocking between channels).
 * Whether a shared-cache entry is held once for a page that two channels missed on (not visible at the ports).
 * The commit bound for tiles of a stopped channel: they are only checked to commit before the resume.
 * That a later write to a line address waits for OKAY on every byte of the earlier one after an error response: the bench checks only that the two are never in flight together and that no byte overlaps.
-* The rate condition on tile length (R + 7 lines): every full-rate run uses tiles of 512 lines.
+* The rate condition on tile length (R + 7 lines): every full-rate run uses tiles of 512 lines or more.
 * ``streamN_ready`` rising as soon as a channel has an open tile: it is checked only to stay low before the channel's first descriptor.
-* A register write lost in a ring reset. A write whose frame has not reached its node when ``ring_rst_n`` falls is dropped with the frame, and one that has reached its node is taken by the core within three ``clk`` cycles, before the node's synchronous reset acts. Whether a channel's ring node was reset at all shows only in reads during the 16 ring cycles after the release, which may return the node's cleared copy or the core's value.
+* A register write lost in a ring reset. A write whose frame has not reached its node when ``ring_rst_n`` falls is dropped with the frame, and one that has reached its node is taken by the core within three ``clk`` cycles, before the node's synchronous reset acts. Whether a channel's ring node was reset by a later ring reset shows only in reads during the 16 ring cycles after the release, which may return the node's cleared copy or the core's value. That every node is cleared by the initial reset is checked by the first reads of ``ring_reset``.
 
 Mutation
 --------
 
-The sign-off's mutation check draws 30 mutants over all modules and 20 in control logic. At the top level the bench catches 28 of 30 and 19 of 20. The channel partition, which the same bench tests in place with every channel copy mutated, draws its own mutants, and of those it catches 26 of 30 and 16 of 20, which meets both bars.
+The sign-off's mutation check draws 30 mutants over all modules and 20 in control logic. At the top level the bench catches 29 of 30 and 19 of 20, and one more of the control draw is proved equivalent. The channel partition, which the same bench tests in place with every channel copy mutated, draws its own mutants, and of those it catches 28 of 30 and 19 of 20. Each mutant below that an earlier bench let through was made by hand in a copy of the RTL and seen to fail the run named.
 
 .. list-table::
    :header-rows: 1
@@ -242,37 +256,37 @@ The sign-off's mutation check draws 30 mutants over all modules and 20 in contro
      - ``faults``, a channel stopped on 112 faulted lines must take a beat in every cycle while its beats hit the micro-TLB
    * - a line's fault flag kept at resume
      - ``faults``, a faulted beat that takes its line in the last cycle of a resume must still be written and its tile committed
-
-These survivors of the partition change no behaviour that the Dunnage-WDMA interface defines, or were not shown to:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - reason
-   * - the reset of tile slot 0's flag state written to slot 1
-     - Every slot's flag state is set to pending when the slot is allocated, and it is read only for open slots.
-   * - the drain's test of an open slot stuck at 1, or made on the wrong slot
-     - A slot whose last beat has merged and that has not drained is always open, so the first is equivalent. The second lets a younger tile drain only once it is the oldest. Its commit waits for the older commit in any case, and the worst commit latency in every run stays at 7 cycles.
-   * - bit 2 of the issue round-robin pointer stuck at 0 in its comparison, or bit 5 of the pointer never set
-     - It changes only the order in which eligible lines are issued, which the interface leaves free. One eligible line is still issued in every cycle.
-   * - the ring node's held write data captured in every ring cycle, and the core taking a held write in every cycle while its request is up
-     - The core takes the data within three ``clk`` cycles (2.5 ns) of the request, before the next ``ring_clk`` edge (5 ns), so at the specified clocks it takes the same value. Repeated takes write the same ``ASID`` again, and repeated resume pulses fall inside the resume that the first started, whose scan of the buffer lasts 128 cycles.
+   * - bit 5 of the issue round-robin pointer never set, or bit 2 of the pointer lost in line 6's comparison with it
+     - ``partial``, the issue order of 48 lines that become eligible together after the pointer was left at line 7
    * - the clock gate of micro-TLB entry 6 never enabled
-     - Not analysed further. The entry holds no translation, so its pages miss more often, and the shared cache answers them without an IOMMU request.
+     - ``workload``, 689 IOMMU requests and 80% of the line rate in the window, where the micro-TLB must hold all 16 pages
+   * - the core taking a held ring write in every cycle while its request is up
+     - ``faults``, a fault that comes while the core still sees a resume to the running channel, which the repeated take resumes at once
    * - the merge stage's streak registers updated in cycles without a write
-     - An empty beat then ends a streak, so a line filled around it stays partial and issues at its tile's end instead of at once. The interface leaves the issue time of a line free.
+     - ``partial``, no line split by an empty beat was issued before its tile ended
 
-These survivors of the top level change no behaviour that the interface defines:
+.. list-table::
+   :header-rows: 1
+
+   * - top-level mutant
+     - caught by
+   * - second stage of a channel's ring reset synchronizer stuck at 1 (the node is never reset)
+     - ``ring_reset``, the node's power-up copy in the first ``ASID`` read. From a start of zeros that copy equals the cleared one, so the mutant shows only from the all-ones and random starts that the sign-off's runs use, and later ring resets change no port.
+
+These survivors are equivalent at the ports:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - reason
-   * - second stage of a channel's ring reset synchronizer stuck at 1 (the node is never reset)
-     - The neighbouring nodes still drop every frame in a ring reset and gate their outputs, so only reads in the first ring cycles after the release differ, as described under Not covered.
-   * - the write tracker's clean flag of a response inverted
+   * - the reset of tile slot 0's flag state written to slot 1 (partition)
+     - Slot 0's flag state is read only while the slot is open. A slot opens only by an allocation, which sets its flag state to pending at the same edge, and a core reset closes every slot, so the state that the reset leaves is never read.
+   * - the drain's test of an open slot stuck at 1 (partition)
+     - A closed slot has either had no allocation since reset, so its last beat has not merged, or has committed, which needs its drain, so it has drained. Either fails the drain's other tests.
+   * - the drain's open test of the slot two after the oldest made on the oldest slot, when the oldest is slot 0 or 1 (partition)
+     - The substituted test differs only while the slot two after the oldest is closed, and a closed slot fails the drain's other tests, as above.
+   * - the write tracker's clean flag of a response inverted (top)
      - A buffer line leaves as one write and is released after its OKAY, so every response finds its line clean and the other arm is never used. The acknowledged mask is read only for a line that is issued again after an OKAY, which does not occur.
-   * - the channel's flush pulse stuck at 1 as the condition that loads its flush count
-     - The count register changes only with ``flush_valid`` and is copied at the edge after, so copying it in every cycle gives the same value in every cycle. The mutant is equivalent, and its proof did not finish within the check's time.
+   * - the channel's flush pulse stuck at 1 as the condition that loads its flush count (top)
+     - The count register changes only with ``flush_valid`` and is copied at the edge after, so copying it in every cycle gives the same value in every cycle. Its proof did not finish within the check's time.
