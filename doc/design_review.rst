@@ -142,7 +142,7 @@ The design departs from the plan in four places: a line closes when it is chosen
      - One commit in flight per channel: short tiles cannot run at one line per cycle, because commits leave at most once every R + 7 cycles.
      - serious
      - Not changed: commits stay one at a time, because an error on a commit must hold every later commit of its channel. The interface states the condition (tiles of at least R + 7 lines for full rate).
-     - open: no bench run measures the rate of short tiles
+     - run ``deep`` (tiles of R + 7 and (R + 7)/2 lines at R = 15), which fails at 87.0% and 52.4% against the full rate and the 50% that the interface states (Dunnage-WDMA verification plan, section Failing checks)
    * - RV-3
      - A fault found by the lookahead on a later tile held back the commit of an earlier, fully acknowledged tile.
      - serious

@@ -71,6 +71,8 @@ Checks
      - 200 cycles of ``workload``
    * - the line rate is at least 99.5%, and no IOMMU request is made, while every channel writes 16 pages that its micro-TLB holds and the shared cache keeps only four of
      - the 4,096-cycle window of ``workload``
+   * - tiles of R + 7 lines keep one beat per cycle, and tiles of (R + 7)/2 lines run at no more than one tile every R + 7 cycles
+     - 36 tiles of each in ``deep`` at a round trip of 15 cycles
    * - lines that become eligible together are issued by buffer line, from the line above the last one selected
      - 48 lines on channel 3 in ``partial``
    * - a line written by a lower half, an empty beat and an upper half is full, so it is issued before its tile ends
@@ -135,7 +137,7 @@ Each run is selected by ``+test=NAME``, and ``+seed=N`` changes the random choic
    * - ``workload``
      - All four channels at full line rate, each with one tile of 5,040 beats. Each beat goes to the next of 16 pages, which share one set of the translation cache, so the micro-TLB is looked up every cycle and must hold all 16 pages. Data alternate between two complementary patterns with full enables, so every data bit toggles with every beat. The round trip is fixed at ``TRACKER_DEPTH`` - 1 (15 cycles). The window of 4,096 cycles from the 600th beat holds no tile end, so no commit takes an AW slot, and every buffer macro is read and written in every cycle. This is the power virus. The run prints ``FIGURE line_rate_pct`` over the window and its start and end as ``FIGURE virus_from_ns`` and ``FIGURE virus_to_ns``, which both levels' sign-off configurations take as the power window. Then channel 0 streams one more tile over eight of the pages while the flag page of the tile after it is translated with an IOMMU latency of 300 cycles, and must take a beat in each of 200 cycles.
    * - ``deep``
-     - Tiles of 512 beats over eight pages with a round trip of 28 cycles. Prints ``FIGURE deep_line_rate_pct`` over 2,048 cycles and checks it within one point of the rate that the Dunnage-WDMA specification, section Sizing, gives: 20 entries for R + 5 cycles, 20/33 (60.6%).
+     - Tiles of 512 beats over eight pages with a round trip of 28 cycles. Prints ``FIGURE deep_line_rate_pct`` over 2,048 cycles and checks it within one point of the rate that the Dunnage-WDMA specification, section Sizing, gives: 20 entries for R + 5 cycles, 20/33 (60.6%). Then, at a round trip of 15 cycles, every channel runs 48 one-row tiles of 22 lines (R + 7) and then 48 of 11 lines, all in pages that its micro-TLB holds, and over the middle 36 tiles of each the rate must be at least 99.5% for the longer tiles and at most 50.5% for the shorter ones.
    * - ``partial``
      - First, from channels that have been idle since reset: on channel 3 eight whole lines and then 48 half lines, whose issue order is checked, and on channel 2 a tile of 40 lines each written as a lower half, an empty beat and an upper half. Then 48-byte rows at a 48-byte stride, the same at an offset over two planes, 16-byte rows filling a line in four beats (each checked for exactly one AW per line), zero strides, strides shorter than a row, random enables with one empty beat, 80-byte and 16-byte rows over three dimensions, a row across the top of the address space. Then, from an idle buffer, every channel writes the lower halves of 112 lines and then their upper halves, which must merge into the open lines (one AW per line). Then, with a round trip of 40 cycles, each channel runs twenty pairs of tiles from an idle buffer: a tile of n lines (n = 1 to 20) and a one-line tile that rewrites its last line, so the newer, linked line takes each buffer line from the start of the buffer. Next every channel writes one tile of two planes over 101 lines: the lower halves and a whole last line, then the upper halves and an empty last beat. Each of the 100 partial lines must take its upper half and leave as one write. Last, six descriptors per channel whose base (address bits 38 to 4), row length, counts and three strides are drawn over their fields, with two blocks each, so the walk of every dimension is checked against the model.
    * - ``rewrite``
@@ -182,6 +184,8 @@ Findings are named as in the Dunnage-WDMA design review, and the cases of the se
      - ``sets``, ``flush``
    * - DR-10 to DR-13, power grid, utilization, gate simulation and cell count
      - not covered by the testbench; the window of ``workload`` is the activity for power
+   * - RV-2, rate of short tiles
+     - ``deep`` (tiles of R + 7 and (R + 7)/2 lines)
    * - RV-11, a stopped channel's descriptors fill the queue
      - ``faults``
    * - second review, case 1 (stale acknowledged bits on a reused line)
@@ -220,6 +224,7 @@ The bench reads these points of the Dunnage-WDMA interface as follows:
 * A core write counts as arriving during a core reset when it reaches its node at least three ring cycles after ``rst_n`` falls and before ``rst_n`` rises, which allows two ring cycles for the reset to cross.
 * A frame on ``ring_in`` in cycle n is on ``ring_out`` in cycle n + 5.
 * The allocation head's priority encoder gives the lowest free line, and the round-robin choice gives the lowest eligible line above the last one selected, or the lowest eligible line when there is none above it.
+* The rate of a channel is taken over whole tiles, from the first beat of one tile to the first beat of a later one, so that the window does not favour the start of a tile.
 
 Not covered
 -----------
@@ -230,9 +235,35 @@ Not covered
 * Whether a shared-cache entry is held once for a page that two channels missed on (not visible at the ports).
 * The commit bound for tiles of a stopped channel: they are only checked to commit before the resume.
 * That a later write to a line address waits for OKAY on every byte of the earlier one after an error response: the bench checks only that the two are never in flight together and that no byte overlaps.
-* The rate condition on tile length (R + 7 lines): every full-rate run uses tiles of 512 lines or more.
 * ``streamN_ready`` rising as soon as a channel has an open tile: it is checked only to stay low before the channel's first descriptor.
 * A register write lost in a ring reset. A write whose frame has not reached its node when ``ring_rst_n`` falls is dropped with the frame, and one that has reached its node is taken by the core within three ``clk`` cycles, before the node's synchronous reset acts. Whether a channel's ring node was reset by a later ring reset shows only in reads during the 16 ring cycles after the release, which may return the node's cleared copy or the core's value. That every node is cleared by the initial reset is checked by the first reads of ``ring_reset``.
+
+Failing checks
+--------------
+
+Both rate checks of ``deep`` fail on the current RTL, so the run ends with ``BENCH FAIL``. A commit's AW handshake comes six cycles after the B handshake of the previous commit, so a channel commits one tile every R + 6 cycles, and tiles of 11 lines run at 11/21 (52.4%) instead of at most 50%. Tiles of R + 7 lines do not keep the line rate either. Each commit takes an AW slot that a data write would have used, so every tile leaves one more line waiting to issue, the tiles behind it drain later, and with four tile slots the stream stalls when the oldest uncommitted tile falls four tiles behind. The rate then tends to L/(L + 1) for tiles of L lines. The rates over 36 tiles at R = 15 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lines in a tile
+     - line rate
+   * - 11
+     - 52.4%
+   * - 22 (R + 7)
+     - 87.0%
+   * - 24
+     - 89.6%
+   * - 28
+     - 91.7%
+   * - 32
+     - 93.4%
+   * - 40
+     - 96.0%
+   * - 48
+     - 97.9%
+
+The condition on tile length and the commit pacing that the Dunnage-WDMA interface, section Compute streams, states do not describe the RTL. Either that section or the commit path must change before the checks can pass. While ``deep`` fails, the sign-off's coverage and mutation checks do not run, since both need every run to pass, so the mutation figures below come from the bench without the two rate checks.
 
 Mutation
 --------

@@ -1652,6 +1652,65 @@ module wdma_tb;
     finish_run();
   endtask
 
+  // tiles of one length on every channel, in the first eight pages of its region, which its micro-TLB
+  // holds; each channel's rate is taken over whole tiles after the first few
+  real tile_pct [CHANNELS];
+  int rates_left;
+
+  task automatic tile_rate(int tiles, int lines, int skip);
+    longint base [CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) base[c] = stream_accepted[c];
+    rates_left = CHANNELS;
+    for (int k = 0; k < tiles; k++)
+      for (int c = 0; c < CHANNELS; c++)
+        send(c, make_descriptor(region(c) + longint'(k % (512 / lines)) * lines * 64, lines * 64, 1, 0, 1, 0, 1, 0, flag_va(c, 100 + k)));
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int channel = c;
+      fork
+        begin
+          longint first;
+          while (stream_accepted[channel] < base[channel] + skip * lines) @(posedge clk);
+          first = cycle;
+          while (stream_accepted[channel] < base[channel] + (tiles - skip) * lines) @(posedge clk);
+          tile_pct[channel] = 100.0 * real'((tiles - 2 * skip) * lines) / real'(cycle - first);
+          rates_left--;
+        end
+      join_none
+    end
+    while (rates_left > 0) @(posedge clk);
+    wait_idle();
+  endtask
+
+  // one commit is in flight per channel, and the next leaves COMMIT_GAP cycles after the previous
+  // response, so a channel commits at most one tile every R + COMMIT_GAP cycles. Tiles of that many
+  // lines keep the line rate, and shorter ones run at their length over R + COMMIT_GAP.
+  task automatic short_tiles();
+    localparam int COMMIT_GAP = 7;
+    int round_trip = TRACKER_DEPTH - 1;
+    int long_lines = round_trip + COMMIT_GAP;
+    int short_lines = (round_trip + COMMIT_GAP) / 2;
+    real long_pct [CHANNELS];
+    real short_pct [CHANNELS];
+    real bound;
+    for (int c = 0; c < CHANNELS; c++) begin
+      round_trip_min[c] = round_trip;
+      round_trip_max[c] = round_trip;
+    end
+    tile_rate(48, long_lines, 6);
+    long_pct = tile_pct;
+    tile_rate(48, short_lines, 6);
+    short_pct = tile_pct;
+    bound = 100.0 * real'(short_lines) / real'(round_trip + COMMIT_GAP);
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("channel %0d: %0.2f%% with tiles of %0d lines, %0.2f%% with tiles of %0d lines (at most %0.2f%%), round trip %0d",
+               c, long_pct[c], long_lines, short_pct[c], short_lines, bound, round_trip);
+      rule(long_pct[c] >= 99.5, $sformatf("channel %0d: %0.2f%% with tiles of %0d lines at a round trip of %0d, which should keep the line rate",
+                                          c, long_pct[c], long_lines, round_trip));
+      rule(short_pct[c] <= bound + 0.5, $sformatf("channel %0d: %0.2f%% with tiles of %0d lines, above one commit every %0d cycles (%0.2f%%)",
+                                                  c, short_pct[c], short_lines, round_trip + COMMIT_GAP, bound));
+    end
+  endtask
+
   // round trip above the tracker depth
   task automatic run_deep();
     real pct;
@@ -1684,6 +1743,7 @@ module wdma_tb;
     $display("predicted rate %0.2f%%, tolerance 1 point", predicted);
     rule(pct >= predicted - 1.0 && pct <= predicted + 1.0,
          $sformatf("line rate %0.2f%% at a round trip of %0d cycles, the specification predicts %0.2f%%", pct, round_trip_min[0], predicted));
+    short_tiles();
     finish_run();
   endtask
 
