@@ -34,7 +34,20 @@ if {[info exists port_buffer]} {
   foreach inst $port_buffers {
     $inst setDoNotTouch 1
   }
-  puts "port buffers: [llength $port_buffers]"
+  # Where the level above drives a pin through a long wire, its slow edge must meet the port buffer
+  # rather than a delay cell, whose setup at the pin would then grow with the edge. The input ports'
+  # own nets are held, so that hold repair puts its delay behind the buffer.
+  set held_inputs 0
+  if {[info exists hold_behind_port_buffers] && $hold_behind_port_buffers} {
+    foreach inst $port_buffers {
+      set net [[$inst findITerm A] getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        $net setDoNotTouch 1
+        incr held_inputs
+      }
+    }
+  }
+  puts "port buffers: [llength $port_buffers], $held_inputs input nets held"
 }
 
 # slew, load and fanout; scan_en is under case analysis and gets its tree only with -case_ports

@@ -60,6 +60,8 @@ set place_pad 0
 set setup_margin 0
 set max_utilization 85
 set port_buffer BUFx4_ASAP7_75t_SL
+# the far streams reach their pins with a 220 ps edge, so hold repair works behind the port buffers
+set hold_behind_port_buffers 1
 
 # clock tree
 set clock_estimate_layer M5
