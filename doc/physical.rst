@@ -559,7 +559,15 @@ Routing and views
 -----------------
 
 Signals route on M2 to M6 in the partition and M2 to M7 at the top, clocks from M4 up. Global routing
-keeps a quarter of every layer in hand for detailed routing. Repair on the global routes runs inside an
+keeps a quarter of every layer in hand for detailed routing (M7 at the top a tenth, since its straps
+leave it few tracks). The reserve is a planning margin and not a capacity: the global router counts an
+edge as overflowing once its demand passes three quarters of the tracks, and the detailed router then
+uses the quarter held back. The edges that pass it lie where the logic is densest, in the partition's
+combine buffer below the register file row (x 60 to 120 um, y 60 to 100 um, vertical edges on M3 in
+the main), and at the top along the strips, whose M5 and M6 straps are dense. Every edge over the
+reserve still has free tracks, and detailed routing has ended with no violation at both levels, so the
+flow gate lists these edges with their figure rather than failing on them. A smaller reserve would only hide
+them. Repair on the global routes runs inside an
 incremental route, so the nets it touches are routed again before the guides are saved. After detailed
 routing, ``repair_routed_timing`` mends hold at both corners with the block's margin on extracted wires,
 and the router clears what it touched. The technology LEF states no antenna rules, so the antenna
