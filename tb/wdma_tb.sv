@@ -1681,33 +1681,30 @@ module wdma_tb;
     wait_idle();
   endtask
 
-  // one commit is in flight per channel, and the next leaves COMMIT_GAP cycles after the previous
-  // response, so a channel commits at most one tile every R + COMMIT_GAP cycles. Tiles of that many
-  // lines keep the line rate, and shorter ones run at their length over R + COMMIT_GAP.
+  // commit-bound tiles at a round trip of 15 cycles, each channel within a point of L/(R + 6)
   task automatic short_tiles();
-    localparam int COMMIT_GAP = 7;
+    localparam int COMMIT_GAP = 6;
     int round_trip = TRACKER_DEPTH - 1;
-    int long_lines = round_trip + COMMIT_GAP;
-    int short_lines = (round_trip + COMMIT_GAP) / 2;
-    real long_pct [CHANNELS];
-    real short_pct [CHANNELS];
-    real bound;
+    int lengths [2] = '{11, 16};
+    real predicted;
+
+    // the long tiles of the first part are still streaming, and their beats would enter the count
+    wait_idle();
     for (int c = 0; c < CHANNELS; c++) begin
       round_trip_min[c] = round_trip;
       round_trip_max[c] = round_trip;
     end
-    tile_rate(48, long_lines, 6);
-    long_pct = tile_pct;
-    tile_rate(48, short_lines, 6);
-    short_pct = tile_pct;
-    bound = 100.0 * real'(short_lines) / real'(round_trip + COMMIT_GAP);
-    for (int c = 0; c < CHANNELS; c++) begin
-      $display("channel %0d: %0.2f%% with tiles of %0d lines, %0.2f%% with tiles of %0d lines (at most %0.2f%%), round trip %0d",
-               c, long_pct[c], long_lines, short_pct[c], short_lines, bound, round_trip);
-      rule(long_pct[c] >= 99.5, $sformatf("channel %0d: %0.2f%% with tiles of %0d lines at a round trip of %0d, which should keep the line rate",
-                                          c, long_pct[c], long_lines, round_trip));
-      rule(short_pct[c] <= bound + 0.5, $sformatf("channel %0d: %0.2f%% with tiles of %0d lines, above one commit every %0d cycles (%0.2f%%)",
-                                                  c, short_pct[c], short_lines, round_trip + COMMIT_GAP, bound));
+
+    foreach (lengths[n]) begin
+      tile_rate(48, lengths[n], 6);
+      predicted = 100.0 * real'(lengths[n]) / real'(round_trip + COMMIT_GAP);
+      for (int c = 0; c < CHANNELS; c++) begin
+        $display("channel %0d: %0.2f%% with tiles of %0d lines at a round trip of %0d, predicted %0.2f%%",
+                 c, tile_pct[c], lengths[n], round_trip, predicted);
+        rule(tile_pct[c] >= predicted - 1.0 && tile_pct[c] <= predicted + 1.0,
+             $sformatf("channel %0d: %0.2f%% with tiles of %0d lines, not within a point of one commit every %0d cycles (%0.2f%%)",
+                       c, tile_pct[c], lengths[n], round_trip + COMMIT_GAP, predicted));
+      end
     end
   endtask
 
