@@ -68,7 +68,15 @@ Compute streams
 
 Beat n of a tile is written to line address n of that tile's walk (see Descriptors). Only bytes with their enable set are written. A beat with no enable set is accepted and writes nothing. The sender must hold a beat with its valid asserted until it is accepted, and must not offer a beat before the channel has a tile that it belongs to; the channel holds ``streamN_ready`` low while it has no open tile with beats still to come. Beats follow the descriptors of their channel in command-link order, with no gap or marker between tiles.
 
-A channel accepts one beat in every cycle while its buffer has room, its translations hit, the fabric round trip R (from the AW handshake of a write to the B handshake of its response) is below ``TRACKER_DEPTH`` (16) cycles, and its tiles are at least R + 7 lines long. The last condition holds because a channel writes one commit flag at a time and the next one leaves 7 cycles after the previous one's response, so it commits at most one tile every R + 7 cycles. After a translation fault or an error response, the channel goes on accepting beats until its buffer is full.
+A channel accepts one beat in every cycle while its buffer has room, its translations hit and the fabric round trip R (from the AW handshake of a write to the B handshake of its response) is below ``TRACKER_DEPTH`` (16) cycles, for as long as no tile ends. Every tile end costs rate in two ways. A channel has one commit write in flight at a time, and the next commit's AW handshake comes 6 cycles after the B handshake of the previous one, so the channel commits at most one tile every R + 6 cycles. The commit write also goes ahead of a waiting data write on AW, so a tile of L lines takes L + 1 AW cycles. A long sequence of tiles of L lines, with every translation hitting and no back-pressure, therefore runs at this many lines per cycle:
+
+.. code-block:: text
+
+   rate = min(L/(R + 6), L/(L + 1), 20/(R + 5))
+
+The last term is the tracker's limit, which applies from a round trip of ``TRACKER_DEPTH`` cycles (Dunnage-WDMA specification, section Sizing). No tile length gives one line per cycle. Where two terms nearly meet, the four tile slots fill while the lines that the commits held back are issued, and the rate can be below the formula: by up to 3 points for tiles of R + 5 to R + 7 lines, and by up to 1 point at R = 28 for tiles of 21 and 22 lines, where L/(R + 6) meets the tracker's limit. Elsewhere it is within 0.2 points. These figures were measured for R from 4 to 28 cycles and L from 4 to 64 lines, over 100 tiles after the first 150. The first tiles after an idle period can run faster or slower, because the buffer takes up to one held-back line for each tile until the tile slots fill. Tiles of 48 lines at R = 15 run at 99.4% from the 20th to the 140th tile against 98.0% later, and tiles of 11 lines at R = 8 at 76.0% against 78.6%. Earlier issues of this section stated one commit every R + 7 cycles and the full rate for tiles of at least R + 7 lines, which was wrong, as the testbench's ``deep`` run found when it measured 52.4% for tiles of 11 lines at R = 15 against that statement's 50%. The formula comes from a sweep of tile lengths and round trips in a copy of the testbench.
+
+After a translation fault or an error response, the channel goes on accepting beats until its buffer is full.
 
 Descriptors
 -----------
