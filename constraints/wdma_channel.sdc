@@ -91,8 +91,10 @@ if {$sdc_mode eq "shift"} {
   set_false_path -hold -to [get_pins -hierarchical {*u_sync_*.first_stage_q*/D}]
 } else {
   # compute stream: the top's 330 ps, 100 ps of its wire over the north partition and 50 ps of derates
-  # on the clock paths that the levels do not share
-  set_input_delay {*}$core -max 480 $stream_inputs
+  # on the clock paths that the levels do not share. The inputs take 40 ps more, since the far streams'
+  # 240 ps edge slows the port buffer by about 20 ps against the view's sharp one, and the partition's
+  # hold repair must not spend what is left of the budget.
+  set_input_delay {*}$core -max 520 $stream_inputs
   # Every stream pin is reached through the top's port buffer and wire, which at FF arrive 12 ps after
   # the partition's mean clock at the earliest, so the minimum input delay is 10 ps. Less would buy hold
   # buffers that the far streams' setup pays for.
