@@ -63,12 +63,13 @@ clean:
 picture:
 	QT_QPA_PLATFORM=offscreen LEVEL=wdma STAGE=9_final PICTURE=doc/wdma_layout.png openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
-# the whole hierarchy timed flat, each copy with its own parasitics, at the slow and fast corners
+# the whole hierarchy timed flat in both modes, each copy with its own parasitics, at the slow and fast corners
 flat:
-	status=0; for corner in SS FF; do \
-	  CORNER=$$corner BUILD=$(BUILD) $(ROUTER) -exit -no_splash scripts/flat_timing.tcl > $(BUILD)/flat_$$corner.log 2>&1 || status=1; \
-	  grep -E '^flat ' $(BUILD)/flat_$$corner.log; \
-	done; exit $$status
+	status=0; for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner BUILD=$(BUILD) $(ROUTER) -exit -no_splash scripts/flat_timing.tcl \
+	    > $(BUILD)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^flat ' $(BUILD)/flat_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 # placed instances of each level's final layout by the step that placed them, against the estimates
 # The target has no prerequisites, so that it reads the layouts in the build folder as they stand and
@@ -189,9 +190,11 @@ drc-nested-selftest:
 # every level from its sources to GDS, then the sign-off command and the project's own checks
 # The partition runs first, since the top's levels check reads its report. Every check runs, and any
 # failure fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
 signoff: all
 	status=0; \
-	signoff run signoff/wdma_channel.toml -j $(JOBS) --out $(BUILD)/signoff/wdma_channel || status=1; \
-	signoff run signoff/wdma.toml -j $(JOBS) --out $(BUILD)/signoff/wdma || status=1; \
-	$(MAKE) --no-print-directory -k checks flat ir xcheck scanshift drc-nested drc-nested-selftest || status=1; \
+	signoff run signoff/wdma_channel.toml -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/wdma_channel || status=1; \
+	signoff run signoff/wdma.toml -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/wdma || status=1; \
+	$(MAKE) --no-print-directory -k checks flat ir ir-selftest xcheck scanshift drc-nested drc-nested-selftest || status=1; \
 	exit $$status
