@@ -34,6 +34,22 @@ if {[info exists port_buffer]} {
   foreach inst $port_buffers {
     $inst setDoNotTouch 1
   }
+  # Global placement's timing repair may already have put a buffer at a port, which buffer_ports then
+  # leaves alone. Such buffers are held as well, or later repair removes them and the port meets logic.
+  set adopted 0
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set inst [lindex $loads 0]
+    if {![$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend port_buffers $inst
+      incr adopted
+    }
+  }
+  puts "port buffers: $adopted placed before buffer_ports and held"
   # Where the level above drives a pin through a long wire, its slow edge must meet the port buffer
   # rather than a delay cell, whose setup at the pin would then grow with the edge. The input ports'
   # own nets are held, so that hold repair puts its delay behind the buffer.
