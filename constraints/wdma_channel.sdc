@@ -122,8 +122,10 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$ring -max 2200 $ring_outputs
   set_output_delay {*}$ring -min 0 $ring_outputs
 
-  # test ports, idle in functional operation: the top's 250 ps and 100 ps of its spine wire
-  set_input_delay {*}$core -max 350 $test_inputs
+  # test ports, idle in functional operation: the top's 250 ps and 100 ps of its spine wire. The inputs
+  # take 50 ps more, since the top's spine wire to the far partitions gives them a slow edge, and the
+  # partition's hold repair must not spend what is left of the budget.
+  set_input_delay {*}$core -max 400 $test_inputs
   set_input_delay {*}$core -min 0 $test_inputs
   set_output_delay {*}$core -max 350 $test_outputs
   set_output_delay {*}$core -min 0 $test_outputs
