@@ -202,15 +202,17 @@ if {[dict size $queue] != 4} {
 }
 set queue_master [[lindex [dict values $queue] 0] getMaster]
 set queue_x [expr {[lindex $keepout 0] - $macro_gap - $macro_halo - [microns [$queue_master getWidth]]}]
-set queue_height [expr {4 * [microns [$queue_master getHeight]] + 3 * $macro_gap}]
+# 6 um apart, so that each macro's 8 mA spreads over more of the grid
+set queue_gap 6.0
+set queue_height [expr {4 * [microns [$queue_master getHeight]] + 3 * $queue_gap}]
 set y [expr {$bump_first_row + 1.5 * $bump_pitch - $queue_height / 2}]
 foreach index [lsort -integer [dict keys $queue]] {
   set inst [dict get $queue $index]
   place_macro -macro_name [$inst getName] -location [list $queue_x $y] -orientation R0
   $inst setPlacementStatus FIRM
-  set y [expr {$y + [microns [$queue_master getHeight]] + $macro_gap}]
+  set y [expr {$y + [microns [$queue_master getHeight]] + $queue_gap}]
   if {$index != [lindex [lsort -integer [dict keys $queue]] end]} {
-    set gap [list $queue_x [expr {$y - $macro_gap}] [expr {$queue_x + [microns [$queue_master getWidth]]}] $y]
+    set gap [list $queue_x [expr {$y - $queue_gap}] [expr {$queue_x + [microns [$queue_master getWidth]]}] $y]
     create_blockage -region $gap
     cut_rows $block $gap
   }
