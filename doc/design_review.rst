@@ -223,3 +223,59 @@ The design departs from the plan in four places: a line closes when it is chosen
      - minor
      - The Dunnage-WDMA interface, section Compute streams, now gives the rate as min(L/(R + 6), L/(L + 1), 20/(R + 5)), measured by a sweep of tile lengths and round trips. The hardware is unchanged.
      - run ``deep`` (tiles of 11 and 16 lines at R = 15)
+
+Implementation findings
+-----------------------
+
+The layouts, the sign-off runs and the project's own checks found the faults below after the RTL
+freeze. None needed an RTL change. Runs are named as in the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - IM-1
+     - Sign-off's static analysis at the top takes a hardened block's current at the centre of each of its supply pin shapes. With the partition's M6 straps as whole-width pins, each partition's 183 mA entered on its centre line and the top read 25 mV at the partitions that the grid does not have.
+     - serious
+     - The M6 straps are laid and written into the LEF as abutting pieces 5.46 um long. The metal is unchanged.
+     - sign-off's ``ir`` at the top; runs/closure.rst
+   * - IM-2
+     - The north strip's port buffers drew their current along M1 rails to M5 straps 5.4 um apart, and the descriptor queue's macros stood over the western monitor site, which has no M8 or M9. The top missed 1.9% on both rails.
+     - serious
+     - M1 and M2 rails, M5 every 2.16 um and wide M6 pairs at the top, M5 every 1.08 um across the spine macros, and the queue's macros 6 um apart between the bumps at 75 and 125 um.
+     - sign-off's ``ir``; ``make ir``; runs/closure.rst, runs/ir/
+   * - IM-3
+     - Hold repair put its delay cells between each partition input pin and its port buffer. The far streams' 240 ps edge from 170 um of M7 then met a delay cell, whose setup at the pin grew with it, and the top missed setup on the far streams by up to 26 ps.
+     - serious
+     - The partition's input port nets are held, so that the delay stands behind the buffer, and its stream and test inputs keep 40 and 50 ps of the budget from hold repair. A wider M7 rule was tried and made the edge slower.
+     - sign-off's top timing; runs/closure.rst
+   * - IM-4
+     - The partition's minimum input delay was 0 on every input, although the top's buffers, wires and registers reach its pins 12 to 43 ps after its mean clock at the earliest.
+     - minor
+     - The partition takes 10, 20 and 40 ps on its stream, fabric and spine inputs in both modes, from the hierarchy timed flat at FF.
+     - ``make flat``; Dunnage-WDMA specification, physical implementation, section Port budgets
+   * - IM-5
+     - Global placement's repair had buffered two IOMMU response ports of the top before the port buffers went in. Later repair removed those buffers, and two ports met logic.
+     - minor
+     - Such buffers are held as port buffers.
+     - sign-off's ``electrical`` at the top
+   * - IM-6
+     - The flat hierarchy in scan shift at FF missed hold by 2.2 ps on five crossings from ``ring_clk`` to ``clk`` inside the partitions, where the top's trees bring the two clocks about 35 ps apart, which the partition's views cannot show.
+     - minor
+     - No constraint change. A hold margin for these crossings in the partition also raised a scan output's hold need beyond what repair could give. The closure's layouts meet it by a few picoseconds, and ``make flat`` now times both modes, so a miss is reported.
+     - ``make flat`` (shift, FF)
+   * - IM-7
+     - The top's DRC deck reads the partition's GDS without the register files nested in it, and reports their supply stripes as too narrow (M4.W.3).
+     - minor
+     - Not a layout fault. The pending list holds it as a limit of the command, and ``make drc-nested`` shows that every marker lies on a register file's supply stripe.
+     - ``make drc-nested``, ``make drc-nested-selftest``
+   * - IM-8
+     - The top's hand-off LEF obstructs M1 to M9 over the whole outline, the keep-out and the monitor's two bump squares included, so a chip-level tool finds no room for the monitor.
+     - minor
+     - Open. The integration notes give the keep-out and the squares.
+     - Dunnage-WDMA integration notes, section Known limits
