@@ -278,4 +278,4 @@ freeze. None needed an RTL change. Runs are named as in the runs table.
      - The top's hand-off LEF obstructs M1 to M9 over the whole outline, the keep-out and the monitor's two bump squares included, so a chip-level tool finds no room for the monitor.
      - minor
      - Open. The integration notes give the keep-out and the squares.
-     - Dunnage-WDMA integration notes, section Known limits
+     - Dunnage-WDMA integration notes, section Known limits and open items
