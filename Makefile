@@ -59,9 +59,12 @@ ci:
 clean:
 	rm -rf $(BUILD)/*
 
-# the README's picture, from the routed top; regenerate after a layout change
-picture:
-	QT_QPA_PLATFORM=offscreen LEVEL=wdma STAGE=9_final PICTURE=doc/wdma_layout.png openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+# the README's picture of the routed top, drawn from the DEFs; regenerate after a layout change
+PICTURE_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeram_32x46 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+picture: $(BUILD)/wdma/final.def $(BUILD)/wdma_channel/final.def
+	$(PYTHON) scripts/floorplan_picture.py $(BUILD)/wdma/final.def $(BUILD)/wdma_channel/final.def \
+	  $(VIEWS)/wdma_channel.lef $(PICTURE_LEFS) --out doc/wdma_layout.png
 
 # the whole hierarchy timed flat in both modes, each copy with its own parasitics, at the slow and fast corners
 flat:
