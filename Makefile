@@ -1,6 +1,10 @@
 BUILD ?= build
 JOBS ?= 4
 
+# the flow's platform files; the simulator's file lists and the router's scripts read it from the environment
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/sim_checks.mk
