@@ -90,11 +90,15 @@ if {$sdc_mode eq "shift"} {
   # chains' own crossings pass lockup latches and stay timed.
   set_false_path -hold -to [get_pins -hierarchical {*u_sync_*.first_stage_q*/D}]
 } else {
+  # The layout holds back part of the budget on the inputs that the top reaches over long wires. Their
+  # slow edges slow the first cell behind each pin against the views' sharp ones, and hold repair must
+  # not spend what the top needs of the budget. Sign-off reads the specification's budgets.
+  set flow_margins [expr {[info exists sdc_flow] && $sdc_flow}]
+
   # compute stream: the top's 330 ps, 100 ps of its wire over the north partition and 50 ps of derates
-  # on the clock paths that the levels do not share. The inputs take 40 ps more, since the far streams'
-  # 240 ps edge slows the port buffer by about 20 ps against the view's sharp one, and the partition's
-  # hold repair must not spend what is left of the budget.
-  set_input_delay {*}$core -max 520 $stream_inputs
+  # on the clock paths that the levels do not share; 40 ps more in the layout, for the far streams'
+  # 240 ps edge at the pin
+  set_input_delay {*}$core -max [expr {$flow_margins ? 520 : 480}] $stream_inputs
   # Every stream pin is reached through the top's port buffer and wire, which at FF arrive 12 ps after
   # the partition's mean clock at the earliest, so the minimum input delay is 10 ps. Less would buy hold
   # buffers that the far streams' setup pays for.
@@ -102,8 +106,8 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core -max 480 $stream_outputs
   set_output_delay {*}$core -min 0 $stream_outputs
 
-  # fabric write port: the top's 375 ps and 45 ps of its edge strip
-  set_input_delay {*}$core -max 420 $axi_inputs
+  # fabric write port: the top's 375 ps and 45 ps of its edge strip; 20 ps more in the layout
+  set_input_delay {*}$core -max [expr {$flow_margins ? 440 : 420}] $axi_inputs
   # at FF the strip's buffer and wire arrive 26 ps after the mean clock at the earliest
   set_input_delay {*}$core -min 20 $axi_inputs
   set_output_delay {*}$core -max 420 $axi_outputs
@@ -122,10 +126,9 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$ring -max 2200 $ring_outputs
   set_output_delay {*}$ring -min 0 $ring_outputs
 
-  # test ports, idle in functional operation: the top's 250 ps and 100 ps of its spine wire. The inputs
-  # take 50 ps more, since the top's spine wire to the far partitions gives them a slow edge, and the
-  # partition's hold repair must not spend what is left of the budget.
-  set_input_delay {*}$core -max 400 $test_inputs
+  # test ports, idle in functional operation: the top's 250 ps and 100 ps of its spine wire; 50 ps more
+  # in the layout, for the spine wire's edge at the far partitions
+  set_input_delay {*}$core -max [expr {$flow_margins ? 400 : 350}] $test_inputs
   set_input_delay {*}$core -min 0 $test_inputs
   set_output_delay {*}$core -max 350 $test_outputs
   set_output_delay {*}$core -min 0 $test_outputs

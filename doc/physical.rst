@@ -340,6 +340,14 @@ top's path to it fit one cycle together. Wires are taken at the platform's value
      - 4,100 ps
      - as in ``func``
 
+The layout holds back part of three budgets, and sign-off reads them as the table gives them. The
+stream inputs are laid out against 520 ps, the fabric inputs against 440 ps and the test inputs in
+``func`` against 400 ps. The top reaches those pins over long wires, whose slow edges (240 ps at the far
+streams' pins) slow the first cell behind each pin against the views' sharp edges, and the partition's
+hold repair, which stops only at the budget, must not spend what the top needs of it. With the
+specification's budgets in the layout, hold repair put up to 72 ps (FF) of delay behind a far stream's
+port buffer for 49 ps of hold slack, and the top missed setup there.
+
 Every output has a minimum output delay of 0. The minimum input delays come from the routed hierarchy
 timed flat at FF: the earliest arrival at any copy's pins of each interface, counted from the
 partition's mean clock arrival as the port budgets are, less a few picoseconds. The stream pins are
