@@ -525,3 +525,80 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      -
      -
      - three times the spacing on the far streams' M7 runs; −244 ps at global route; dropped
+   * - grid2
+     - wdma_channel
+     - final
+     - +14.2
+     - 0
+     - +20.0 FF
+     - 1,173 edges over
+     - 0
+     -
+     -
+     - minimum input delays 10, 20 and 40 ps; M6 pins in pieces (record: closure)
+   * - grid2
+     - wdma
+     - final
+     - +4.2
+     - 0
+     - +15.2 FF
+     - 373 edges over
+     - 0
+     -
+     -
+     - M1 and M2 rails, M5 at 2.16 um, M6 pairs 0.544 um, queue between bumps; sign-off setup −26.2 ps on 45 far-stream inputs (record: closure)
+   * - width-1
+     - wdma
+     - final
+     - −25.6
+     - −138.3
+     - +15.1 FF
+     - 1,466 edges over
+     - 0
+     -
+     -
+     - far streams' M7 runs three tracks wide; sign-off −89.5 ps, far-stream pins at 378 ps of slew; dropped (record: closure)
+   * - b2
+     - wdma_channel
+     - final
+     - +7.4
+     - 0
+     - +20.0 FF
+     -
+     - 0
+     -
+     -
+     - input port nets held, hold delay behind the port buffers (record: closure)
+   * - b2
+     - wdma
+     - final
+     - +6.8
+     - 0
+     - +15.2 FF
+     -
+     - 0
+     -
+     -
+     - sign-off setup −17.5 ps on 13 far-stream inputs; sign-off DRC: V1.S.3 gone, M4.W.3 3,480 markers all on register file stripes (record: closure)
+   * - b3
+     - wdma_channel
+     - final
+     - +1.2
+     - 0
+     - +17.5 FF
+     -
+     - 0
+     -
+     -
+     - stream inputs laid out and signed off against 520 ps; sign-off found them 11.4 ps short, since the specification gives 480 ps (record: closure)
+   * - b3
+     - wdma
+     - final
+     - +2.6
+     - 0
+     - +15.3 FF
+     - 650 edges over
+     - 0
+     -
+     -
+     - far streams pass at sign-off; scan_in[15] −5.5 ps and two ports without buffers (record: closure)
