@@ -150,6 +150,6 @@ What was not checked
 
 The analysis outside the command used the sign-off run's instance power of an earlier layout, mapped
 by name; 8,632 entries of the earlier layout, 6.4 mW in all, found no cell of that name in the new one,
-and as many of its new cells went without power. Each grid change was judged on the
+and the new layout's cells of other names went without power. Each grid change was judged on the
 routed empty-3 layout with the new grid merged into its DEF, not on a layout placed and routed with it;
 the release run gives the figures of the layout that was.
