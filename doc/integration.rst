@@ -314,6 +314,9 @@ These limits hold for every copy:
   rests on them is an estimate.
 * A channel keeps one line per cycle only while the fabric round trip stays below 16 cycles
   (``TRACKER_DEPTH``). At a round trip of R cycles it runs at 20/(R + 5) of line rate.
+* Each tile's commit takes one AW cycle and commits leave one at a time, so tiles of L lines run at
+  min(L/(R + 6), L/(L + 1), 20/(R + 5)) of line rate (Dunnage-WDMA interface, section Compute
+  streams). No tile length keeps the full rate.
 * The 32 rows of the descriptor queue are shared, so descriptors for a stopped channel can fill it and
   hold the command link for every channel until resume.
 * The IR analysis is static and at TT. It leaves out the bumps, the package, dynamic drop and
