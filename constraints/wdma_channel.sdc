@@ -127,8 +127,9 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$ring -min 0 $ring_outputs
 
   # test ports, idle in functional operation: the top's 250 ps and 100 ps of its spine wire; 50 ps more
-  # in the layout, for the spine wire's edge at the far partitions
-  set_input_delay {*}$core -max [expr {$flow_margins ? 400 : 350}] $test_inputs
+  # on scan_in in the layout, for the spine wire's edge at the far partitions
+  set_input_delay {*}$core -max 350 $test_inputs
+  set_input_delay {*}$core -max [expr {$flow_margins ? 400 : 350}] [get_ports {scan_in[*]}]
   set_input_delay {*}$core -min 0 $test_inputs
   set_output_delay {*}$core -max 350 $test_outputs
   set_output_delay {*}$core -min 0 $test_outputs

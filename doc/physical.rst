@@ -341,7 +341,7 @@ top's path to it fit one cycle together. Wires are taken at the platform's value
      - as in ``func``
 
 The layout holds back part of three budgets, and sign-off reads them as the table gives them. The
-stream inputs are laid out against 520 ps, the fabric inputs against 440 ps and the test inputs in
+stream inputs are laid out against 520 ps, the fabric inputs against 440 ps and ``scan_in`` in
 ``func`` against 400 ps. The top reaches those pins over long wires, whose slow edges (240 ps at the far
 streams' pins) slow the first cell behind each pin against the views' sharp edges, and the partition's
 hold repair, which stops only at the budget, must not spend what the top needs of it. With the
