@@ -84,10 +84,10 @@ paths the flow repairs for hold, and each of the 1,629 ports that switch has its
 The layouts are larger than the specification's estimates, mostly because the partition is. Its
 synthesis alone gives 1.23 times the estimate, and layout adds hold buffers (most of them on the scan
 chains), repair, taps, the clock tree and port buffers. The table counts placed instances (standard
-cells, taps and macros, fill apart) of the empty-3 layouts with ``make size``, and
+cells, taps and macros, fill apart) of the release layout with ``make size``, and
 ``runs/size_breakdown.rst`` gives them by class.
 
-.. list-table:: Measured size against the estimates (empty-3, ``make size``)
+.. list-table:: Measured size against the estimates (release layout, ``make size``)
    :header-rows: 1
 
    * - level
@@ -97,22 +97,25 @@ cells, taps and macros, fill apart) of the empty-3 layouts with ``make size``, a
      - placed over estimate
    * - ``wdma_channel``
      - 70,000
-     - 86,227
-     - 121,673
-     - 1.74
+     - 86,217
+     - 124,901
+     - 1.78
    * - ``wdma``, partitions apart
      - 35,000
-     - 13,090
-     - 35,930
-     - 1.03
+     - 12,997
+     - 41,363
+     - 1.18
    * - block, top and four partitions
      - 315,000
-     - 357,998
-     - 522,622
-     - 1.66
+     - 357,865
+     - 540,967
+     - 1.72
 
-In the partition the standard cells, taps included, grow 1.30 times in area over synthesis (empty-3,
-``make size``), against the 1.28 of ``placed_growth``.
+In the partition the standard cells, taps included, grow 1.32 times in area over synthesis (release
+layout, ``make size``), against the 1.28 of ``placed_growth``. Most of the growth is hold delay on the
+scan chains: of the partition's 19,826 hold buffers and delay cells, 17,019 feed a flop's scan input.
+The top holds 9,559 hold buffers, twice as many as the first full pass, since the partition's inputs
+now take their minimum delays from the top (section Port budgets) and the top gives them that delay.
 
 The die is four partitions two by two, with the spine between the west and east pairs, the channel
 between the north and south pairs, and a strip along each edge for the port buffers.

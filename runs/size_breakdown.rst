@@ -263,3 +263,66 @@ chains are followed through buffers and delay cells only, so a chain that passes
 repair is counted from that inverter (``logic``). The top's synthesized total comes from a later
 synthesis, as stated above. The script reads the DEF and the LEF sizes, not the database, and does not
 check the layout's timing.
+
+Release layout
+--------------
+
+``make size`` on copies of the release run's databases (``make signoff`` from a clean checkout of
+commit aae8164):
+
+.. code-block:: none
+
+   level wdma_channel
+     class                                    count    area um2  masters
+     synthesized function cells               81857     14278.1  SDFHx1 23004, INVxp67 9526, INVx1 7774, AO32x1 6637
+     scan additions                               9         0.9  AND2x2 8, DLLx1 1
+     hold buffers and delay cells             19826      1228.2  HB1xp67 16345, HB2xp67 2455, HB3xp67 598, HB4xp67 426
+     timing and design repair                 14430      1068.5  HB1xp67 2710, INVx1 2403, BUFx3 2038, INVx2 1636; 2710 delay cells
+       by name: rebuffer 12990, remap 1431, load_slew 9
+     clock tree                                2164       362.8  BUFx4 1038, BUFx8 632, BUFx16f 286, BUFx12f 208
+     port buffers and stream repeaters         1629       166.3  BUFx4 1629
+     tie cells                                   12         0.5  TIELOx1 7, TIEHIx1 5
+     tap and end cells                         4964       144.8  TAPCELL 4964
+     other                                        0         0.0  
+     fill and decap                          361515     10139.9  FILLER 333948, FILLERxp5 27567
+     macros and partitions                       10              10 fakeregfile_128x64
+     placed instances, fill apart           124901  (estimate 70000, 1.78 of it)
+     standard cells, taps and fill apart    119927
+     synthesized standard cells              86217     13115.6  (10 macros and partitions apart)
+     synthesized cells in the layout         81859
+     synthesized cells not in the layout      4358  INVx1 2629, BUFx2 127, AND5x1 109, AND2x2 106, NOR2x1 98, AND4x1 92
+     growth over synthesis, cells             1.39
+     growth over synthesis, area              1.32  (taps included)
+     hold buffers and delay cells by what drives their chain: register QN 17652, logic 4035, stream port (577 ports) 795, test port (9 ports) 50, fabric port (2 ports) 3, reset port (1 ports) 1
+     hold buffers and delay cells by what their chain feeds: register SI 17019, register SE 2349, register D 1136, logic and register SI 570, logic and register D 569, logic 491, register file 346, spine port 21, fabric port 13, test port 6, logic and register file 5, clock gate 5, logic and register SE 3, fabric port and logic 2, logic and register RESETN 1
+   
+   level wdma
+     class                                    count    area um2  masters
+     synthesized function cells               12563      1969.6  AO32x1 2652, SDFHx1 2521, INVxp67 2160, INVx1 656
+     scan additions                               2         0.3  DLLx1 1, AND2x2 1
+     hold buffers and delay cells              9559       786.4  BUFx2 6491, BUFx4 3066, BUFx6f 2
+     timing and design repair                  3553       318.2  BUFx2 1658, BUFx3 1057, BUFx5 273, BUFx6f 92
+       by name: rebuffer 1629, load_slew 1065, max_length 572, remap 287
+     clock tree                                 206        33.6  BUFx4 123, BUFx16f 30, BUFx8 28, BUFx12f 25
+     port buffers and stream repeaters         5162       712.6  BUFx4 4004, BUFx12f 1158
+     tie cells                                    4         0.2  TIEHIx1 3, TIELOx1 1
+     tap and end cells                        10308       300.6  TAPCELL 10308
+     other                                        0         0.0  
+     fill and decap                          758525     22009.5  FILLER 751040, FILLERxp5 7485
+     macros and partitions                       10              2 fakeram7_64x256, 4 fakeram_32x46, 4 wdma_channel
+     placed instances, fill apart            41363  (estimate 35000, 1.18 of it)
+     standard cells, taps and fill apart     31049
+     synthesized standard cells              12997      1818.3  (10 macros and partitions apart)
+     synthesized cells in the layout         12565
+     synthesized cells not in the layout       432  NOR2x1 80, OA21x2 76, INVx1 68, AO221x1 53, AO32x1 49, AND4x1 21
+     growth over synthesis, cells             2.39
+     growth over synthesis, area              2.27  (taps included)
+     hold buffers and delay cells by what drives their chain: partition fabric 5244, register QN 1729, logic 1572, stream port (680 ports) 680, command and IOMMU port (119 ports) 242, partition spine 45, fabric port (45 ports) 45, test port (1 ports) 2
+     hold buffers and delay cells by what their chain feeds: fabric port 5244, logic 2233, partition stream 680, register D 581, register file 411, register SI 230, partition spine 113, partition fabric 45, logic and register file 15, test port 4, register SE 2, logic and register SI 1
+   
+   block: 4 x wdma_channel + wdma, placed instances, fill apart 540967 (estimate 315000, 1.72 of it)
+
+Against empty-3 the partition holds 3,228 more placed instances and the top 5,433 more. The partition's
+hold cells whose chains start at a stream input rose from 683 to 795: the minimum input delays did not
+shorten them, and the held input nets moved them behind the port buffers (runs/closure.rst). The top's hold buffers went from 4,428 to 9,559: the partition's inputs now take
+their minimum delays from the top, whose hold repair gives its paths to the partition's pins that delay.
