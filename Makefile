@@ -149,9 +149,23 @@ $(HANDOFF)/%.spef: $(BUILD)/%/final.spef
 $(HANDOFF)/wdma_channel.lef $(CORNERS:%=$(HANDOFF)/wdma_channel_%.lib): $(HANDOFF)/%: $(VIEWS)/%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
-$(HANDOFF)/wdma.lef $(CORNERS:%=$(HANDOFF)/wdma_%.lib): $(HANDOFF)/%: $(TOP_VIEWS)/%
+$(CORNERS:%=$(HANDOFF)/wdma_%.lib): $(HANDOFF)/%: $(TOP_VIEWS)/%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+# the top's abstract, opened over the monitor's keep-out (M1 to M7) and bump squares (M8, M9), where
+# the layout has no metal of its own
+$(HANDOFF)/wdma.lef: $(TOP_VIEWS)/wdma.lef $(BUILD)/wdma/final.def $(BUILD)/wdma/final.gds scripts/handoff_lef.py
+	@mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/handoff_lef.py $(TOP_VIEWS)/wdma.lef $(BUILD)/wdma/final.def $(BUILD)/wdma/final.gds --top wdma --out $@
+
+# an opening over the VDD strap under the bump at (213.19, 75 um) must fail the check
+.PHONY: handoff-lef-selftest
+handoff-lef-selftest: $(TOP_VIEWS)/wdma.lef $(BUILD)/wdma/final.def $(BUILD)/wdma/final.gds
+	@mkdir -p $(BUILD)/handoff_lef
+	if $(PYTHON) scripts/handoff_lef.py $(TOP_VIEWS)/wdma.lef $(BUILD)/wdma/final.def $(BUILD)/wdma/final.gds --top wdma \
+	    --add-blockage M9 209 70 214 80 --out $(BUILD)/handoff_lef/wdma.lef; then \
+	  echo "handoff-lef-selftest: FAIL, an opening over a supply strap passed"; exit 1; fi
+	@echo "handoff-lef-selftest: PASS, the check failed on an opening over a supply strap"
 
 # constraints of each level and mode, written back from a session that applied them to the final database
 define handoff_sdc
@@ -163,7 +177,7 @@ endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
 
 handoff: $(HANDOFF_VIEWS)
-	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory handoff-lef-selftest handoff-check
 
 # Each level, mode and corner is timed in a session that reads the hand-off views alone, with the
 # kit's cells and memories. The check runs every time, so that a failed check never stands as done.

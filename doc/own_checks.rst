@@ -296,6 +296,31 @@ Limits of the method
 - The partition's verdict is that of the busiest channel, and the total takes each copy's own
   channel.
 
+Register-file markers of the top's DRC
+--------------------------------------
+
+The sign-off command's deck reads the top's GDS with the partition's layout merged in, but without the
+register files' pin shapes nested in the partition, and reports their M4 supply stripes as narrower than
+M4.W.3 allows, where the partition's own run, which takes them as their LEF pins, passes.
+``make drc-nested`` (``scripts/drc_nested_pins.py``) reads the sign-off run's DRC markers of that rule,
+places each register file of each partition copy from the two DEFs and the partition's LEF, with the
+copy's orientation, and passes only when every marker lies inside a register file's outline on one of
+its LEF supply pin shapes on M4. It fails on a marker anywhere else, on a missing file and on a line
+that it cannot read. ``make drc-nested-selftest`` adds one marker in the spine, on no register file,
+to a copy of the markers, and passes only when the check then fails.
+
+Hand-off abstract
+-----------------
+
+The abstract writer obstructs every layer of the top over its whole outline. ``make handoff`` writes the
+top's hand-off LEF through ``scripts/handoff_lef.py``, which reads the routing blockages of the final
+DEF (the monitor's keep-out on M1 to M7 and its two bump squares on M8 and M9), checks in the merged
+GDS that the block has no shape of that layer inside each of them, and cuts each layer's obstruction
+around them. It fails when the DEF has no routing blockage, when a blockage holds a shape of the block,
+and when the abstract has no obstruction on a blocked layer. ``make handoff-lef-selftest`` adds an
+opening over the M9 strap under the VDD bump at (213.19, 75 um), and passes only when the check then
+fails; ``make handoff`` runs it every time.
+
 Not covered
 -----------
 
