@@ -247,7 +247,7 @@ freeze. None needed an RTL change. Runs are named as in the runs table.
    * - IM-2
      - The north strip's port buffers drew their current along M1 rails to M5 straps 5.4 um apart, and the descriptor queue's macros stood over the western monitor site, which has no M8 or M9. The top missed 1.9% on both rails.
      - serious
-     - M1 and M2 rails, M5 every 2.16 um and wide M6 pairs at the top, M5 every 1.08 um across the spine macros, and the queue's macros 6 um apart between the bumps at 75 and 125 um.
+     - M1 and M2 rails, M5 every 2.16 um and wide M6 pairs at the top, M5 every 1.08 um across the spine macros, and the queue's macros 6 um apart between the bumps at 75 and 125 um. Sign-off's drop fell from 4.38% to 1.93% (VDD) and 1.91% (VSS), still over 1.9% at the queue. Open: the command takes each memory at its Liberty power plus the 2.5 mW that the limits add (5.85 mW a queue macro), where the specification takes 2.5 mW, and the project's check at 2.5 mW passes (IM-9).
      - sign-off's ``ir``; ``make ir``; runs/closure.rst, runs/ir/
    * - IM-3
      - Hold repair put its delay cells between each partition input pin and its port buffer. The far streams' 240 ps edge from 170 um of M7 then met a delay cell, whose setup at the pin grew with it, and the top missed setup on the far streams by up to 26 ps.
@@ -267,15 +267,20 @@ freeze. None needed an RTL change. Runs are named as in the runs table.
    * - IM-6
      - The flat hierarchy in scan shift at FF missed hold by 2.2 ps on five crossings from ``ring_clk`` to ``clk`` inside the partitions, where the top's trees bring the two clocks about 35 ps apart, which the partition's views cannot show.
      - minor
-     - No constraint change. A hold margin for these crossings in the partition also raised a scan output's hold need beyond what repair could give. The closure's layouts meet it by a few picoseconds, and ``make flat`` now times both modes, so a miss is reported.
-     - ``make flat`` (shift, FF)
+     - Open. A hold margin for these crossings in the partition raised a scan output's hold need beyond what repair could give, and was taken back. The release layout misses by up to 2.1 ps on six such crossings (TNS -5.5 ps), and ``make flat`` fails on it.
+     - ``make flat`` (shift, FF); runs/timing/timing.rst
    * - IM-7
      - The top's DRC deck reads the partition's GDS without the register files nested in it, and reports their supply stripes as too narrow (M4.W.3).
      - minor
      - Not a layout fault. The pending list holds it as a limit of the command, and ``make drc-nested`` shows that every marker lies on a register file's supply stripe.
      - ``make drc-nested``, ``make drc-nested-selftest``
    * - IM-8
-     - The top's hand-off LEF obstructs M1 to M9 over the whole outline, the keep-out and the monitor's two bump squares included, so a chip-level tool finds no room for the monitor.
+     - The top's hand-off LEF obstructed M1 to M9 over the whole outline, the keep-out and the monitor's two bump squares included, so a chip-level tool found no room for the monitor.
      - minor
-     - Open. The integration notes give the keep-out and the squares.
-     - Dunnage-WDMA integration notes, section Known limits and open items
+     - The hand-off LEF is opened over each routing blockage of the final layout (the keep-out on M1 to M7, the two squares on M8 and M9) once the merged GDS shows no metal of the block inside it.
+     - ``make handoff`` (``scripts/handoff_lef.py``), ``make handoff-lef-selftest``
+   * - IM-9
+     - The sign-off command adds ``[power] macro_mw`` to each memory's Liberty power, so the limits' 2.5 mW gives each register file 9.1 to 9.4 mW and each spine macro 5.85 mW in its power and IR analysis, where the specification takes each SRAM at 2.5 mW. The project's check with every memory at 9.2 mW reads 33.6 mV on VDD in total against 21 mV.
+     - serious
+     - Open. No setting of the command takes a memory at a total of its own, so the top's IR rows are 'tool:' rows and ``make ir`` stands in at the specification's 2.5 mW. The block's IR margin rests on memories that draw what the specification states, which the chip team must confirm against the memories it receives.
+     - ``make ir``; runs/ir/sram_signoff/

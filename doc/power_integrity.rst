@@ -56,6 +56,13 @@ workload run's steady window. The grids below were sized before that, with a vec
   partition's area.
 - Every instance's power is then multiplied by 1.25.
 
+The sign-off command's IR check does not share the memory figure. It takes each memory at its
+typical-only Liberty power at the window's activity and adds the 2.5 mW of ``[power] macro_mw``, about
+9.2 mW for a register file and 5.85 mW for a spine macro, and it has no setting that takes a memory at
+a total of its own. Its figures are therefore read beside this model, not in place of it, and the
+release run's record gives this model's figures with every memory at 9.2 mW as a bound of what the
+memories' power can do to the drop.
+
 ``IR_DENSITY_MW_MM2`` replaces the model by a uniform power density over every instance's outline,
 for a floorplan without timing. The top grid sizing below used it.
 
