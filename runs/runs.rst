@@ -602,3 +602,25 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      -
      -
      - far streams pass at sign-off; scan_in[15] −5.5 ps and two ports without buffers (record: closure)
+   * - release-1.0
+     - wdma_channel
+     - sign-off
+     - +14.9
+     - 0
+     - +18.5 FF
+     - 1,675 congested cells
+     - 0
+     - 119,927
+     - 17,105
+     - ``make signoff`` from a clean checkout of d6834b0; SIGNOFF PASS, 28 checks; ``--release`` below (record: release_1.0)
+   * - release-1.0
+     - wdma
+     - sign-off
+     - +18.1
+     - 0
+     - +9.0 FF
+     - 912 congested cells
+     - 3,600
+     - 31,049
+     - 3,821
+     - SIGNOFF OPEN: IR 1.93% / 1.91% against 1.9%, M4.W.3 on the register files (both 'tool:' rows); ``make flat`` fails (record: release_1.0)

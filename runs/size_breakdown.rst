@@ -268,7 +268,7 @@ Release layout
 --------------
 
 ``make size`` on copies of the release run's databases (``make signoff`` from a clean checkout of
-commit aae8164):
+commit aae8164). The release-1.0 run of commit d6834b0, with the same sources, gave the same table:
 
 .. code-block:: none
 

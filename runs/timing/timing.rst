@@ -2,7 +2,7 @@ Timing of the release layout
 ============================
 
 These reports time copies of the release run's databases (``make signoff`` from a clean checkout of
-commit aae8164): the partition's and the top's ``9_final.odb`` with their ``final.spef``, and for the
+commit aae8164, whose sources the release-1.0 run of commit d6834b0 repeats): the partition's and the top's ``9_final.odb`` with their ``final.spef``, and for the
 flat run both ``final.v`` netlists, each partition copy with the partition's own SPEF.
 ``make timing-reports`` writes ``build/reports/<level>/<mode>_<corner>_<check>.rpt`` for
 ``wdma_channel``, ``wdma`` and ``flat``, one corner a session, with the sign-off constraints of each

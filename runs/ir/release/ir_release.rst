@@ -2,7 +2,7 @@ Static IR drop of the release layout
 ====================================
 
 ``make ir IR_RUN=release`` and ``make ir-record IR_RUN=release`` ran on copies of the release run's
-routed databases (``make signoff`` from a clean checkout of commit aae8164), kept in
+routed databases (``make signoff`` from a clean checkout of commit aae8164, whose sources the release-1.0 run of commit d6834b0 repeats; its ``make ir`` gave the same figures), kept in
 ``/var/cache/wdma-keep/release/``: the top's ``9_final.odb``, ``final.spef`` and ``bumps.csv``, and the
 partition's ``9_final.odb``, ``final.spef`` and ``views/``. The current came from the RTL workload run
 (seed 1) in the window that the testbench prints (virus_from_ns 975.363 to virus_to_ns 4391.427), in
