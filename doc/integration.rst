@@ -101,8 +101,34 @@ The block takes 21 mV (3%) of static drop per rail at 1.25 times the power-virus
 to its cells. At the virus power itself that is 2.4% of the supply, shared as 1.9% (13.3 mV) at the top,
 from the bumps to the partitions' pins and the top's own cells, and 0.5% (3.5 mV) in each partition,
 from its M6 supply pins to its cells (Dunnage-WDMA specification, physical implementation, section
-Power grid). The drop in the bumps and the package is not part of this share. The current that the
-block draws at the virus power is the last sign-off run's ``power_mw`` figure over the supply voltage.
+Power grid). The drop in the bumps and the package is not part of this share.
+
+The top's hand-off LEF obstructs every layer over the outline except in these three areas, on the
+layers that the table names (M1 to M7 over the keep-out, M8 and M9 over the two sites): there the
+block has no metal, and ``make handoff`` checks that in the merged GDS before it opens them. The
+block's own M8 and M9 straps cross the keep-out, so the monitor's supply keeps only the two 20 um
+squares on M8 and M9.
+
+.. list-table:: Power and current at the virus window, sign-off's power check (TT, 0.7 V), release run
+   :header-rows: 1
+
+   * - level
+     - power
+     - current
+   * - ``wdma``, its four partitions included
+     - 602.2 mW
+     - 860 mA
+   * - one ``wdma_channel``
+     - 133.4 mW
+     - 191 mA
+
+The figures are the sign-off command's ``power_mw`` of each level, over the workload's steady
+four-channel window (``FIGURE virus_from_ns`` to ``virus_to_ns``, 975 to 4,391 ns of the ``workload``
+run), divided by 0.7 V. They take each memory at its typical-only Liberty power plus 2.5 mW, about
+9.2 mW for a register file and 5.85 mW for a spine macro, so 92.5 mW of each partition's 133.4 mW is
+memory power, and both figures are estimates. With each memory at the specification's 2.5 mW, the
+project's IR model draws 72 mW in a partition and 322 mW in the whole block at the virus, and its IR
+figures are taken at 1.25 times that.
 
 Clocks
 ------
@@ -261,7 +287,7 @@ the partition's views are needed to time the top from its netlist.
    * - ``wdma.lef``, ``wdma_channel.lef``
      - abstract for placement and routing
      - ``handoff``, the partition's ``views-wdma_channel``
-     - ``flow/abstract.tcl`` on ``9_final``, in the SS session
+     - ``flow/abstract.tcl`` on ``9_final``, in the SS session; the top's opened over the monitor's areas by ``scripts/handoff_lef.py``
    * - ``wdma_SS.lib``, ``wdma_TT.lib``, ``wdma_FF.lib``, and the same for ``wdma_channel``
      - timing model at each corner
      - ``handoff``, the partition's ``views-wdma_channel``
@@ -307,11 +333,19 @@ Software programs each channel's ``ASID`` over the ring, then sends descriptors 
 Known limits and open items
 ---------------------------
 
-The block is not signed off. The partition passes sign-off, and the top misses on the items below.
-These limits hold for every copy:
+Release 1.0 is not signed off. The partition passes sign-off, and the top misses on the items below
+(Dunnage-WDMA release 1.0). These limits hold for every copy:
 
-* The memories' timing views are typical only and carry a 10% derate, so every timing figure that
-  rests on them is an estimate.
+* The memories' timing and power views are typical only and carry a 10% derate in timing, so every
+  figure that rests on them is an estimate.
+* The static IR drop meets its share at the specification's 2.5 mW for each SRAM (``make ir``: top
+  16.02 mV, total 16.02 mV on VDD and 15.20 mV on VSS at 1.25 times the virus, against 16.62 and 21 mV).
+  The sign-off command takes each memory at its Liberty power plus 2.5 mW and reads the top at 1.93%
+  (VDD) and 1.91% (VSS) against 1.9%, at the descriptor queue. With every memory at 9.2 mW the
+  project's check reads 33.6 mV in total, so the cluster must hold the memories to the specified power.
+* The IR analysis is static and at TT. It leaves out the bumps, the package, dynamic drop and
+  electromigration, and the monitor's own supply is not analysed (power integrity, section What the
+  analysis leaves out).
 * A channel keeps one line per cycle only while the fabric round trip stays below 16 cycles
   (``TRACKER_DEPTH``). At a round trip of R cycles it runs at 20/(R + 5) of line rate.
 * Each tile's commit takes one AW cycle and commits leave one at a time, so tiles of L lines run at
@@ -319,26 +353,25 @@ These limits hold for every copy:
   streams). No tile length keeps the full rate.
 * The 32 rows of the descriptor queue are shared, so descriptors for a stopped channel can fill it and
   hold the command link for every channel until resume.
-* The IR analysis is static and at TT. It leaves out the bumps, the package, dynamic drop and
-  electromigration, and the monitor's own supply is not analysed (power integrity, section What the
-  analysis leaves out).
-* The top's abstract (``wdma.lef``) obstructs M1 to M9 over the whole outline, the keep-out and the
-  monitor's two clear squares included, so a tool that reads it finds no room for the monitor and its
-  supply. Until the abstract leaves those areas open, the cluster must cut them from the obstruction.
+* Timed flat, the hierarchy misses setup by 37.6 ps at SS on ``cmd_ready`` and ``iommu_req_asid[3]``,
+  whose budgets the flat run counts from a register chosen over the whole die while the top's own
+  timing meets them, and hold by 2.1 ps at FF in scan shift on six ``ring_clk`` to ``clk`` crossings
+  inside the partitions (``runs/timing/timing.rst``). A cluster that times the block flat sees both.
 * No scan description or test patterns are delivered, and only the functional and shift modes are
   constrained.
-* The layouts hold 522,622 placed instances, fill apart, against the estimate of 315,000 (empty-3,
-  ``make size``, ``runs/size_breakdown.rst``), which a flat timing or power run of the cluster carries.
+* The layouts hold 540,967 placed instances, fill apart, against the estimate of 315,000
+  (``runs/size_breakdown.rst``), which a flat timing or power run of the cluster carries.
 
-Open items, from ``signoff/pending`` after the empty-3 sign-off runs:
+Open items, from ``signoff/pending`` after the release run:
 
-* ``wdma:slack:setup/func/SS``: setup misses by 2.9 ps at SS on two far-stream inputs.
-* ``wdma:ir:drop/VDD`` and ``wdma:ir:drop/VSS``: sign-off's static drop at the top is 30.6 mV on VDD and
-  27.9 mV on VSS against 13.3 mV.
-* ``wdma_ir_drop``: the project's own analysis of the routed top reads 33.4 mV on VDD and 32.1 mV on
-  VSS at 1.25 times the virus power against 16.6 mV.
-* ``wdma:drc:rule/M4.W.3``: 3,711 markers inside the partitions' register files, a limit of the
-  command's deck at the top.
-* ``wdma:drc:rule/V1.S.3``: 88 markers of V1 corner spacing in the spine beside the translation cache.
-* ``wdma_channel_flow_overflow`` and ``wdma_flow_overflow``: global routing exceeds its reserve at both
-  levels, which detailed routing clears.
+* ``wdma:ir:drop/VDD`` and ``wdma:ir:drop/VSS`` ('tool:'): sign-off's static drop at the top is 1.93%
+  (13.5 mV) on VDD and 1.91% (13.3 mV) on VSS against 1.9%, at the descriptor queue, with the memories
+  at their Liberty power plus 2.5 mW. ``make ir`` stands in at 2.5 mW a memory and passes.
+* ``wdma:drc:rule/M4.W.3`` ('tool:'): 3,600 markers, each on a register file's supply stripe inside a
+  partition, which the top's deck reads without the register files' pins. ``make drc-nested`` stands in
+  and passes.
+* ``wdma_channel_flow_overflow`` and ``wdma_flow_overflow``: global routing leaves edges over its 25%
+  reserve at both levels, which detailed routing clears with no violation.
+* ``wdma_channel_flow_setup``: the partition's layout reads -18.5 ps at SS against the layout's own
+  tighter stream budgets; sign-off, at the specification's budgets, passes.
+* ``flat_timing``: ``make flat`` fails on the two output ports and six shift crossings named above.
