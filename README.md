@@ -35,7 +35,7 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - Static IR drop at the top by the sign-off command: 1.93% (13.5 mV) on VDD and 1.91% (13.3 mV) on VSS against 1.9%, at the descriptor queue's macros at the spine's south end. Three recorded grid and placement changes brought it down from 4.38% ([runs/closure.rst](runs/closure.rst), [runs/ir/](runs/ir)). The command takes each memory at its Liberty power plus the 2.5 mW that the locked limits give under `[power] macro_mw`, which it adds: 5.85 mW for a descriptor-queue macro and 9.1 to 9.4 mW for a register file, where the specification takes each SRAM at 2.5 mW for IR analysis, and no setting of the command takes a memory at a total of its own. The pending row is therefore a 'tool:' row, and the project's check `make ir`, at 2.5 mW a memory, stands in: the top 16.02 mV against its 16.62 mV at 1.25 times the virus. With every memory at 9.2 mW that check reads 33.6 mV on VDD in total against 21 mV ([runs/ir/sram_signoff/](runs/ir/sram_signoff)), so the block's IR margin rests on memories that draw what the specification states.
 - M4.W.3 at the top (a 'tool:' row, tried again with sign-off 1.6d, which still reports it): 3,600 markers in the windows that the deck ran, each the M4 enclosure of a via over a register file's supply stripe inside a partition. The top's deck takes the partition's nested register files without their LEF pins, where the partition's own run takes them and passes. `make drc-nested` stands in and passes: every marker lies on a register file's LEF supply pin shape, and `make drc-nested-selftest` shows it failing on a marker in the spine.
-- The hierarchy timed flat (`make flat`): −37.6 ps at SS on `cmd_ready` and `iommu_req_asid[3]`, whose budgets the flat run counts from a register chosen over the whole die, while the top's own timing meets them; and −2.1 ps of hold at FF in shift on six `ring_clk` to `clk` crossings inside the partitions, where the top's trees bring the two clocks about 35 ps apart ([runs/timing/timing.rst](runs/timing/timing.rst), design review IM-6).
+- The hierarchy timed flat (`make flat`, row `flat_timing`): −37.6 ps at SS on `cmd_ready` and `iommu_req_asid[3]`, whose budgets the flat run counts from a register chosen over the whole die, while the top's own timing meets them; and −2.1 ps of hold at FF in shift on six `ring_clk` to `clk` crossings inside the partitions, where the top's trees bring the two clocks about 35 ps apart ([runs/timing/timing.rst](runs/timing/timing.rst), design review IM-6).
 - The flow's own gate: global routing leaves edges over its 25% reserve at both levels, which detailed routing clears, and the partition's layout slack reads −18.5 ps against the layout's tighter internal budgets.
 
 Findings of the design review and of the implementation, with the test or run for each, are in [doc/design_review.rst](doc/design_review.rst); the chip team's view of the block, with its limits, is in [doc/integration.rst](doc/integration.rst).
