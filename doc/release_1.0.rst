@@ -42,8 +42,8 @@ partition and then on the top, and the project's own checks. ``signoff run signo
      - SIGNOFF PASS, 28 checks
      - SIGNOFF OPEN (27 checks pass, `ir` and `drc` open)
    * - sign-off with ``--release``
-     - @CHREL@
-     - @TOPREL@
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF FAIL on ``ir`` and ``drc``, which allow nothing open
    * - setup, hold (worst over modes and corners)
      - +14.9 ps, +18.5 ps
      - +18.1 ps, +9.0 ps

@@ -91,7 +91,19 @@ as ``flat_timing``.
 Release runs
 ------------
 
-@RELEASERUNS@
+``signoff run signoff/NAME.toml --release`` ran at both levels on the same databases after the run,
+the partition's at ``-j 4`` beside the top's sign-off (98 minutes) and the top's at ``-j 8`` after it (39
+minutes). A first start of the top's release run beside the other two was stopped after about ten minutes,
+since free memory fell under 8 GB, and started again once the sign-off run had ended.
+
+.. code-block:: none
+
+   SIGNOFF PASS wdma_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL wdma (not signed off): 28 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars allow nothing open, so the top's two open checks fail there with the same figures
+(IR 1.9303% and 1.9051%, 3,600 M4.W.3 markers), and the ``record`` check found the figures of
+``runs/signoff.csv`` repeated at both levels. The outputs are ``runs/signoff_excerpts/*.release.txt``.
 
 Products
 --------

@@ -4,7 +4,7 @@ Dunnage-WDMA is the four-channel write-back tensor DMA of one compute cluster in
 
 ![Floorplan of the routed top: partitions, spine macros, keep-out and bumps](doc/wdma_layout.png)
 
-**Status: release 1.0, not signed off.** The partition `wdma_channel` is signed off: the sign-off command gives SIGNOFF PASS. The top `wdma` is not: its sign-off run ends SIGNOFF OPEN (27 checks pass, `ir` and `drc` open), with the static IR drop at 1.93% on VDD and 1.91% on VSS against 1.9% and 3,600 M4.W.3 markers of the DRC deck, both 'tool:' rows. The project's own checks pass except the hierarchy timed flat (`make flat`), which misses on two top output ports in functional mode and six shift crossings at FF. Every miss stands in `signoff/pending` with its figure and cause. The figures below come from one run of `make signoff JOBS=12 SIGNOFF_ARGS=--record` from an empty build folder on commit d6834b0 (run `release-1.0` in [runs/runs.rst](runs/runs.rst)), recorded in [runs/release_1.0.rst](runs/release_1.0.rst) with the sign-off excerpts in [runs/signoff_excerpts/](runs/signoff_excerpts). The release note is [doc/release_1.0.rst](doc/release_1.0.rst).
+**Status: release 1.0, not signed off.** The partition `wdma_channel` is signed off: the sign-off command gives SIGNOFF PASS. The top `wdma` is not: its sign-off run ends SIGNOFF OPEN (27 checks pass, `ir` and `drc` open), with the static IR drop at 1.93% on VDD and 1.91% on VSS against 1.9% and 3,600 M4.W.3 markers of the DRC deck, both 'tool:' rows. The project's own checks pass except the hierarchy timed flat (`make flat`), which misses on two top output ports in functional mode and six shift crossings at FF. Every miss stands in `signoff/pending` with its figure and cause. The figures below come from one run of `make signoff JOBS=12 SIGNOFF_ARGS=--record` from an empty build folder on commit d6834b0 (run `release-1.0` in [runs/runs.rst](runs/runs.rst)), recorded in [runs/release_1.0.rst](runs/release_1.0.rst) with the sign-off excerpts in [runs/signoff_excerpts/](runs/signoff_excerpts). `signoff run signoff/NAME.toml --release` on the same databases then gave SIGNOFF PASS at the partition and SIGNOFF FAIL at the top, on the same two checks, since the release bars allow nothing open. The release note is [doc/release_1.0.rst](doc/release_1.0.rst).
 
 | target | limit | measured | check |
 |---|---|---|---|
