@@ -114,6 +114,12 @@ floorplan picture came out byte for byte as committed, and ``make handoff-check`
 level, mode and corner. The top's hand-off LEF is now opened over the monitor's keep-out and bump
 squares (``scripts/handoff_lef.py``), which the check found free of the block's metal.
 
+CI
+--
+
+``.ci/run`` passed from a fresh clone with an empty HOME at the tag ``v1.0`` (commit d56cd6b) in 20
+minutes, and at commit d6834b0 in 19 minutes, beside the release run's layout stages.
+
 Not run
 -------
 
