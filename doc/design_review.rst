@@ -282,5 +282,5 @@ freeze. None needed an RTL change. Runs are named as in the runs table.
    * - IM-9
      - The sign-off command adds ``[power] macro_mw`` to each memory's Liberty power, so the limits' 2.5 mW gives each register file 9.1 to 9.4 mW and each spine macro 5.85 mW in its power and IR analysis, where the specification takes each SRAM at 2.5 mW. The project's check with every memory at 9.2 mW reads 33.6 mV on VDD in total against 21 mV.
      - serious
-     - Open. No setting of the command takes a memory at a total of its own, so the top's IR rows are 'tool:' rows and ``make ir`` stands in at the specification's 2.5 mW. The block's IR margin rests on memories that draw what the specification states, which the chip team must confirm against the memories it receives.
+     - Open. No setting of the command takes a memory at a total of its own, so the top's IR rows are 'tool:' rows and ``make ir`` stands in at the specification's 2.5 mW. A Liberty view of the project's own with the memories' power taken out, under ``[[macro]] lib``, would make the command take 2.5 mW, but it would put a memory model that no supplier gave into sign-off, and was not made. The block's IR margin rests on memories that draw what the specification states, which the chip team must confirm against the memories it receives.
      - ``make ir``; runs/ir/sram_signoff/
