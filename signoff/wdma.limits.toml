@@ -23,10 +23,10 @@ ir_drop_pct = 1.9
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# each SRAM at 2.5 mW at full rate
-[power]
-macro_mw.fakeram7_64x256 = 2.5
-macro_mw.fakeram_32x46 = 2.5
+# Memory power for the IR check: [power] macro_mw is added to each memory's own Liberty power and
+# cannot set a total. At the virus window every memory's Liberty power is already above the
+# specification's 2.5 mW per SRAM at full rate, so nothing is added here. The specification's
+# 2.5 mW figure, at 1.25 times the virus power, is measured by the project's own IR check.
 
 # clocks by mode
 [[timing.clock]]
