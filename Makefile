@@ -191,23 +191,6 @@ handoff-check:
 	  grep -E '^handoff check ' $$log || { tail -5 $$log; status=1; }; \
 	done; done; done; exit $$status
 
-# The top's deck reads the partition's GDS without the register files' pins nested in it, so it reports
-# the register files' M4 supply stripes as too narrow (M4.W.3). This places every such marker on a stripe.
-PLATFORM_LEF_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
-DRC_NESTED = $(PYTHON) scripts/drc_nested_pins.py $(1) $(BUILD)/wdma/final.def $(BUILD)/wdma_channel/final.def \
-  $(VIEWS)/wdma_channel.lef $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef
-.PHONY: drc-nested drc-nested-selftest
-drc-nested:
-	$(call DRC_NESTED,$(BUILD)/signoff/wdma/drc/violations.txt)
-
-# a marker in the spine, on no register file, must fail the check
-drc-nested-selftest:
-	mkdir -p $(BUILD)/drc_nested
-	cp $(BUILD)/signoff/wdma/drc/violations.txt $(BUILD)/drc_nested/violations.txt
-	echo "M4.W.3 265.39 66.44 265.486 66.44" >> $(BUILD)/drc_nested/violations.txt
-	if $(call DRC_NESTED,$(BUILD)/drc_nested/violations.txt); then echo "drc-nested-selftest: FAIL, a marker off the register files passed"; exit 1; fi
-	@echo "drc-nested-selftest: PASS, the check failed on a marker off the register files"
-
 # every level from its sources to GDS, then the sign-off command and the project's own checks
 # The partition runs first, since the top's levels check reads its report. Every check runs, and any
 # failure fails the target.
@@ -217,5 +200,5 @@ signoff: all
 	status=0; \
 	signoff run signoff/wdma_channel.toml -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/wdma_channel || status=1; \
 	signoff run signoff/wdma.toml -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/wdma || status=1; \
-	$(MAKE) --no-print-directory -k checks flat ir ir-selftest xcheck scanshift drc-nested drc-nested-selftest || status=1; \
+	$(MAKE) --no-print-directory -k checks flat ir ir-selftest xcheck scanshift || status=1; \
 	exit $$status

@@ -296,19 +296,6 @@ Limits of the method
 - The partition's verdict is that of the busiest channel, and the total takes each copy's own
   channel.
 
-Register-file markers of the top's DRC
---------------------------------------
-
-The sign-off command's deck reads the top's GDS with the partition's layout merged in, but without the
-register files' pin shapes nested in the partition, and reports their M4 supply stripes as narrower than
-M4.W.3 allows, where the partition's own run, which takes them as their LEF pins, passes.
-``make drc-nested`` (``scripts/drc_nested_pins.py``) reads the sign-off run's DRC markers of that rule,
-places each register file of each partition copy from the two DEFs and the partition's LEF, with the
-copy's orientation, and passes only when every marker lies inside a register file's outline on one of
-its LEF supply pin shapes on M4. It fails on a marker anywhere else, on a missing file and on a line
-that it cannot read. ``make drc-nested-selftest`` adds one marker in the spine, on no register file,
-to a copy of the markers, and passes only when the check then fails.
-
 Hand-off abstract
 -----------------
 

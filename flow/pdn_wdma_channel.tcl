@@ -51,6 +51,43 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# The register files' grid vias land on M4 in a 96 nm tall enclosure, which M4.W.3 forbids as an even
+# multiple of the 24 nm minimum width. It is legal here only where it merges with the macro's stripe,
+# and a top that reads this GDS without the macro's pins sees it alone. Each such via is drawn again
+# with a 72 nm tall M4 landing, inside the stripe and with the same cuts.
+set minimum_width 24
+set landings 0
+foreach via [$block getVias] {
+  set m4 {}
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M4"} {
+      set m4 $box
+    }
+  }
+  if {$m4 eq "" || [$m4 getDY] % (2 * $minimum_width) != 0 || [$m4 getDX] > 480} continue
+  set odd_height [expr {[$m4 getDY] - $minimum_width}]
+  set legal [odb::dbVia_create $block [$via getName]_odd]
+  foreach box [$via getBoxes] {
+    if {$box eq $m4} {
+      odb::dbBox_create $legal [$box getTechLayer] [$box xMin] [expr {-$odd_height / 2}] [$box xMax] [expr {$odd_height / 2}]
+    } else {
+      odb::dbBox_create $legal [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] ne $via} continue
+        lassign [$box getViaXY] x y
+        odb::dbSBox_create $swire $legal $x $y [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr landings
+      }
+    }
+  }
+}
+puts "power grid: $landings M4 landings drawn 72 nm tall"
+
 # The top's analysis takes a block's current at the centre of each of its supply pin shapes, so a pin strap
 # across the whole partition would draw it all at one point. The M6 straps are written as abutting pieces
 # about one top M7 pitch long, so that the current enters about where the cells draw it. The metal is the same.
