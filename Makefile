@@ -1,5 +1,6 @@
 BUILD ?= build
 JOBS ?= 4
+HANDOFF := $(BUILD)/handoff
 
 # the flow's platform files; the simulator's file lists and the router's scripts read it from the environment
 FLOW_HOME ?= /opt/orfs/flow
@@ -70,8 +71,9 @@ picture: $(BUILD)/wdma/final.def $(BUILD)/wdma_channel/final.def
 	$(PYTHON) scripts/floorplan_picture.py $(BUILD)/wdma/final.def $(BUILD)/wdma_channel/final.def \
 	  $(VIEWS)/wdma_channel.lef $(PICTURE_LEFS) --out doc/wdma_layout.png
 
-# the whole hierarchy timed flat in both modes, each copy with its own parasitics, at the slow and fast corners
-flat:
+# the whole hierarchy timed flat in both modes, each copy with its own parasitics, at the slow and fast
+# corners, under the top's hand-off constraints
+flat: $(HANDOFF)/wdma_func.sdc $(HANDOFF)/wdma_shift.sdc
 	status=0; for mode in func shift; do for corner in SS FF; do \
 	  MODE=$$mode CORNER=$$corner BUILD=$(BUILD) $(ROUTER) -exit -no_splash scripts/flat_timing.tcl \
 	    > $(BUILD)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
@@ -98,7 +100,7 @@ timing_inputs_wdma_channel = flow/setup.tcl flow/wdma_channel.settings.tcl const
   constraints/wdma_channel_$(1).sdc $(BUILD)/wdma_channel/9_final.odb $(BUILD)/wdma_channel/final.spef
 timing_inputs_wdma = flow/setup.tcl flow/wdma.settings.tcl constraints/wdma.sdc constraints/wdma_$(1).sdc \
   $(BUILD)/wdma/9_final.odb $(BUILD)/wdma/final.spef $(VIEWS)/wdma_channel.lef $(foreach corner,$(CORNERS),$(VIEWS)/wdma_channel_$(corner).lib)
-timing_inputs_flat = constraints/wdma.sdc constraints/wdma_$(1).sdc $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+timing_inputs_flat = $(HANDOFF)/wdma_$(1).sdc $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
 
 define timing_session
 	@mkdir -p $(REPORTS)/$(1)
@@ -125,7 +127,6 @@ timing-excerpts: $(TIMING_REPORTS)
 	$(PYTHON) scripts/timing_excerpts.py $(REPORTS) runs/timing
 
 # hand-off views of both levels, from the final databases
-HANDOFF := $(BUILD)/handoff
 TOP_VIEWS := $(BUILD)/wdma/views
 
 $(TOP_VIEWS)/wdma_%.lib: $(BUILD)/wdma/9_final.odb flow/abstract.tcl $(call flow_common,wdma) $(VIEWS)/wdma_channel_%.lib $(VIEWS)/wdma_channel.lef

@@ -153,9 +153,9 @@ The two clocks need no phase or frequency relation in functional operation. Ever
 between them is held in a register of the sending domain while a request and acknowledge cross through
 two-flop synchronizers. The block is timed with 25 ps of setup and 8 ps of hold uncertainty on both
 clocks and 5% on-chip variation. Its registers see the clock through its own trunk and trees, and the
-port budgets below count from the mean arrival of ``clk`` at its registers. The Liberty views carry the
-clock pin's insertion delay, and the hand-off constraints name the register whose arrival is nearest
-the mean (see Hand-off views).
+port budgets below count from the arrival of ``clk`` at one reference register of the top, the one whose
+arrival at SS is nearest the mean arrival at the registers. The hand-off constraints name it with
+``-reference_pin`` (see Hand-off views), and the Liberty views carry the clock pin's insertion delay.
 
 Resets
 ------
@@ -177,8 +177,10 @@ them again inside it.
 Port budgets
 ------------
 
-The budgets are the time left to the cluster outside the block, counted from the mean arrival of the
-clock at the block's registers. The block is timed with a minimum delay of 0 at every port, so an input
+The budgets are the time left to the cluster outside the block, counted from the clock's arrival at
+the reference register that the hand-off constraints name. A cluster that times the block flat must
+keep that reference: counted from the mean over every register of the hierarchy, the partitions'
+included, the reference lies about 20 ps earlier and the link outputs lose that much. The block is timed with a minimum delay of 0 at every port, so an input
 must not change before that arrival, and an output can change from it on. Every input is taken to be
 driven by ``BUFx4_ASAP7_75t_L`` and every output to see 10 fF. Every port that switches has a buffer of
 its own at the block's edge (``BUFx4`` in LVT, and ``BUFx12f`` in SLVT in the north strip for the

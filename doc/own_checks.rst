@@ -110,7 +110,7 @@ The self-test builds a partition with eight chains of 20 flops (21 on one, so th
 Flat timing
 -----------
 
-``make flat`` times the whole hierarchy as one design at the slow and fast corners (``scripts/flat_timing.tcl``): the top's and the partition's routed netlists, linked under ``wdma``, the top's parasitics, and the partition's parasitics read once for each of the four copies. The top's functional constraints are read behind a built tree, so port budgets count from the mean clock arrival of every register of the hierarchy, partitions included. The check fails when setup or hold is negative at either corner, and writes the five worst paths of each group under ``build/flat/``. It has failed on its first run, on the routed design: setup at SS on the ring reset and the fabric outputs, and hold at both corners on the command link, as the pending list records.
+``make flat`` times the whole hierarchy as one design at the slow and fast corners (``scripts/flat_timing.tcl``): the top's and the partition's routed netlists, linked under ``wdma``, the top's parasitics, and the partition's parasitics read once for each of the four copies. The top's hand-off constraints of each mode are read (``make handoff`` writes them), so the port budgets count from the reference register that they name, as the chip will time the block, and the loads are set before the parasitics are read. The check fails when setup or hold is negative at either corner, and writes the five worst paths of each group under ``build/flat/``. It failed on its first run, on the routed design: setup at SS on the ring reset and the fabric outputs, and hold at both corners on the command link. Until release 1.1 it read the top's source constraints, whose reference it chose over every register of the hierarchy, and in release 1.0 it failed on two link outputs and on six shift crossings (Dunnage-WDMA design review, findings IM-6 and IM-10). It was seen failing on purpose with ``PERIOD_SCALE=0.9``.
 
 Flow gate
 ---------

@@ -298,8 +298,14 @@ pins.
 Port budgets
 ------------
 
-The top's budgets are the specification's and count from the mean clock arrival at the registers. The
-partition's budgets add the top's own wire and buffer delay to them, so that a partition path and the
+The top's budgets are the specification's and count from the clock's arrival at one reference register
+of the top: the register, of those clocked on the rising edge, whose arrival at SS lies nearest the mean
+arrival at the registers, as ``at_mean_arrival`` chooses it after the tree is built. The hand-off
+constraints name that register with ``-reference_pin``, so the chip team times the block against the
+same edge, and the hierarchy timed flat (``make flat``) reads those constraints. Chosen again over
+every register of the hierarchy, the partitions' included, the reference moved to a partition register
+about 20 ps earlier, and in release 1.0 two link outputs missed by up to 37.6 ps that meet from the
+top's reference. The partition's budgets add the top's own wire and buffer delay to them, so that a partition path and the
 top's path to it fit one cycle together. Wires are taken at the platform's values (M7: 12.5 ohm/um,
 0.147 fF/um) with the 5% derate.
 

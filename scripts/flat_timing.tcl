@@ -1,4 +1,4 @@
-# usage: CORNER=SS|FF [MODE=func|shift] [PERIOD_SCALE=1.0] router -exit scripts/flat_timing.tcl
+# usage: CORNER=SS|FF [MODE=func|shift] [SDC=file] [PERIOD_SCALE=1.0] router -exit scripts/flat_timing.tcl
 # times the top and its four partitions as one flat design, with each level's own parasitics
 
 set corner $::env(CORNER)
@@ -29,17 +29,18 @@ read_verilog $build/wdma_channel/final.v
 read_verilog $build/wdma/final.v
 link_design wdma
 
+# The port budgets count from the top's reference register that the hand-off constraints name, the
+# clock reference that the chip is given. The loads are set before the parasitics are read, since a
+# load set later is timed wrongly until they are read again.
+set constraints [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$build/handoff/wdma_$mode.sdc"}]
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+
 # parasitics: the top's own, then one set for each copy
 read_spef $build/wdma/final.spef
 foreach copy {u_channel0 u_channel1 u_channel2 u_channel3} {
   read_spef -path $copy $build/wdma_channel/final.spef
 }
-
-# the top's constraints behind a built tree
-set ::sdc_mode $mode
-set ::clock_tree_built 1
-read_sdc constraints/wdma_${mode}.sdc
-set_propagated_clock [all_clocks]
 
 # a tighter clock, to show the check failing on purpose
 if {[info exists ::env(PERIOD_SCALE)]} {

@@ -52,6 +52,10 @@ read_parasitics
 set sdc_mode $mode
 set clock_tree_built 1
 set constraints constraints/${top}_$mode.sdc
+if {$::env(LEVEL) eq "flat"} {
+  # the hierarchy takes the top's hand-off constraints, which name the reference register of the budgets
+  set constraints $root/handoff/wdma_$mode.sdc
+}
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 # The constraints set the output loads after the parasitics were read, and a load set that late is
