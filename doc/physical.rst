@@ -438,6 +438,15 @@ early until the two agree within half a buffer (about 10 ps). Then the constrain
 (``clock_tree_built``), so that the port budgets count from the mean arrival, and the trunk is held
 with ``set_dont_touch``.
 
+In scan shift the tester gives ``clk`` and ``ring_clk`` in one phase, and each partition was timed with
+both at its pins at once. The top's trunk brings ``clk`` to the partitions' pins about 20 ps after the
+ring tree brings ``ring_clk`` (FF, midway between early and late), and with the derates on both paths
+the partitions' crossings from ``ring_clk`` to ``clk`` then lost about 35 ps of hold, which left six of
+them 2.1 ps short in release 1.0. ``clock_balance.tcl`` therefore puts ``BUFx4`` buffers ahead of each
+partition's ``ring_clk`` pin until the two clocks meet there at FF within half a buffer. The ring clock
+is asynchronous in functional operation, where the delay only moves the ring's own paths, whose budget
+is 2 ns.
+
 Power grid
 ----------
 

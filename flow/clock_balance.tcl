@@ -35,13 +35,17 @@ proc insertion_at {slew} {
   expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0) - [lindex $values 0] + $register_mean}
 }
 
-proc clock_arrival {pin} {
-  global trunk_clock
-  with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
-  if {![regexp "\\($trunk_clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
-    error "no arrival of $trunk_clock at $pin"
+proc pin_arrival {clock pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
+    error "no arrival of $clock at $pin"
   }
   expr {($early + $late) / 2}
+}
+
+proc clock_arrival {pin} {
+  global trunk_clock
+  pin_arrival $trunk_clock $pin SS
 }
 
 proc balance_offset {} {
@@ -74,5 +78,37 @@ while {abs($offset) > $step / 2 && $inserted < 24} {
   puts [format "clock balance: %d buffers, %+.1f ps" $inserted $offset]
 }
 
-# the trunk stays as balanced
+# In shift the tester gives both clocks in one phase, and each partition was timed with both at its pins
+# at once. The ring clock's branch to each partition waits until it meets the core clock there at FF,
+# where the hold of the partition's crossings between the two is least.
+set block [ord::get_db_block]
+foreach name [dict keys $partitions] {
+  set ring_pin [get_pins $name/$ring_clock]
+  set offset [expr {[pin_arrival $trunk_clock [get_pins $name/$trunk_clock] FF] - [pin_arrival $ring_clock $ring_pin FF]}]
+  set step 10.0
+  set inserted 0
+  while {$offset > $step / 2 && $inserted < 8} {
+    set iterm [[$block findInst $name] findITerm $ring_clock]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      lassign [$iterm getAvgXY] found x y
+    } else {
+      lassign [[$driver getInst] getLocation] x y
+    }
+    insert_buffer -buffer_cell $balance_buffer -load_pins $ring_pin -location [list [microns $x] [microns $y]] \
+      -buffer_name ring_balance_${name}_$inserted -net_name ring_balance_${name}_${inserted}_net
+    estimate_parasitics -placement
+    incr inserted
+    set previous $offset
+    set offset [expr {[pin_arrival $trunk_clock [get_pins $name/$trunk_clock] FF] - [pin_arrival $ring_clock $ring_pin FF]}]
+    set step [expr {max(3.0, $previous - $offset)}]
+  }
+  puts [format "clock balance: %s %s %d buffers, %+.1f ps behind %s at FF" $name $ring_clock $inserted $offset $trunk_clock]
+}
+
+# the trunk and the ring's branches stay as balanced
 set_dont_touch [get_cells {clock_trunk_* clock_junction clock_branch_* clock_tap_* clock_registers_head clock_balance_*}]
+set ring_buffers [get_cells -quiet ring_balance_*]
+if {[llength $ring_buffers]} {
+  set_dont_touch $ring_buffers
+}

@@ -111,6 +111,7 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # clock trunk up the spine, from the south edge to the channel row (y of each trunk buffer, in um)
 set trunk_clock clk
+set ring_clock ring_clk
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_rows {3.0 45.0 105.0}
 set partition_master wdma_channel
