@@ -32,7 +32,7 @@ The top level ``wdma`` holds the four channel partitions and the logic that they
      - ``ring_clk``, and the core ends of its two crossings on ``clk``
    * - reset synchronizers
      - ``reset_sync``
-     - ``u_reset_sync_core``, ``u_reset_sync_ring``
+     - ``u_reset_sync_core``, ``u_reset_sync_link``, ``u_reset_sync_ring``
      - ``clk``, ``ring_clk``
    * - channel partitions
      - ``wdma_channel``
@@ -200,7 +200,7 @@ A write to ``FLUSH`` leaves with ``ack`` 0, and is not carried out, while the fl
 Resets
 ------
 
-``u_reset_sync_core`` and ``u_reset_sync_ring`` synchronize ``rst_n`` and ``ring_rst_n`` for the top's own registers; each partition synchronizes both resets itself. The synchronized reset goes low at once and rises at the second edge of its clock after the port rises. Every register of the top except the synchronizers takes it synchronously. ``cmd_ready``, ``iommu_req_valid`` and ``iommu_resp_ready`` are ANDed with the synchronized core reset after their registers, so they fall as soon as ``rst_n`` falls. ``cmd_ready`` and ``iommu_resp_ready`` are loaded high at the first edge after the synchronized reset rises, the third edge after ``rst_n`` rises.
+``u_reset_sync_core`` and ``u_reset_sync_ring`` synchronize ``rst_n`` and ``ring_rst_n`` for the top's own registers; each partition synchronizes both resets itself. The synchronized reset goes low at once and rises at the second edge of its clock after the port rises. Every register of the top except the synchronizers takes it synchronously. ``cmd_ready``, ``iommu_req_valid`` and ``iommu_resp_ready`` are ANDed after their registers with the output of ``u_reset_sync_link``, a second synchronizer of ``rst_n`` placed by the link pins, so they fall as soon as ``rst_n`` falls. The synchronized core reset itself reaches every register of the spine through a buffer tree, and through it the link outputs missed their budget in the hierarchy timed flat. The second synchronizer may release a cycle before or after the first, but each of the three registers is held low by the synchronized core reset until it releases, so no output rises while the logic behind it is in reset. ``cmd_ready`` and ``iommu_resp_ready`` are loaded high at the first edge after the synchronized reset rises, the third edge after ``rst_n`` rises.
 
 A core reset alone clears the request registers, valid bits, flush count and pending fills of the translation cache, every descriptor and list of the queue, the sequencer's slots, and the flush state. The status copy's held data has no reset and only its request falls, so the ring side goes on returning the last values taken before the reset until the core sends a fresh copy after the release. The core loads no copy during the reset and for 24 ``clk`` cycles (four ring cycles) after the synchronized release. A request raised just before the reset can still be captured by the ring side up to three ring cycles after it rose, and its acknowledge can be up at the core until about three and a half ring cycles after the reset, so without the wait a short reset could change the held data while the ring side captures it, or let a late acknowledge end the first request after the release. The first copy after the release reaches the ring side within about eight ring cycles of the rise of ``rst_n``, within the 16 ring cycles that the Dunnage-WDMA interface allows. The ring side drops a flush request while the core-up level is 0, so a ``FLUSH`` write that had not been taken before the reset is lost, and ``FLUSH`` writes leave with ``ack`` 0 until about two ring cycles after the release. The level reaches the ring side two ring cycles after the reset is asserted. A write acknowledged in that time, or before a reset shorter than that, can still be carried out after the release.
 

@@ -124,6 +124,7 @@ module wdma
 
   // synchronized resets
   logic core_rst_n;
+  logic link_rst_n;
   logic ring_core_rst_n;
 
   reset_sync u_reset_sync_core (
@@ -131,6 +132,15 @@ module wdma
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
+  );
+
+  // A copy of the core reset's synchronizer, placed by the link pins, drops their handshake outputs
+  // with the reset. The core reset itself reaches every register of the spine and arrives late.
+  reset_sync u_reset_sync_link (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (link_rst_n)
   );
 
   reset_sync u_reset_sync_ring (
@@ -215,9 +225,9 @@ module wdma
   );
 
   // handshake outputs fall with the reset itself, not at the next edge
-  assign cmd_ready = cmd_ready_q && core_rst_n;
-  assign iommu_req_valid = iommu_req_valid_q && core_rst_n;
-  assign iommu_resp_ready = iommu_resp_ready_q && core_rst_n;
+  assign cmd_ready = cmd_ready_q && link_rst_n;
+  assign iommu_req_valid = iommu_req_valid_q && link_rst_n;
+  assign iommu_resp_ready = iommu_resp_ready_q && link_rst_n;
 
   commit_sequencer u_commit_sequencer (
     .clk          (clk),
