@@ -9,7 +9,7 @@ detailed_route -output_drc $reports/8_droute_drc.rpt -verbose 1 -droute_time_lim
 
 # hold on extracted wires, at both corners, with the block's margin; the router mends what it touches
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -extract_args $extraction \
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin -extract_args $extraction \
   -route_args [list -output_drc $reports/8_droute_drc.rpt -droute_time_limit $route_time_limit]
 
 # Violations that the repair's routing leaves stand mostly at block pins: the nets there lose their wires

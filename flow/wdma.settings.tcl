@@ -29,7 +29,10 @@ set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # spine memories: translation cache above the keep-out, facing the IOMMU pins; queue west of it
 set cache_macros {u_translation_cache.u_tag_ram.u_macro u_translation_cache.u_data_ram.u_macro}
-set cache_offset_x 3.0
+# About 1,400 nets cross the gap between the cache and the south-east partition, which at an offset
+# of 3 um was 15.9 um wide and held 1,422 tracks, so global routing failed there on a small change of
+# placement. The cache stands 1 um east of the centre, 2.4 um from the queue.
+set cache_offset_x 1.0
 set queue_pattern {u_descriptor_queue.u_queue_ram([0-3]).u_macro}
 set macro_gap 2.0
 
@@ -102,7 +105,11 @@ set route_adjustment 0.25
 # The far streams cross the north partitions on M7 alone, in straight runs with no via, at up to
 # three nets a gcell beside the straps, so M7 keeps a smaller reserve.
 set route_layer_adjustments {M7 0.10}
-set route_setup_margin 5
+set route_setup_margin 10
+# The port budgets count from a reference register that each analysis chooses again (this flow in a
+# session of two corners, sign-off at each corner, the hand-off constraints at SS), and the choices lie
+# a few picoseconds apart, so port paths repaired to zero missed by up to 0.9 ps timed flat.
+set routed_setup_margin 10
 set route_threads 6
 set route_time_limit 2700
 

@@ -80,6 +80,7 @@ set hold_margin 20
 set route_adjustment 0.25
 set route_layer_adjustments {}
 set route_setup_margin 5
+set routed_setup_margin 0
 set route_threads 6
 set route_time_limit 2700
 
