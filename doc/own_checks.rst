@@ -138,7 +138,7 @@ the databases.
    * - ``make ir-record``
      - the same, then the maps and the worst windows into ``build/ir/record/NAME/``
    * - ``make ir-selftest``
-     - the partition check on three faulty inputs, each of which must fail
+     - the partition check on four faulty inputs, each of which must fail
 
 .. list-table::
    :header-rows: 1
@@ -183,9 +183,16 @@ table for the top and one for each ``u_channelN``. The router then sets these on
   synthesis suffix (``$_DFF_P_`` and the like) taken off. ``QN`` takes the duty inverted.
 - Each clock gate's ``GCLK`` takes the rate of the RTL gate's own ``GCLK``.
 - Each input port takes the rate of its port. The clocks keep the rate of their SDC period.
+- Each output of a memory takes the rate of its RTL pin (``u_macro.rdata_out[3]`` and the like),
+  and each output of a partition copy at the top the rate of its port in the table of the channel
+  that the copy's own partition run read. The timer carries no activity through a block, so without
+  this the cells that a block drives stayed still: at the top the 6,321 output port and hold buffers
+  on the partitions' output nets drew 0.01 mW at the virus in place of 12.9 mW
+  (``runs/ir/compare/``).
 - The timer carries these through the logic to every other net.
 
-At least 95% of the registers must find their bit, and every input its port, or the run stops.
+At least 95% of the registers must find their bit, and every input and every block output its
+rate, or the run stops.
 Cells then draw their Liberty power at TT (0.7 V, 25 C) with the parasitics of ``final.spef``, and
 every SRAM and register file draws 2.5 mW whatever its Liberty says. Every current is multiplied by
 1.25.
@@ -275,6 +282,9 @@ only proves something against a clean result. It then runs these cases under
    * - ``strap``
      - the partition's M5 straps taken out, their vias left (``IR_REMOVE_LAYER=M5``)
      - no summary (the analyzer finds the rails unconnected), so no verdict
+   * - ``still``
+     - channel 0's activity without its register files' ``rdata_out`` bits
+     - no summary (the run stops on 640 block outputs without a rate), so no verdict
    * - ``garbled``
      - one voltage of a copied result made unreadable
      - exit 2

@@ -85,7 +85,8 @@ ir-record: $(IR_SOLUTIONS)
 	$(PYTHON) scripts/ir/ir_record.py $(IR_DIR) --out $(IR_RECORD)
 
 # The check must fail on a partition drawing twice the current, on a partition whose M5 straps are
-# taken out, and on a result with one unreadable line. Each case runs on copies under selftest/.
+# taken out, on activity without its register files' outputs, and on a result with one unreadable
+# line. Each case runs on copies under selftest/.
 IR_SELFTEST := $(IR_DIR)/selftest
 ir-selftest: $(foreach channel,$(IR_CHANNELS),$(IR_DIR)/wdma_channel/channel$(channel)/summary.txt)
 	rm -rf $(IR_SELFTEST) && mkdir -p $(IR_SELFTEST)
@@ -105,6 +106,12 @@ ir-selftest: $(foreach channel,$(IR_CHANNELS),$(IR_DIR)/wdma_channel/channel$(ch
 	    > $(IR_SELFTEST)/strap.log 2>&1 && ! test -e $(IR_SELFTEST)/strap/wdma_channel/channel0/summary.txt; then \
 	  expect "M5 straps taken out ($$(grep -m1 -o 'PSM-[0-9]*' $(IR_SELFTEST)/strap/wdma_channel/channel0/ir.log) and no summary)" yes; \
 	else expect "M5 straps taken out" no; fi; \
+	grep -v '\.u_macro\.rdata_out\[' $(IR_SIM)/activity/channel0.tsv > $(IR_SELFTEST)/still.tsv; \
+	if ! $(MAKE) --no-print-directory $(IR_SELFTEST)/still/wdma_channel/channel0/summary.txt IR_SELFTEST_CASE=still \
+	    > $(IR_SELFTEST)/still.log 2>&1 && ! test -e $(IR_SELFTEST)/still/wdma_channel/channel0/summary.txt \
+	    && grep -q 'block outputs have no rate' $(IR_SELFTEST)/still/wdma_channel/channel0/ir.log; then \
+	  expect "register file outputs without a rate ($$(grep -o -m1 '[0-9]* of [0-9]* block outputs have no rate' $(IR_SELFTEST)/still/wdma_channel/channel0/ir.log) and no summary)" yes; \
+	else expect "register file outputs without a rate" no; fi; \
 	mkdir -p $(IR_SELFTEST)/garbled/wdma_channel; \
 	for channel in $(IR_CHANNELS); do cp -r $(IR_DIR)/wdma_channel/channel$$channel $(IR_SELFTEST)/garbled/wdma_channel/; done; \
 	sed -i '5s/,0\./,O./' $(IR_SELFTEST)/garbled/wdma_channel/channel1/VSS.voltage.csv; \
@@ -116,5 +123,6 @@ ir-selftest: $(foreach channel,$(IR_CHANNELS),$(IR_DIR)/wdma_channel/channel$(ch
 IR_SELFTEST_CASE ?=
 IR_CASE_double = IR_CURRENT_FACTOR=2
 IR_CASE_strap = IR_REMOVE_LAYER=M5
+IR_CASE_still = IR_ACTIVITY=$(IR_SELFTEST)/still.tsv
 $(IR_SELFTEST)/%/summary.txt: $(IR_SIM)/activity/window.txt $(IR_PARTITION_DB) $(IR_SCRIPTS)
 	$(call ir_solve,$(IR_PARTITION_RUN) IR_MODEL=virus IR_ACTIVITY=$(IR_SIM)/activity/$(notdir $*).tsv $(IR_CASE_$(IR_SELFTEST_CASE)))

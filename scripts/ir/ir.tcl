@@ -21,6 +21,21 @@ proc read_pairs {path} {
   return $pairs
 }
 
+# the window's toggle rate (transitions a clk cycle) and duty of every RTL bit of one level
+proc read_rates {path} {
+  set rates [dict create]
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]] || ![string is double -strict [lindex $fields 2]]} {
+      error "$path: cannot read the line '$line'"
+    }
+    dict set rates [lindex $fields 0] [lrange $fields 1 2]
+  }
+  close $handle
+  return $rates
+}
+
 # a partition run's power map, in tiles of the copies here
 proc read_map {folder width height columns rows} {
   set map [dict create]
@@ -179,16 +194,7 @@ if {$density ne ""} {
 
   if {$model eq "virus"} {
     # the window's toggle rate (transitions a clk cycle) and duty of every RTL bit
-    set rates [dict create]
-    set handle [open $activity_file]
-    while {[gets $handle line] >= 0} {
-      set fields [split $line \t]
-      if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]] || ![string is double -strict [lindex $fields 2]]} {
-        error "$activity_file: cannot read the line '$line'"
-      }
-      dict set rates [lindex $fields 0] [lrange $fields 1 2]
-    }
-    close $handle
+    set rates [read_rates $activity_file]
 
     # Every register output takes the rate and duty of its RTL bit. Synthesis keeps register names and
     # adds a suffix of its own ($_DFF_P_ and the like), which is taken off. QN carries the bit inverted.
@@ -240,21 +246,65 @@ if {$density ne ""} {
       incr ports
     }
 
+    # Outputs of the memories and of the partitions. The timer carries no activity through a block, so
+    # without a rate of its own each block output stays still, and so do the cells that it drives: at the
+    # top that left the partitions' output port buffers and the repeaters of their nets at next to no
+    # power. A memory output takes the rate of its RTL pin, a partition output that of its port in
+    # the channel that the copy's own run read.
+    set block_outputs 0
+    set block_matched 0
+    set missing_blocks {}
+    set partition_rates [dict create]
+    foreach inst [get_cells *] {
+      set db_inst [sta::sta_to_db_inst $inst]
+      set master [$db_inst getMaster]
+      if {![$master isBlock]} continue
+      set name [string map {\\ {}} [$db_inst getName]]
+      if {[$master getName] eq $partition_master} {
+        set run_activity [lindex [dict get [read_pairs [dict get $run_of [$db_inst getName]]/activity.txt] activity_file] 0]
+        if {![dict exists $partition_rates $run_activity]} {
+          dict set partition_rates $run_activity [read_rates $run_activity]
+        }
+        set block_rates [dict get $partition_rates $run_activity]
+        set prefix ""
+      } else {
+        set block_rates $rates
+        set prefix $name.
+      }
+      foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        incr block_outputs
+        set key $prefix[string map {\\ {}} [get_property $pin lib_pin_name]]
+        if {![dict exists $block_rates $key]} {
+          lappend missing_blocks $name/[get_property $pin lib_pin_name]
+          continue
+        }
+        lassign [dict get $block_rates $key] rate duty
+        set_power_activity -pins $pin -activity $rate -duty $duty -clock $clock_name
+        incr block_matched
+      }
+    }
+
     set handle [open $out/activity.txt w]
-    puts $handle "activity_file $activity_file\nregisters $registers\nmatched $matched\nclock_gates $gates\ninputs $ports\ninputs_missing [llength $missing_ports]"
+    puts $handle "activity_file $activity_file\nregisters $registers\nmatched $matched\nclock_gates $gates\ninputs $ports\ninputs_missing [llength $missing_ports]\nblock_outputs $block_outputs\nblock_outputs_matched $block_matched"
     foreach name [lrange $missing 0 199] {
       puts $handle "missing $name"
     }
     foreach name $missing_ports {
       puts $handle "missing_input $name"
     }
+    foreach name $missing_blocks {
+      puts $handle "missing_block_output $name"
+    }
     close $handle
-    puts "activity: $matched of $registers registers ($gates clock gates) and $ports inputs take the window's rates, [llength $missing_ports] inputs have none"
+    puts "activity: $matched of $registers registers ($gates clock gates), $ports inputs and $block_matched of $block_outputs block outputs take the window's rates, [llength $missing_ports] inputs have none"
     if {$registers == 0 || $matched < $least_matched * $registers} {
       error "only $matched of $registers registers have an RTL bit of their name in $activity_file"
     }
     if {[llength $missing_ports]} {
       error "inputs without a rate in $activity_file: [lrange $missing_ports 0 9]"
+    }
+    if {[llength $missing_blocks]} {
+      error "[llength $missing_blocks] of $block_outputs block outputs have no rate, among them [join [lrange $missing_blocks 0 4] {, }]"
     }
     set activity_note "$matched of $registers registers"
   } else {
