@@ -302,7 +302,12 @@ Limits of the method
 - The analysis is static at TT. The bumps, the package, dynamic drop, decoupling, electromigration and
   the SS corner's leakage are left out, as power integrity states.
 - At the top, each 5.4 um tile takes the partition's current at its pins, and each copy's partition
-  drop comes from a solution fed at ideal pins, so the total is a sum and not one solution.
+  drop comes from a solution fed at ideal pins, so the total is a sum and not one solution. The
+  partition's grid below its pins does not join the tiles, which leaves the top's figure high by at
+  most 0.7 mV at 2.5 mW a memory (``runs/ir/compare/``).
+- To read another checkout's databases, name them with ``IR_TOP_DB`` and ``IR_PARTITION_DB`` and
+  give ``IR_DIR``; with ``BUILD`` pointed at that checkout's build, make would bring its stamps and
+  databases up to date from this checkout's flow and simulate the window into it.
 - The partition's verdict is that of the busiest channel, and the total takes each copy's own
   channel.
 

@@ -63,6 +63,13 @@ a total of its own. Its figures are therefore read beside this model, not in pla
 release run's record gives this model's figures with every memory at 9.2 mW as a bound of what the
 memories' power can do to the drop.
 
+The command's model also draws a hardened block's current as if all of its pin shapes were one node, so
+a partition's current crosses the partition at no cost to the pins beside the bumps, where this
+model draws it at the tiles of its power map. At the command's own currents and at equal scale,
+the power map and the pins not joined account for 9.7 of the 9.9 mV (VDD) by which this model
+reads the top above the command. ``runs/ir/compare/`` takes the two models apart, part by part, and
+shows why this model is the more faithful of the two.
+
 ``IR_DENSITY_MW_MM2`` replaces the model by a uniform power density over every instance's outline,
 for a floorplan without timing. The top grid sizing below used it.
 
@@ -234,6 +241,9 @@ and decoupling, electromigration (the kit states no current limits, and ``-enabl
 gives the currents for a check of one's own), glitches, and the SS corner's higher leakage. The SRAM
 power is the specification's figure, and their models are typical only, so every figure here is an
 estimate.
-Inside each 5.4 um tile at the top, the partition's current is taken at one point of its pins. The
+Inside each 5.4 um tile at the top, the partition's current is taken at its pin pieces, and the tiles
+join only through their M6 pin pieces and the top's grid: the partition's own grid below its pins,
+which would spread the current of its busy rows, is left out. Straps across each copy that stand for
+its M5 lower the top's drop by at most 0.7 mV at 2.5 mW a memory (``runs/ir/compare/``). The
 monitor's own supply is not analysed. The sign-off's own ``ir`` check feeds the same bumps but draws
 the workload's power, not 1.25 times the virus.
