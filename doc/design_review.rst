@@ -228,7 +228,7 @@ Implementation findings
 -----------------------
 
 The layouts, the sign-off runs and the project's own checks found the faults below after the RTL
-freeze. None needed an RTL change. Runs are named as in the runs table.
+freeze. One of them, IM-10, changed the top's RTL. Runs are named as in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +247,7 @@ freeze. None needed an RTL change. Runs are named as in the runs table.
    * - IM-2
      - The north strip's port buffers drew their current along M1 rails to M5 straps 5.4 um apart, and the descriptor queue's macros stood over the western monitor site, which has no M8 or M9. The top missed 1.9% on both rails.
      - serious
-     - M1 and M2 rails, M5 every 2.16 um and wide M6 pairs at the top, M5 every 1.08 um across the spine macros, and the queue's macros 6 um apart between the bumps at 75 and 125 um. Sign-off's drop fell from 4.38% to 1.93% (VDD) and 1.91% (VSS), still over 1.9% at the queue. Open: the command takes each memory at its Liberty power plus the 2.5 mW that the limits add (5.85 mW a queue macro), where the specification takes 2.5 mW, and the project's check at 2.5 mW passes (IM-9).
+     - M1 and M2 rails, M5 every 2.16 um and wide M6 pairs at the top, M5 every 1.08 um across the spine macros, and the queue's macros 6 um apart between the bumps at 75 and 125 um. Sign-off's drop fell from 4.38% to 1.93% (VDD) and 1.91% (VSS), still over 1.9% at the queue, with the command adding 2.5 mW to each memory's Liberty power (IM-9). With the limits adding nothing, as they now do, it passes (release 1.1).
      - sign-off's ``ir``; ``make ir``; runs/closure.rst, runs/ir/
    * - IM-3
      - Hold repair put its delay cells between each partition input pin and its port buffer. The far streams' 240 ps edge from 170 um of M7 then met a delay cell, whose setup at the pin grew with it, and the top missed setup on the far streams by up to 26 ps.
@@ -267,20 +267,35 @@ freeze. None needed an RTL change. Runs are named as in the runs table.
    * - IM-6
      - The flat hierarchy in scan shift at FF missed hold by 2.2 ps on five crossings from ``ring_clk`` to ``clk`` inside the partitions, where the top's trees bring the two clocks about 35 ps apart, which the partition's views cannot show.
      - minor
-     - Open. A hold margin for these crossings in the partition raised a scan output's hold need beyond what repair could give, and was taken back. The release layout misses by up to 2.1 ps on six such crossings (TNS -5.5 ps), and ``make flat`` fails on it.
-     - ``make flat`` (shift, FF); runs/timing/timing.rst
+     - A hold margin for these crossings in the partition raised a scan output's hold need beyond what repair could give, and was taken back. The release 1.0 layout missed by up to 2.1 ps on six such crossings. The top now brings ``ring_clk`` to each partition's pin with ``clk`` at FF through one or two buffers (``clock_balance.tcl``), and flat shift hold at FF passes.
+     - ``make flat`` (shift, FF); runs/timing/timing.rst, runs/closure_1.1.rst
    * - IM-7
      - The top's DRC deck reads the partition's GDS without the register files nested in it, and reports their supply stripes as too narrow (M4.W.3).
      - minor
-     - Not a layout fault. The pending list holds it as a limit of the command, and ``make drc-nested`` shows that every marker lies on a register file's supply stripe.
-     - ``make drc-nested``, ``make drc-nested-selftest``
+     - Each marker was the 96 nm tall M4 landing of a macro-grid via, legal only where it merged with the register file's pin. The power-grid stage now draws these landings 72 nm tall, inside the stripe, and the top's DRC finds no M4.W.3 marker (release 1.1).
+     - sign-off's ``drc`` at the top; runs/closure_1.1.rst
    * - IM-8
      - The top's hand-off LEF obstructed M1 to M9 over the whole outline, the keep-out and the monitor's two bump squares included, so a chip-level tool found no room for the monitor.
      - minor
      - The hand-off LEF is opened over each routing blockage of the final layout (the keep-out on M1 to M7, the two squares on M8 and M9) once the merged GDS shows no metal of the block inside it.
      - ``make handoff`` (``scripts/handoff_lef.py``), ``make handoff-lef-selftest``
    * - IM-9
-     - The sign-off command adds ``[power] macro_mw`` to each memory's Liberty power, so the limits' 2.5 mW gives each register file 9.1 to 9.4 mW and each spine macro 5.85 mW in its power and IR analysis, where the specification takes each SRAM at 2.5 mW. The project's check with every memory at 9.2 mW reads 33.6 mV on VDD in total against 21 mV.
+     - The sign-off command added ``[power] macro_mw`` to each memory's Liberty power, so the limits' 2.5 mW gave each register file 9.1 to 9.4 mW and each spine macro 5.85 mW in its power and IR analysis, where the specification takes each SRAM at 2.5 mW. The project's check with every memory at 9.2 mW reads 33.6 mV on VDD in total against 21 mV.
      - serious
-     - Open. No setting of the command takes a memory at a total of its own, so the top's IR rows are 'tool:' rows and ``make ir`` stands in at the specification's 2.5 mW. A Liberty view of the project's own with the memories' power taken out, under ``[[macro]] lib``, would make the command take 2.5 mW, but it would put a memory model that no supplier gave into sign-off, and was not made. The block's IR margin rests on memories that draw what the specification states, which the chip team must confirm against the memories it receives.
-     - ``make ir``; runs/ir/sram_signoff/
+     - The limits now add nothing, so sign-off takes each memory at its Liberty power at the virus (6.6 to 6.9 mW a register file, 3.35 mW a spine macro), still above the specification's 2.5 mW, and judges the shares of each level with it. The specification's own figure, the total at 2.5 mW a memory and 1.25 times the virus, stays with ``make ir``. The block's IR margin at 21 mV rests on memories that draw what the specification states, which the chip team must confirm against the memories it receives.
+     - sign-off's ``ir``; ``make ir``; runs/ir/sram_signoff/
+   * - IM-10
+     - Timed flat, the hierarchy counted the port budgets from a reference register chosen over every register, the partitions' included, about 20 ps earlier than the top's own reference, and ``cmd_ready`` (-28.2 ps) and ``iommu_req_asid[3]`` (-37.6 ps) missed at SS. ``cmd_ready`` was launched from the core reset's synchronizer through the reset's buffer tree to every spine register.
+     - minor
+     - The flat run reads the top's hand-off constraints, which name the reference that the chip is given. The three link handshake outputs are gated by a synchronizer of their own by the link pins (``u_reset_sync_link``), off the reset tree. A copy for the partition's stream and fabric outputs was tried and taken back, since the partition then missed setup by 0.3 ps inside. Paths from the fabric inputs into a partition still read -0.3 ps flat, about 5 ps below what the partition's view gives the top, since their top side is hold delay for the 0 ps minimum input delay.
+     - ``make flat`` (func, SS); runs/closure_1.1.rst
+   * - IM-11
+     - With a changed partition view, the top's global route failed in the 15.9 um gap between the translation cache and the south-east partition, which about 1,400 nets cross on 1,422 tracks.
+     - minor
+     - The cache stands 2 um further west, 2.4 um from the queue, so the gap is 17.9 um.
+     - the top's global route; runs/closure_1.1.rst
+   * - IM-12
+     - The timer carries no activity through a block, so in the project's IR check the cells driven by a memory's or a partition's outputs stood still: the top's 6,321 output port and hold buffers on the partitions' outputs drew 0.01 mW at the virus in place of 12.9 mW.
+     - minor
+     - Each block output takes the rate of its RTL pin in the window, and the check stops on a block output without one. The top's drop rose by 0.33 mV.
+     - ``make ir``, ``make ir-selftest``; runs/ir/compare/

@@ -57,11 +57,11 @@ workload run's steady window. The grids below were sized before that, with a vec
 - Every instance's power is then multiplied by 1.25.
 
 The sign-off command's IR check does not share the memory figure. It takes each memory at its
-typical-only Liberty power at the window's activity and adds the 2.5 mW of ``[power] macro_mw``, about
-9.2 mW for a register file and 5.85 mW for a spine macro, and it has no setting that takes a memory at
-a total of its own. Its figures are therefore read beside this model, not in place of it, and the
-release run's record gives this model's figures with every memory at 9.2 mW as a bound of what the
-memories' power can do to the drop.
+typical-only Liberty power at the window's activity, 6.6 to 6.9 mW for a register file and 3.35 mW for
+a spine macro, and the limits add nothing to it. It judges each level's share (1.9% at the top, 0.5%
+in the partition) at the virus power itself. Its figures are therefore read beside this model, not in
+place of it. Release 1.0's record gives this model's figures with every memory at 9.2 mW, the power
+that the command took then, as a bound of what the memories' power can do to the drop.
 
 The command's model also draws a hardened block's current as if all of its pin shapes were one node, so
 a partition's current crosses the partition at no cost to the pins beside the bumps, where this

@@ -4,9 +4,8 @@ Static IR drop: the project's check against the sign-off command's model
 ``make ir`` read the top's drop at 28.9 mV at 1.25 times the virus with every memory at 9.2 mW
 (``runs/ir/sram_signoff/``). The sign-off command's ``ir`` check read 13.51 mV (VDD) and 13.34 mV
 (VSS) at the virus (602.2 mW), or 16.9 mV scaled by 1.25. This run compares the two models part by
-part on the top database that the command analysed: ``build/wdma/9_final.odb`` of 03:23 in
-``/work/main/build``. The main build was rebuilt during the comparison, so that database was copied
-before its rebuild (md5 ``fef5f830``). The sign-off side's figures are read from the command's
+part on the top database that the command analysed, the release layout's ``build/wdma/9_final.odb``
+(md5 ``fef5f830``), copied before the build folder was rebuilt. The sign-off side's figures are read from the command's
 generated scripts and outputs in ``build/signoff/wdma/ir/`` and ``power/``. Its checks were not run
 again.
 
@@ -225,18 +224,14 @@ with -1.10 and -0.37. The factor of 1.25 then adds the last 5.85 (VDD) and 5.73 
 The own check before and after
 ------------------------------
 
-The release databases are gone: the main build's partition was rebuilt at 09:36 to 09:41, and its
-top at 09:41 to 09:52, by another session, with an uncommitted change that draws the register files'
-M4 landings 72 nm tall. Before the rebuild, the unchanged check reproduced the release figures
-exactly on them.
+The release databases were rebuilt during the comparison with the change that draws the register
+files' M4 landings 72 nm tall (runs/closure_1.1.rst). Before the rebuild, the unchanged check
+reproduced the release figures exactly on them.
 
 Each pair of rows below is run on the same databases. The figures in brackets are those of the
-partition solved with the same channel. The command used was ``make ir IR_TOP_DB=/work/main/build/wdma/9_final.odb
-IR_PARTITION_DB=/work/main/build/wdma_channel/9_final.odb IR_DIR=...``. It was not run with
-``BUILD=/work/main/build``, since make would then bring that build's stamps and databases up to
-date from this checkout's flow and simulate the window into it. Nothing was written under
-``/work/main/build``. The window, simulated again from this branch's RTL, gives byte-identical
-activity tables.
+partition solved with the same channel. The check was pointed at the databases with ``IR_TOP_DB`` and ``IR_PARTITION_DB`` and
+an output folder of its own, so that make would not bring the build folder up to date. The window,
+simulated again, gives byte-identical activity tables.
 
 .. list-table:: ``make ir`` figures, mV (VDD / VSS)
    :header-rows: 1
