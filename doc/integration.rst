@@ -109,26 +109,25 @@ block has no metal, and ``make handoff`` checks that in the merged GDS before it
 block's own M8 and M9 straps cross the keep-out, so the monitor's supply keeps only the two 20 um
 squares on M8 and M9.
 
-.. list-table:: Power and current at the virus window, sign-off's power check (TT, 0.7 V), release run
+.. list-table:: Power and current at the virus window, sign-off's power check (TT, 0.7 V), release 1.1 run
    :header-rows: 1
 
    * - level
      - power
      - current
    * - ``wdma``, its four partitions included
-     - 602.2 mW
-     - 860 mA
+     - 485.4 mW
+     - 693 mA
    * - one ``wdma_channel``
-     - 133.4 mW
-     - 191 mA
+     - 108.6 mW
+     - 155 mA
 
 The figures are the sign-off command's ``power_mw`` of each level, over the workload's steady
 four-channel window (``FIGURE virus_from_ns`` to ``virus_to_ns``, 975 to 4,391 ns of the ``workload``
-run), divided by 0.7 V. They take each memory at its typical-only Liberty power plus 2.5 mW, about
-9.2 mW for a register file and 5.85 mW for a spine macro, so 92.5 mW of each partition's 133.4 mW is
-memory power, and both figures are estimates. With each memory at the specification's 2.5 mW, the
-project's IR model draws 72 mW in a partition and 322 mW in the whole block at the virus, and its IR
-figures are taken at 1.25 times that.
+run), divided by 0.7 V. They take each memory at its typical-only Liberty power, 6.6 to 6.9 mW for a
+register file and 3.35 mW for a spine macro, so both figures are estimates. With each memory at the
+specification's 2.5 mW, the project's IR model draws 73.4 to 73.9 mW in a partition and 340 mW in the
+whole block at the virus, and its IR figures are taken at 1.25 times that.
 
 Clocks
 ------
@@ -335,16 +334,17 @@ Software programs each channel's ``ASID`` over the ring, then sends descriptors 
 Known limits and open items
 ---------------------------
 
-Release 1.0 is not signed off. The partition passes sign-off, and the top misses on the items below
-(Dunnage-WDMA release 1.0). These limits hold for every copy:
+Release 1.1 passes sign-off at both levels, and two of the project's own checks miss by small margins
+(Dunnage-WDMA release 1.1). These limits hold for every copy:
 
 * The memories' timing and power views are typical only and carry a 10% derate in timing, so every
   figure that rests on them is an estimate.
-* The static IR drop meets its share at the specification's 2.5 mW for each SRAM (``make ir``: top
-  16.02 mV, total 16.02 mV on VDD and 15.20 mV on VSS at 1.25 times the virus, against 16.62 and 21 mV).
-  The sign-off command takes each memory at its Liberty power plus 2.5 mW and reads the top at 1.93%
-  (VDD) and 1.91% (VSS) against 1.9%, at the descriptor queue. With every memory at 9.2 mW the
-  project's check reads 33.6 mV in total, so the cluster must hold the memories to the specified power.
+* The static IR drop meets the specification's 21 mV in total at 2.5 mW for each SRAM and 1.25 times
+  the virus (``make ir``: 16.64 mV on VDD and 16.08 mV on VSS), but the top's own share on VDD reads
+  16.64 mV against 16.62 mV, at the far streams' port buffers in the north strip. The sign-off command,
+  with the memories at their Liberty power, reads the top at 1.19% and the partition at 0.40% at the
+  virus, against 1.9% and 0.5%. With every memory at 9.2 mW the project's check read 33.6 mV in total
+  on the release 1.0 layout, so the cluster must hold the memories to the specified power.
 * The IR analysis is static and at TT. It leaves out the bumps, the package, dynamic drop and
   electromigration, and the monitor's own supply is not analysed (power integrity, section What the
   analysis leaves out).
@@ -355,25 +355,20 @@ Release 1.0 is not signed off. The partition passes sign-off, and the top misses
   streams). No tile length keeps the full rate.
 * The 32 rows of the descriptor queue are shared, so descriptors for a stopped channel can fill it and
   hold the command link for every channel until resume.
-* Timed flat, the hierarchy misses setup by 37.6 ps at SS on ``cmd_ready`` and ``iommu_req_asid[3]``,
-  whose budgets the flat run counts from a register chosen over the whole die while the top's own
-  timing meets them, and hold by 2.1 ps at FF in scan shift on six ``ring_clk`` to ``clk`` crossings
-  inside the partitions (``runs/timing/timing.rst``). A cluster that times the block flat sees both.
+* Timed flat under the hand-off constraints, the hierarchy misses setup by 0.3 ps at SS on paths from
+  the fabric inputs into a partition (``axi3_bvalid`` into ``u_channel3``), which the top's timing
+  through the partition's view passes by 5.2 ps (``runs/closure_1.1.rst``). A cluster that times the
+  block flat sees it.
 * No scan description or test patterns are delivered, and only the functional and shift modes are
   constrained.
-* The layouts hold 540,967 placed instances, fill apart, against the estimate of 315,000
-  (``runs/size_breakdown.rst``), which a flat timing or power run of the cluster carries.
+* The layouts hold 525,680 placed instances, fill apart, against the estimate of 315,000
+  (``make size`` in ``runs/release_1.1.rst``; the classes are in ``runs/size_breakdown.rst``), which a flat timing or power run of the cluster carries.
 
 Open items, from ``signoff/pending`` after the release run:
 
-* ``wdma:ir:drop/VDD`` and ``wdma:ir:drop/VSS`` ('tool:'): sign-off's static drop at the top is 1.93%
-  (13.5 mV) on VDD and 1.91% (13.3 mV) on VSS against 1.9%, at the descriptor queue, with the memories
-  at their Liberty power plus 2.5 mW. ``make ir`` stands in at 2.5 mW a memory and passes.
-* ``wdma:drc:rule/M4.W.3`` ('tool:'): 3,600 markers, each on a register file's supply stripe inside a
-  partition, which the top's deck reads without the register files' pins. ``make drc-nested`` stands in
-  and passes.
-* ``wdma_channel_flow_overflow`` and ``wdma_flow_overflow``: global routing leaves edges over its 25%
+* ``flat_timing``: ``make flat`` fails by 0.3 ps on the path named above.
+* ``ir_top_share``: ``make ir`` reads the top's own share 0.02 mV over its limit on VDD.
+* ``wdma_channel_flow_overflow`` and ``wdma_flow_overflow``: global routing leaves cells over its 25%
   reserve at both levels, which detailed routing clears with no violation.
-* ``wdma_channel_flow_setup``: the partition's layout reads -18.5 ps at SS against the layout's own
+* ``wdma_channel_flow_setup``: the partition's layout reads -20.1 ps at SS against the layout's own
   tighter stream budgets; sign-off, at the specification's budgets, passes.
-* ``flat_timing``: ``make flat`` fails on the two output ports and six shift crossings named above.

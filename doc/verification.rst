@@ -339,3 +339,5 @@ These survivors are equivalent at the ports:
      - A buffer line leaves as one write and is released after its OKAY, so every response finds its line clean and the other arm is never used. The acknowledged mask is read only for a line that is issued again after an OKAY, which does not occur.
    * - the channel's flush pulse stuck at 1 as the condition that loads its flush count (top)
      - The count register changes only with ``flush_valid`` and is copied at the edge after, so copying it in every cycle gives the same value in every cycle. Its proof did not finish within the check's time.
+   * - ``test_mode`` stuck at 1 at the bypass of the link outputs' reset synchronizer (top)
+     - The bypass then passes ``rst_n`` itself, which differs from the synchronized reset only in the two cycles after ``rst_n`` rises. ``cmd_ready``, ``iommu_req_valid`` and ``iommu_resp_ready`` are ANDed with it after registers that the core reset holds low in those cycles, so no port changes. The assertion edge is the same in both, since ``rst_n`` clears the synchronizer at once.

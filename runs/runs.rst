@@ -624,3 +624,124 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      - 31,049
      - 3,821
      - SIGNOFF OPEN: IR 1.93% / 1.91% against 1.9%, M4.W.3 on the register files (both 'tool:' rows); ``make flat`` fails (record: release_1.0)
+   * - limits-1.1
+     - wdma
+     - sign-off ir
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release 1.0 layout, limits adding no memory power: IR 1.24% / 1.32% against 1.9% (record: closure_1.1)
+   * - landing-72
+     - wdma_channel
+     - sign-off (layout checks)
+     - +17.1
+     - 0
+     - +14.8 FF
+     -
+     - 0
+     -
+     -
+     - 72 nm M4 landings of the macro grid's vias; drc, lvs, grid pass, IR 0.40% (record: closure_1.1)
+   * - landing-72
+     - wdma
+     - sign-off drc
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - no M4.W.3 marker in 336 windows (record: closure_1.1)
+   * - flat-ref
+     - flat
+     - make flat
+     - +3.6
+     -
+     - -2.1 FF shift
+     -
+     -
+     -
+     -
+     - release 1.0 layout under the top's hand-off constraints (record: closure_1.1)
+   * - link-ring
+     - wdma
+     - routed
+     - +0.4
+     - 0
+     - +15.2 FF
+     - congestion 804
+     - 0
+     -
+     -
+     - link reset synchronizer, ring clock balanced at the partitions' pins; flat -0.9 ps func SS, +11.6 ps shift FF (record: closure_1.1)
+   * - port-sync
+     - wdma_channel
+     - sign-off slack
+     - -0.3
+     -
+     - +7.9 FF
+     -
+     -
+     -
+     -
+     - stream and fabric reset synchronizers in the partition; taken back (record: closure_1.1)
+   * - port-sync
+     - wdma
+     - global route
+     -
+     -
+     -
+     - failed
+     -
+     -
+     -
+     - GRT-0116 in the gap between the translation cache and u_channel3 (record: closure_1.1)
+   * - cache-west
+     - wdma
+     - routed
+     - +5.1
+     - 0
+     - +15.1 FF
+     - congestion 1,144
+     - 0
+     -
+     -
+     - translation cache 2 um west; flat -0.3 ps on cmd_valid (record: closure_1.1)
+   * - routed-margin
+     - wdma
+     - sign-off timing
+     - +5.2
+     - 0
+     - +14.6 FF
+     - congestion 1,144
+     - 0
+     -
+     -
+     - 10 ps setup margin in the routed repair; flat -0.3 ps on axi3_bvalid into u_channel3 (record: closure_1.1)
+   * - release-1.1
+     - wdma_channel
+     - sign-off
+     - +17.1
+     - 0
+     - +14.8 FF
+     - 1,319 congested cells
+     - 0
+     - 117,302
+     - 17,111
+     - make signoff from a clean checkout of f95afd1; SIGNOFF PASS, 28 checks (record: release_1.1)
+   * - release-1.1
+     - wdma
+     - sign-off
+     - +5.2
+     - 0
+     - +14.6 FF
+     - 722 congested cells
+     - 0
+     - 26,696
+     -
+     - SIGNOFF PASS, 29 checks; make flat -0.3 ps and make ir top share 16.64 against 16.62 mV fail (record: release_1.1)
