@@ -287,7 +287,7 @@ freeze. One of them, IM-10, changed the top's RTL. Runs are named as in the runs
    * - IM-10
      - Timed flat, the hierarchy counted the port budgets from a reference register chosen over every register, the partitions' included, about 20 ps earlier than the top's own reference, and ``cmd_ready`` (-28.2 ps) and ``iommu_req_asid[3]`` (-37.6 ps) missed at SS. ``cmd_ready`` was launched from the core reset's synchronizer through the reset's buffer tree to every spine register.
      - minor
-     - The flat run reads the top's hand-off constraints, which name the reference that the chip is given. The three link handshake outputs are gated by a synchronizer of their own by the link pins (``u_reset_sync_link``), off the reset tree. A copy for the partition's stream and fabric outputs was tried and taken back, since the partition then missed setup by 0.3 ps inside. Paths from the fabric inputs into a partition still read -0.3 ps flat, about 5 ps below what the partition's view gives the top, since their top side is hold delay for the 0 ps minimum input delay.
+     - The flat run reads the top's hand-off constraints, which name the reference that the chip is given. The three link handshake outputs are gated by a synchronizer of their own by the link pins (``u_reset_sync_link``), off the reset tree. A copy for the partition's stream and fabric outputs was tried and taken back, since the partition then missed setup by 0.3 ps inside. Paths from the fabric inputs into a partition still read -0.3 ps flat (-0.2 ps for the top alone on the router's extraction, +5.2 ps in sign-off), since their top side is hold delay for the 0 ps minimum input delay, which setup repair does not remove.
      - ``make flat`` (func, SS); runs/closure_1.1.rst
    * - IM-11
      - With a changed partition view, the top's global route failed in the 15.9 um gap between the translation cache and the south-east partition, which about 1,400 nets cross on 1,422 tracks.

@@ -356,9 +356,9 @@ Release 1.1 passes sign-off at both levels, and two of the project's own checks 
 * The 32 rows of the descriptor queue are shared, so descriptors for a stopped channel can fill it and
   hold the command link for every channel until resume.
 * Timed flat under the hand-off constraints, the hierarchy misses setup by 0.3 ps at SS on paths from
-  the fabric inputs into a partition (``axi3_bvalid`` into ``u_channel3``), which the top's timing
-  through the partition's view passes by 5.2 ps (``runs/closure_1.1.rst``). A cluster that times the
-  block flat sees it.
+  the fabric inputs into a partition (``axi3_bvalid`` into ``u_channel3``), which sign-off passes by
+  5.2 ps on its own extraction (``runs/closure_1.1.rst``). A cluster that times the block flat on the
+  router's extraction sees it, and so does the top's hand-off timing at SS (-0.2 ps).
 * No scan description or test patterns are delivered, and only the functional and shift modes are
   constrained.
 * The layouts hold 525,680 placed instances, fill apart, against the estimate of 315,000

@@ -125,10 +125,12 @@ to ``clk`` crossings in shift at FF (-2.1 ps). Each attempt below, and its outco
 The remaining misses are paths from a fabric input port into a partition. Their top side is the port
 buffer and two hold buffers (58 ps at SS), which the top's hold repair puts there for the 0 ps minimum
 input delay at FF with its 15 ps margin, and which setup repair does not take out; timed flat at FF
-the same path has 24 ps of hold slack. Their partition side is timed at the top through the partition's
-Liberty view, which reads about 5.5 ps more slack than the partition's netlist timed flat
-(``u_channel3/axi_bvalid``: +5.34 ps in the top's flow, +5.2 ps in sign-off, -0.3 ps flat). The
-``flat_timing`` row stays open with that figure.
+the same path has 24 ps of hold slack. The analyses differ by about 5.5 ps on it: the flow's last
+repair, against the reference register that its two-corner session chose, left it at +5.3 ps, and
+sign-off, on its own extraction and reference register, reads +5.2 ps, while the router's timer on the
+flow's extraction, from the reference that the hand-off constraints name, reads -0.2 ps for the top
+alone (``make timing-reports``, through the partition's view) and -0.3 ps flat. The partition's view
+and its netlist agree within 0.1 ps. The ``flat_timing`` row stays open with that figure.
 
 Global route at the translation cache (runs ``port-sync`` and ``cache-west``)
 -----------------------------------------------------------------------------

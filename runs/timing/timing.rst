@@ -1,8 +1,8 @@
 Timing of the release layout
 ============================
 
-These reports time copies of the release run's databases (``make signoff`` from a clean checkout of
-commit aae8164, whose sources the release-1.0 run of commit d6834b0 repeats): the partition's and the top's ``9_final.odb`` with their ``final.spef``, and for the
+These reports time the databases of the release 1.1 run (``make signoff`` from a clean checkout of
+commit f95afd1): the partition's and the top's ``9_final.odb`` with their ``final.spef``, and for the
 flat run both ``final.v`` netlists, each partition copy with the partition's own SPEF.
 ``make timing-reports`` writes ``build/reports/<level>/<mode>_<corner>_<check>.rpt`` for
 ``wdma_channel``, ``wdma`` and ``flat``, one corner a session, with the sign-off constraints of each
@@ -18,32 +18,32 @@ layouts is in ``runs/signoff_excerpts/``.
    :file: summary.csv
    :header-rows: 1
 
-Every level passes alone in both modes. The flat run misses in two places.
+The partition passes in both modes. The top alone and the flat hierarchy miss setup in functional
+operation at SS on the same two paths, from the fabric inputs of channel 3 into its partition::
 
-In functional operation at SS, two of the top's output ports miss setup::
+    axi in           clk                  -0.2  axi3_bvalid -> u_channel3/axi_bvalid
+    axi in           clk                  -0.3  axi3_bvalid -> u_channel3/u_axi_write_port.b_resp_q[1]$_DFFE_PP_/D
 
-    command out      clk                 -28.2  u_reset_sync_core.second_stage_q$_DFF_PN0_/QN -> cmd_ready
-    iommu out        clk                 -37.6  u_translation_cache.send_asid_q[3]$_DFFE_PP_/QN -> iommu_req_asid[3]
+The top reads the path through the partition's view and the flat run through its netlist, and the two
+agree within 0.1 ps. Both count the budget from the reference register that the hand-off constraints
+name and time the flow's extraction. Sign-off, on its own extraction and its own reference register,
+reads the same path at +5.2 ps and passes. The path's top side is the port buffer and two hold buffers,
+which the top's hold repair puts there for the 0 ps minimum input delay at FF (``runs/closure_1.1.rst``).
+The flat check (``make flat``) fails on it, and it stays listed as ``flat_timing``.
 
-In the flat run the port budgets count from a register chosen over every register of the die, the
-partitions' included, while the top's own timing, which meets these paths (worst +5.2 ps at SS),
-counts them from the top's registers. A top port path then shares less clock path with that register
-and gets less reconvergence credit, so the flat figures of port paths are not the budgets of record.
-The flat check (``make flat``) fails on them all the same, and they stay listed.
-
-In scan shift at FF, six crossings from ``ring_clk`` to ``clk`` inside the partitions miss hold by up to
-2.1 ps (TNS -5.5 ps). Both clocks come in one phase in shift, and the top's trees bring them to the
-partitions' pins about 35 ps apart, which neither level can see. A hold margin for these crossings in
-the partition was tried and raised a scan output's hold need beyond what repair could give, so the
-miss stays listed (Dunnage-WDMA design review, finding IM-6).
+In release 1.0 the flat run also missed on two link outputs (-37.6 ps), counted from a reference chosen
+over the whole hierarchy, and on six ``ring_clk`` to ``clk`` crossings in scan shift at FF (-2.1 ps).
+Both pass now: the flat run reads the hand-off constraints, the link outputs have a reset synchronizer
+of their own, and the top brings the two clocks to the partitions' pins together (Dunnage-WDMA design
+review, findings IM-6 and IM-10).
 
 Hand-off check
 --------------
 
-``make handoff`` wrote, on the same copies, each level's constraints resolved, with the reference registers of the port
-budgets chosen at SS, and ``make handoff-check`` times the hand-off views alone at SS, TT and FF. At SS
-the slack equals the reports'. At FF the hold slack is lower than in the reports, whose sessions choose
-their reference register at FF.
+``make handoff`` wrote, on the same databases, each level's constraints resolved, with the reference
+registers of the port budgets chosen at SS, and ``make handoff-check`` times the hand-off views alone at
+SS, TT and FF. At SS the slack equals the reports'. At FF the hold slack differs from the reports',
+whose sessions choose their reference register at FF, by up to 1.3 ps.
 
 .. list-table:: Hold at FF, in ps
    :header-rows: 1
@@ -52,13 +52,14 @@ their reference register at FF.
      - report (reference chosen at FF)
      - hand-off views (reference chosen at SS)
    * - ``wdma_channel``
-     - 19.3
-     - 13.6
+     - 15.7
+     - 17.0
    * - ``wdma``
-     - 11.7
-     - 6.0
+     - 15.1
+     - 15.1
 
-All twelve sessions passed on the release views (worst hold at FF: partition 13.6 ps, top 6.0 ps).
+All twelve sessions ran on the release 1.1 views and the check passed. The hand-off top reads setup
+at SS at -0.2 ps, as the report does; the check judges the views' completeness, not slack.
 The check was seen to fail, on the first databases it ran on, a constraint file that sources the sign-off helper, on a missing
 partition Liberty file at FF, and on a port name that matches nothing. Unchecked: setup at TT and FF,
 and hold at TT, which the reports leave out.
