@@ -165,7 +165,11 @@ The top grid is therefore:
 - M9: 2.0 um straps, VDD and VSS alternating 4.2 um apart (8.4 um pitch of each pair, 2.2 um gap),
   over the whole die, with each bump column midway between a VDD and a VSS strap. Each 16 um pad then
   covers two straps of its own net.
-- M8: the same, with each bump row midway between a VDD and a VSS strap.
+- M8: the same, with each bump row midway between a VDD and a VSS strap. The grid generator draws
+  the outermost strap on the north and south edges at half width (1 um), and it is widened to 2.0 um
+  toward the edge. North of the last bump row it carries the north strip's current and the register
+  file rows' below it sideways from the bumps, and at full width the top's own drop on VDD there fell
+  from 16.64 to 15.64 mV (``runs/ir/edge_straps/``).
 - M7: 0.544 um straps, VDD and VSS alternating 2.7 um apart (5.4 um pitch of each pair) over the
   partitions and the spine, and 1.35 um apart where the top's M7 signals leave room.
 - No cells of high current in the 20 um squares around the monitor's two bump sites, where M8 and M9

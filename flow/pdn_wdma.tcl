@@ -156,6 +156,32 @@ foreach box $slivers {
   odb::dbSBox_destroy $box
 }
 puts "power grid: [llength $slivers] slivers on M8 and M9 removed with $removed vias"
+
+# The outermost M8 straps come out of pdngen at half width. Beyond the last bump row they carry the
+# north strip's current and the register file row's below it sideways from the bumps, so they are
+# drawn at full width toward the die's edge.
+set widened 0
+set full [dbu $top_strap_width]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8" || [$box getDY] >= $full} continue
+      if {[$box yMax] + $full - [$box getDY] <= [$die yMax] && [$box yMin] > [$die yMax] / 2} {
+        set low [$box yMin]
+        set high [expr {$low + $full}]
+      } elseif {[$box yMin] - $full + [$box getDY] >= [$die yMin] && [$box yMax] < [$die yMax] / 2} {
+        set high [$box yMax]
+        set low [expr {$high - $full}]
+      } else {
+        continue
+      }
+      odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $low [$box xMax] $high STRIPE
+      odb::dbSBox_destroy $box
+      incr widened
+    }
+  }
+}
+puts "power grid: $widened edge straps on M8 widened to $top_strap_width um"
 check_power_grid -net VDD
 check_power_grid -net VSS
 

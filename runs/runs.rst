@@ -745,3 +745,36 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      - 26,696
      -
      - SIGNOFF PASS, 29 checks; make flat -0.3 ps and make ir top share 16.64 against 16.62 mV fail (record: release_1.1)
+   * - hold-margin-10
+     - wdma
+     - 9_final
+     - +3.1
+     - 0
+     - +10.9 FF
+     - 761 congested cells
+     - 0
+     -
+     -
+     - top hold margin 10 ps (was 15); the fabric inputs keep two hold buffers each; flat -0.4 ps on axi1_bvalid into u_channel1; taken back (record: closure_1.2)
+   * - edge-straps
+     - wdma
+     - 9_final
+     - +5.3
+     - 0
+     - +15.1 FF
+     - 722 congested cells
+     - 0
+     -
+     -
+     - outermost M8 straps at full width; make ir top share 16.64 to 15.64 mV on VDD, timing unchanged (record: ir/edge_straps)
+   * - vt-eco
+     - wdma
+     - 9_final
+     - +15.3
+     - 0
+     - +15.1 FF
+     - 722 congested cells
+     - 0
+     -
+     -
+     - edge straps and the Vt stage after routing (64 cells to SLVT); flat +7.4 ps func SS, +15.1 ps hold FF (record: closure_1.2)
