@@ -32,6 +32,10 @@ date, since only their stages write them.
    * - ``8_droute``: detailed route, hold repair on extracted wires
      - ``droute.tcl``
      - ``route-<level>``
+   * - ``8_eco`` (top only): SLVT cells of the same footprint on paths within 20 ps of setup slack,
+       where hold allows
+     - ``eco_vt.tcl``
+     -
    * - ``9_final``: fill, extraction, ``final.def``, ``final.v``, ``final.sdc``, ``final.spef``
      - ``final.tcl``
      - ``final-<level>``
@@ -188,6 +192,13 @@ Every other port that switches gets a held ``BUFx4_ASAP7_75t_L`` after global pl
 at the top, and the partition gives each of its 1,629 such ports a held ``BUFx4_ASAP7_75t_SL``. The
 top's buffers are LVT because in SLVT they alone took the top's SLVT share to the 28% limit. They are
 held so that hold repair cannot turn them into delay cells.
+
+The fabric inputs into a partition carry the top's port buffer and two hold buffers, because at FF
+the partitions' port registers are clocked about 45 ps after the top's reference register. Setup
+repair does not remove them, and timed flat from the hand-off reference these paths missed by
+0.3 ps. After routing, the top's ``8_eco`` stage gives each top-level gate on a path within 20 ps of
+setup slack the SLVT cell of the same footprint, and takes a swap back where the cell's hold slack
+would fall below the 15 ps margin (64 cells, ``runs/closure_1.2.rst``).
 
 The far streams' runs are the top's tightest paths at sign-off. Each M7 run is 2.1 kOhm and couples
 about 40 fF onto its neighbours, 0.16 um away, and the extraction that sign-off reads puts that charge

@@ -63,6 +63,13 @@ $(STAMPS)/8_droute: flow/droute.tcl FORCE
 $(BUILD)/%/8_droute.odb: $(STAMPS)/8_droute $(BUILD)/%/7_groute.odb
 	$(call router_stage,$*,flow/droute.tcl,8_droute)
 
+# the top only: faster cells on the paths that routing left short of its margin
+$(BUILD)/wdma/stamps/8_eco: flow/eco_vt.tcl FORCE
+	$(call stamp)
+$(BUILD)/wdma/8_eco.odb: $(BUILD)/wdma/stamps/8_eco $(BUILD)/wdma/8_droute.odb
+	$(call router_stage,wdma,flow/eco_vt.tcl,8_eco)
+$(BUILD)/wdma/9_final.odb: $(BUILD)/wdma/8_eco.odb
+
 $(STAMPS)/9_final: flow/final.tcl FORCE
 	$(call stamp)
 $(BUILD)/%/9_final.odb: $(STAMPS)/9_final $(BUILD)/%/8_droute.odb
