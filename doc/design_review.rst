@@ -287,8 +287,8 @@ freeze. One of them, IM-10, changed the top's RTL. Runs are named as in the runs
    * - IM-10
      - Timed flat, the hierarchy counted the port budgets from a reference register chosen over every register, the partitions' included, about 20 ps earlier than the top's own reference, and ``cmd_ready`` (-28.2 ps) and ``iommu_req_asid[3]`` (-37.6 ps) missed at SS. ``cmd_ready`` was launched from the core reset's synchronizer through the reset's buffer tree to every spine register.
      - minor
-     - The flat run reads the top's hand-off constraints, which name the reference that the chip is given. The three link handshake outputs are gated by a synchronizer of their own by the link pins (``u_reset_sync_link``), off the reset tree. A copy for the partition's stream and fabric outputs was tried and taken back, since the partition then missed setup by 0.3 ps inside. Paths from the fabric inputs into a partition still read -0.3 ps flat (-0.2 ps for the top alone on the router's extraction, +5.2 ps in sign-off), since their top side is hold delay for the 0 ps minimum input delay, which setup repair does not remove.
-     - ``make flat`` (func, SS); runs/closure_1.1.rst
+     - The flat run reads the top's hand-off constraints, which name the reference that the chip is given. The three link handshake outputs are gated by a synchronizer of their own by the link pins (``u_reset_sync_link``), off the reset tree. A copy for the partition's stream and fabric outputs was tried and taken back, since the partition then missed setup by 0.3 ps inside. Paths from the fabric inputs into a partition then read -0.3 ps flat, since their top side is hold delay for the 0 ps minimum input delay, which setup repair does not remove. A stage after the top's routing now gives the top-level gates on paths within 20 ps of setup slack the SLVT cell of the same footprint where hold allows, and they read +9.7 ps.
+     - ``make flat`` (func, SS); runs/closure_1.1.rst, runs/closure_1.2.rst
    * - IM-11
      - With a changed partition view, the top's global route failed in the 15.9 um gap between the translation cache and the south-east partition, which about 1,400 nets cross on 1,422 tracks.
      - minor
@@ -299,3 +299,8 @@ freeze. One of them, IM-10, changed the top's RTL. Runs are named as in the runs
      - minor
      - Each block output takes the rate of its RTL pin in the window, and the check stops on a block output without one. The top's drop rose by 0.33 mV.
      - ``make ir``, ``make ir-selftest``; runs/ir/compare/
+   * - IM-13
+     - The grid generator drew the outermost M8 straps at half width (1 um), the VDD one north of the last bump row. The north strip's port buffers and the register file rows below it are fed sideways from VDD bumps 50 um away, and the top's own drop there read 16.64 mV against its share of 16.62 mV.
+     - minor
+     - The outermost M8 straps on the north and south edges are drawn at the full 2.0 um toward the die's edge. The top's own drop on VDD fell to 15.64 mV, with timing unchanged.
+     - ``make ir``; runs/ir/edge_straps/

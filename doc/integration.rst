@@ -109,7 +109,7 @@ block has no metal, and ``make handoff`` checks that in the merged GDS before it
 block's own M8 and M9 straps cross the keep-out, so the monitor's supply keeps only the two 20 um
 squares on M8 and M9.
 
-.. list-table:: Power and current at the virus window, sign-off's power check (TT, 0.7 V), release 1.1 run
+.. list-table:: Power and current at the virus window, sign-off's power check (TT, 0.7 V), release 1.2 run
    :header-rows: 1
 
    * - level
@@ -334,14 +334,14 @@ Software programs each channel's ``ASID`` over the ring, then sends descriptors 
 Known limits and open items
 ---------------------------
 
-Release 1.1 passes sign-off at both levels, and two of the project's own checks miss by small margins
-(Dunnage-WDMA release 1.1). These limits hold for every copy:
+Release 1.2 passes sign-off at both levels, and every one of the project's own checks passes
+(Dunnage-WDMA release 1.2). These limits hold for every copy:
 
 * The memories' timing and power views are typical only and carry a 10% derate in timing, so every
   figure that rests on them is an estimate.
 * The static IR drop meets the specification's 21 mV in total at 2.5 mW for each SRAM and 1.25 times
-  the virus (``make ir``: 16.64 mV on VDD and 16.08 mV on VSS), but the top's own share on VDD reads
-  16.64 mV against 16.62 mV, at the far streams' port buffers in the north strip. The sign-off command,
+  the virus (``make ir``: 15.64 mV on VDD and 16.08 mV on VSS), with the top's own share at 15.64 mV
+  against 16.62 mV, at the far streams' port buffers in the north strip. The sign-off command,
   with the memories at their Liberty power, reads the top at 1.19% and the partition at 0.40% at the
   virus, against 1.9% and 0.5%. With every memory at 9.2 mW the project's check read 33.6 mV in total
   on the release 1.0 layout, so the cluster must hold the memories to the specified power.
@@ -355,19 +355,16 @@ Release 1.1 passes sign-off at both levels, and two of the project's own checks 
   streams). No tile length keeps the full rate.
 * The 32 rows of the descriptor queue are shared, so descriptors for a stopped channel can fill it and
   hold the command link for every channel until resume.
-* Timed flat under the hand-off constraints, the hierarchy misses setup by 0.3 ps at SS on paths from
-  the fabric inputs into a partition (``axi3_bvalid`` into ``u_channel3``), which sign-off passes by
-  5.2 ps on its own extraction (``runs/closure_1.1.rst``). A cluster that times the block flat on the
-  router's extraction sees it, and so does the top's hand-off timing at SS (-0.2 ps).
+* Timed flat under the hand-off constraints on the router's extraction, the hierarchy keeps 7.4 ps of
+  setup at SS (inside ``u_channel2``) and 15.1 ps of hold at FF. The fabric inputs into a partition,
+  which missed by 0.3 ps in release 1.1, keep 9.7 ps (``runs/closure_1.2.rst``).
 * No scan description or test patterns are delivered, and only the functional and shift modes are
   constrained.
 * The layouts hold 525,680 placed instances, fill apart, against the estimate of 315,000
-  (``make size`` in ``runs/release_1.1.rst``; the classes are in ``runs/size_breakdown.rst``), which a flat timing or power run of the cluster carries.
+  (``make size`` in ``runs/release_1.2.rst``; the classes are in ``runs/size_breakdown.rst``), which a flat timing or power run of the cluster carries.
 
 Open items, from ``signoff/pending`` after the release run:
 
-* ``flat_timing``: ``make flat`` fails by 0.3 ps on the path named above.
-* ``ir_top_share``: ``make ir`` reads the top's own share 0.02 mV over its limit on VDD.
 * ``wdma_channel_flow_overflow`` and ``wdma_flow_overflow``: global routing leaves cells over its 25%
   reserve at both levels, which detailed routing clears with no violation.
 * ``wdma_channel_flow_setup``: the partition's layout reads -20.1 ps at SS against the layout's own

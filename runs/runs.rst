@@ -778,3 +778,25 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      -
      -
      - edge straps and the Vt stage after routing (64 cells to SLVT); flat +7.4 ps func SS, +15.1 ps hold FF (record: closure_1.2)
+   * - release-1.2
+     - wdma_channel
+     - sign-off
+     - +17.1
+     - 0
+     - +14.8 FF
+     - 1,319 congested cells
+     - 0
+     - 117,302
+     - 17,111
+     - make signoff from a clean checkout of 0a143bc, exit 0; SIGNOFF PASS, 28 checks (record: release_1.2)
+   * - release-1.2
+     - wdma
+     - sign-off
+     - +14.1
+     - 0
+     - +14.6 FF
+     - 722 congested cells
+     - 0
+     - 26,696
+     -
+     - SIGNOFF PASS, 29 checks; make flat +7.4 ps, make ir 15.64 / 16.08 mV, every own check passes (record: release_1.2)

@@ -12,8 +12,8 @@ wdma,exceptions,17
 wdma,hold_slack_ns,0.014558
 wdma,max_delays_ns,7.666
 wdma,period_ns,0.833
-wdma,power_mw,485.447
-wdma,setup_slack_ns,0.00518
+wdma,power_mw,485.448
+wdma,setup_slack_ns,0.014072
 wdma,synth_cells,13008
 wdma,timed_endpoints,25571
 wdma,wire_length_um,535367

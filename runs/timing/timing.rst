@@ -1,8 +1,8 @@
 Timing of the release layout
 ============================
 
-These reports time the databases of the release 1.1 run (``make signoff`` from a clean checkout of
-commit f95afd1): the partition's and the top's ``9_final.odb`` with their ``final.spef``, and for the
+These reports time the databases of the release 1.2 run (``make signoff`` from a clean checkout of
+commit 0a143bc): the partition's and the top's ``9_final.odb`` with their ``final.spef``, and for the
 flat run both ``final.v`` netlists, each partition copy with the partition's own SPEF.
 ``make timing-reports`` writes ``build/reports/<level>/<mode>_<corner>_<check>.rpt`` for
 ``wdma_channel``, ``wdma`` and ``flat``, one corner a session, with the sign-off constraints of each
@@ -18,18 +18,18 @@ layouts is in ``runs/signoff_excerpts/``.
    :file: summary.csv
    :header-rows: 1
 
-The partition passes in both modes. The top alone and the flat hierarchy miss setup in functional
-operation at SS on the same two paths, from the fabric inputs of channel 3 into its partition::
+Every report passes. The top alone and the flat hierarchy read their worst functional setup at SS on
+a fabric input of channel 2 (top alone, below), and the flat run's worst path lies inside that
+partition::
 
-    axi in           clk                  -0.2  axi3_bvalid -> u_channel3/axi_bvalid
-    axi in           clk                  -0.3  axi3_bvalid -> u_channel3/u_axi_write_port.b_resp_q[1]$_DFFE_PP_/D
+    axi in           clk                   9.7  axi2_wready -> u_channel2/axi_wready
+    registers        clk                   7.4  u_channel2/u_combine_buffer.head_line_q[3]$_SDFFE_PP0P_/QN -> u_channel2/u_combine_buffer.head_line_q[0]$_SDFFE_PP0P_/D
 
-The top reads the path through the partition's view and the flat run through its netlist, and the two
-agree within 0.1 ps. Both count the budget from the reference register that the hand-off constraints
-name and time the flow's extraction. Sign-off, on its own extraction and its own reference register,
-reads the same path at +5.2 ps and passes. The path's top side is the port buffer and two hold buffers,
-which the top's hold repair puts there for the 0 ps minimum input delay at FF (``runs/closure_1.1.rst``).
-The flat check (``make flat``) fails on it, and it stays listed as ``flat_timing``.
+In release 1.1 the fabric inputs of channel 3 read -0.2 ps for the top alone and -0.3 ps flat, against
++5.2 ps in sign-off. Their top side is the port buffer and two hold buffers, which the top's hold
+repair puts there for the 0 ps minimum input delay at FF. The top's Vt stage after routing now gives
+these gates SLVT cells where hold allows (``runs/closure_1.2.rst``), and sign-off reads the top at
++14.1 ps.
 
 In release 1.0 the flat run also missed on two link outputs (-37.6 ps), counted from a reference chosen
 over the whole hierarchy, and on six ``ring_clk`` to ``clk`` crossings in scan shift at FF (-2.1 ps).
@@ -58,8 +58,8 @@ whose sessions choose their reference register at FF, by up to 1.3 ps.
      - 15.1
      - 15.1
 
-All twelve sessions ran on the release 1.1 views and the check passed. The hand-off top reads setup
-at SS at -0.2 ps, as the report does; the check judges the views' completeness, not slack.
+All twelve sessions ran on the release 1.2 views and the check passed. The hand-off top reads setup
+at SS at +9.7 ps, as the report does; the check judges the views' completeness, not slack.
 The check was seen to fail, on the first databases it ran on, a constraint file that sources the sign-off helper, on a missing
 partition Liberty file at FF, and on a port name that matches nothing. Unchecked: setup at TT and FF,
 and hold at TT, which the reports leave out.
