@@ -4,20 +4,20 @@ Dunnage-WDMA is the four-channel write-back tensor DMA of one compute cluster in
 
 ![Floorplan of the routed top: partitions, spine macros, keep-out and bumps](doc/wdma_layout.png)
 
-**Status: release 1.1, not signed off as a whole.** Both levels pass the sign-off command: `wdma_channel` and `wdma` each give SIGNOFF PASS (28 and 29 checks). Two of the project's own checks miss by small margins, so `make signoff` still exits with an error: the hierarchy timed flat (`make flat`) misses setup by 0.3 ps on paths from the fabric inputs into a partition, and the own IR check reads the top's own share of the drop at 16.64 mV against its 16.62 mV on VDD, while the specification's total of 21 mV holds. Both stand in `signoff/pending` with their figures and causes. The figures below come from one run of `make signoff JOBS=12 SIGNOFF_ARGS=--record` from an empty build folder on commit f95afd1 (run `release-1.1` in [runs/runs.rst](runs/runs.rst)), recorded in [runs/release_1.1.rst](runs/release_1.1.rst) with the sign-off excerpts in [runs/signoff_excerpts/](runs/signoff_excerpts). `signoff run signoff/NAME.toml --release` on the same databases then gave SIGNOFF PASS at both levels (29 checks at the partition, 30 at the top, the `record` check included). The release note is [doc/release_1.1.rst](doc/release_1.1.rst).
+**Status: release 1.2, signed off.** Both levels pass the sign-off command: `wdma_channel` and `wdma` each give SIGNOFF PASS (28 and 29 checks), and every one of the project's own checks passes, so `make signoff` exits 0. The figures below come from one run of `make signoff JOBS=10 SIGNOFF_ARGS=--record` from an empty build folder on commit 0a143bc (run `release-1.2` in [runs/runs.rst](runs/runs.rst)), recorded in [runs/release_1.2.rst](runs/release_1.2.rst) with the sign-off excerpts in [runs/signoff_excerpts/](runs/signoff_excerpts). `signoff run signoff/NAME.toml --release` on the same databases then gave SIGNOFF PASS at both levels (29 checks at the partition, 30 at the top, the `record` check included). The release note is [doc/release_1.2.rst](doc/release_1.2.rst).
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup at SS (0.63 V, 100 C), 5% OCV, extracted, both modes | ≥ 0 | partition +17.1 ps, top +5.2 ps; flat −0.3 ps on `axi3_bvalid` into `u_channel3` (func) | sign-off `slack`; `make flat` |
+| setup at SS (0.63 V, 100 C), 5% OCV, extracted, both modes | ≥ 0 | partition +17.1 ps, top +14.1 ps, flat +7.4 ps | sign-off `slack`; `make flat` |
 | hold at SS and FF, both modes | ≥ 0 | partition +14.8 ps, top +14.6 ps, flat +15.1 ps | sign-off `slack`; `make flat` |
 | port budgets: streams 330 ps, fabric 375 ps, command and IOMMU 450 ps, ring 2 ns | met | met at both levels | sign-off `constrained`, `slack` |
-| SLVT share | ≤ 28% of cells | partition 14.3%, top 14.7% | `make checks` |
+| SLVT share | ≤ 28% of cells | partition 14.3%, top 15.0% | `make checks` |
 | partition utilization | 63% | 63.9% | sign-off `placement`, `make checks` |
 | channels between partitions | ≤ 12 um | 10.35 um | `make checks` |
 | outline | partition ≤ 31,540 um², top ≤ 162,200 um² | 31,537 um², 162,196 um² (476.39 x 340.47 um, 1.40:1) | sign-off `size` |
 | scan chains balanced | within 5% | 33 chains of 2,922 to 2,949 flops (0.9%); every chain shifts | `make checks`, `make scanshift` |
-| static IR drop, 1.25 x virus, from the bumps, per rail | ≤ 21 mV in total | 16.64 mV (VDD), 16.08 mV (VSS); partition 3.53 / 3.49 against its 4.38; top 16.64 / 15.45 against its 16.62, missed on VDD by 0.02 mV | `make ir` |
-| static IR drop at the virus, sign-off | top 1.9%, partition 0.5% | top 1.19% on both rails (8.31 / 8.34 mV), partition 0.40% (2.82 mV) | sign-off `ir` |
+| static IR drop, 1.25 x virus, from the bumps, per rail | ≤ 21 mV in total | 15.64 mV (VDD), 16.08 mV (VSS); partition 3.53 / 3.49 against its 4.38; top 15.64 / 15.45 against its 16.62 | `make ir` |
+| static IR drop at the virus, sign-off | top 1.9%, partition 0.5% | top 1.19% on both rails (8.31 / 8.33 mV), partition 0.40% (2.82 mV) | sign-off `ir` |
 | line rate at a round trip of `TRACKER_DEPTH` − 1 | ≥ 99.5% | 100% | sign-off `bench` (workload) |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
 | mutants killed | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 at each level | sign-off `mutants` |
@@ -27,15 +27,11 @@ The memories' timing and power views are typical only, so every figure that rest
 
 ## What is signed off and what is open
 
-Signed off by the sign-off command: both levels, `wdma_channel` and `wdma`, each with its timing in both modes at every corner, its IR share, DRC, LVS, equivalence, crossings, mutants and coverage. Done besides: the floorplan and scan targets, the scan shift through all 33 chains, the four-state reset check, the own IR check's total at 1.25 times the virus power and the hand-off views (`make handoff`, checked by `make handoff-check`).
+Signed off by the sign-off command: both levels, `wdma_channel` and `wdma`, each with its timing in both modes at every corner, its IR share, DRC, LVS, equivalence, crossings, mutants and coverage. Passed besides: the hierarchy timed flat at both corners, the own IR check at 1.25 times the virus power (total and each level's share), the floorplan and scan targets, the scan shift through all 33 chains, the four-state reset check and the hand-off views (`make handoff`, checked by `make handoff-check`).
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, in `signoff/pending`: only the flow's own gate. Global routing leaves cells over its 25% reserve at both levels, which detailed routing clears with no violation, and the partition's layout slack reads −20.1 ps against the layout's tighter internal budgets, where sign-off, at the specification's budgets, passes.
 
-- The hierarchy timed flat (`make flat`, row `flat_timing`): −0.3 ps at SS on paths from the fabric inputs into a partition. Their top side is hold delay for the 0 ps minimum input delay at FF, which setup repair does not remove. Sign-off reads the same path at +5.2 ps on its own extraction and reference register; the router's timer on the flow's extraction, from the reference that the hand-off constraints name, reads −0.2 ps for the top alone and −0.3 ps flat. Four attempts are recorded in [runs/closure_1.1.rst](runs/closure_1.1.rst); they cleared the link outputs (−37.6 ps in release 1.0) and the shift crossings (−2.1 ps).
-- The top's own share of the static drop in `make ir` (row `ir_top_share`): 16.64 mV against 16.62 mV on VDD, at the far streams' port buffers in the north strip, 11 um north of the last bump row ([runs/ir/release_1.1/](runs/ir/release_1.1)). No grid change was tried for this release. The specification's limit, the total per rail, holds with 4.4 mV to spare.
-- The flow's own gate: global routing leaves cells over its 25% reserve at both levels, which detailed routing clears, and the partition's layout slack reads −20.1 ps against the layout's tighter internal budgets.
-
-The sign-off command now takes each memory at its Liberty power (6.6 to 6.9 mW a register file, 3.35 mW a spine macro), above the specification's 2.5 mW, which `make ir` keeps. How the two IR models differ, part by part, is in [runs/ir/compare/](runs/ir/compare). Findings of the design review and of the implementation, with the test or run for each, are in [doc/design_review.rst](doc/design_review.rst); the chip team's view of the block, with its limits, is in [doc/integration.rst](doc/integration.rst).
+The IR margin at 21 mV holds only for memories that draw the specification's 2.5 mW (the integration notes, section Known limits and open items). The sign-off command takes each memory at its Liberty power (6.6 to 6.9 mW a register file, 3.35 mW a spine macro), above the specification's 2.5 mW, which `make ir` keeps. How the two IR models differ, part by part, is in [runs/ir/compare/](runs/ir/compare). Findings of the design review and of the implementation, with the test or run for each, are in [doc/design_review.rst](doc/design_review.rst); the chip team's view of the block, with its limits, is in [doc/integration.rst](doc/integration.rst).
 
 ## Building and testing
 
@@ -43,9 +39,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design description, testbench, coverage, mutants) on both levels beside the layout, builds both levels from synthesis to GDS, then runs the sign-off command's early checks on each placed level, the project's floorplan and scan check, the flow's gate, equivalence of each level's last netlist with the RTL, and the four-state reset check. `.ci/run` installs what it needs and calls it; from a fresh clone with an empty HOME it passed in 18 minutes on this machine at commit f95afd1, whose sources the release 1.1 run measured.
+It runs the sign-off command's function checks (lock, design description, testbench, coverage, mutants) on both levels beside the layout, builds both levels from synthesis to GDS, then runs the sign-off command's early checks on each placed level, the project's floorplan and scan check, the flow's gate, equivalence of each level's last netlist with the RTL, and the four-state reset check. `.ci/run` installs what it needs and calls it; from a fresh clone with an empty HOME it passed in 29 minutes on this machine at commit 0a143bc, whose sources the release 1.2 run measured, with other runs sharing the machine.
 
-`make signoff` rebuilds every level from an empty build folder to GDS and runs the sign-off command on the partition, then on the top, then the project's own checks (`checks`, `flat`, `ir`, `ir-selftest`, `xcheck`, `scanshift`). About 131 minutes at `JOBS=12`, 75 of them in the partition's two single-threaded constraint audits ([runs/timing/audit_time.rst](runs/timing/audit_time.rst)). Other targets: `make handoff` (GDS, LEF, Liberty per corner, netlists, SPEF and resolved SDC per mode of both levels under `build/handoff/`, then `handoff-check`), `make timing-reports` and `make timing-excerpts` (reports of both levels and of the flat hierarchy, excerpts in [runs/timing/](runs/timing)), `make ir-record` (IR maps and worst windows), `make size`, `make picture`, and `make model` (the protocol models, outside CI).
+`make signoff` rebuilds every level from an empty build folder to GDS and runs the sign-off command on the partition, then on the top, then the project's own checks (`checks`, `flat`, `ir`, `ir-selftest`, `xcheck`, `scanshift`). About 131 to 169 minutes at `JOBS=10` to 12, most of it in the partition's two single-threaded constraint audits ([runs/timing/audit_time.rst](runs/timing/audit_time.rst)). Other targets: `make handoff` (GDS, LEF, Liberty per corner, netlists, SPEF and resolved SDC per mode of both levels under `build/handoff/`, then `handoff-check`), `make timing-reports` and `make timing-excerpts` (reports of both levels and of the flat hierarchy, excerpts in [runs/timing/](runs/timing)), `make ir-record` (IR maps and worst windows), `make size`, `make picture`, and `make model` (the protocol models, outside CI).
 
 Required on the machine: the sign-off command `signoff` (version 1.6d here), which is the project's sign-off; OpenROAD and KLayout, with KLayout's Python module for the GDS merge; Python with matplotlib for `make ir-record` and `make picture`; Verilator; Debian's `rumur` for the models; and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also gives their versions and which step each runs. `build/` may be a link to a folder elsewhere; every result is rebuilt from the repository.
 
