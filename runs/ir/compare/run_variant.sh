@@ -18,9 +18,12 @@
 #   IR_SCALE=1.0             the factor on every current (the check's is 1.25)
 set -e
 script=$1; top=$2; runs=$3; out=$4
+# the router that the make include names, unless ROUTER is set
+router=${ROUTER:-$(sed -n 's/^ROUTER *?= *//p' tools/tools.mk)}
+test -n "$router" || { echo "run_variant: no router in tools/tools.mk"; exit 1; }
 mkdir -p "$out"
 env BUILD="$runs/lib" IR_OUT="$out/" IR_THREADS=4 IR_LEVEL=wdma IR_LAYOUT="$top/9_final.odb" IR_SPEF="$top/final.spef" \
   IR_MODEL=virus IR_ACTIVITY=build/ir/virus/activity/wdma.tsv \
   IR_PARTITIONS="u_channel0=$runs/wdma_channel/channel0 u_channel1=$runs/wdma_channel/channel1 u_channel2=$runs/wdma_channel/channel2 u_channel3=$runs/wdma_channel/channel3" \
-  laypnr -exit -no_splash "$script" > "$out/ir.log" 2>&1
+  "$router" -exit -no_splash "$script" > "$out/ir.log" 2>&1
 grep -E 'power|Worstcase IR' "$out/ir.log" | grep -v '^\['
