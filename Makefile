@@ -90,6 +90,29 @@ size:
 	@mkdir -p $(BUILD)/size
 	$(PYTHON) scripts/size_breakdown.py $(BUILD) $(SIZE_LEFS) --out $(BUILD)/size/size_breakdown.txt
 
+# the partition's scan links at FF and SS in shift: hold slack with and without their delay cells, and
+# whether each joins flops on one clock leaf
+.PHONY: scan-links hold-compare
+scan-links:
+	@mkdir -p $(BUILD)/size
+	status=0; for corner in FF SS; do \
+	  LEVEL=wdma_channel BUILD=$(BUILD) CORNER=$$corner OUT=$(BUILD)/size/scan_links_$$corner.txt \
+	    $(ROUTER) -exit -no_splash scripts/scan_links.tcl > $(BUILD)/size/scan_links_$$corner.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/size/scan_links_$$corner.log; \
+	done; test $$status = 0
+	$(PYTHON) scripts/scan_links_summary.py $(BUILD)/size/scan_links_FF.txt $(BUILD)/size/scan_links_SS.txt
+
+# each level's hold slack at every end at FF, timed alone and inside the hierarchy, in both modes
+hold-compare: $(HANDOFF)/wdma_func.sdc $(HANDOFF)/wdma_shift.sdc
+	@mkdir -p $(BUILD)/size
+	status=0; for level in $(LEVELS); do for mode in func shift; do for view in alone flat; do \
+	  LEVEL=$$level VIEW=$$view MODE=$$mode CORNER=FF BUILD=$(BUILD) OUT=$(BUILD)/size/hold_$${level}_$${view}_$$mode.txt \
+	    $(ROUTER) -exit -no_splash scripts/endpoint_hold.tcl > $(BUILD)/size/hold_$${level}_$${view}_$$mode.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/size/hold_$${level}_$${view}_$$mode.log; \
+	done; done; done; test $$status = 0
+	for level in $(LEVELS); do for mode in func shift; do echo "$$level, mode $$mode"; \
+	  $(PYTHON) scripts/hold_compare.py $(BUILD)/size/hold_$${level}_alone_$$mode.txt $(BUILD)/size/hold_$${level}_flat_$$mode.txt || exit 1; done; done
+
 # timing reports of both levels and of the hierarchy timed flat, one corner a session: setup at SS,
 # hold at SS and FF
 REPORTS := $(BUILD)/reports

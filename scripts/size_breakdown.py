@@ -36,9 +36,9 @@ MASTER_RULES = (
 # names that the flow's own scripts and the router's commands give to what they insert
 NAME_RULES = (
     ("scan", re.compile(r"^scan_(lockup|out_gate)_\d")),
-    ("clock", re.compile(r"^(clkbuf_|clkload\d|clock_(memory_\d|trunk_\d|junction$|branch_|tap_|registers_head$|balance_\d))")),
+    ("clock", re.compile(r"^(clkbuf_|clkload\d|ring_balance_|clock_(memory_\d|trunk_\d|junction$|branch_|tap_|registers_head$|balance_\d))")),
     ("port", re.compile(r"^(input|output)\d+$|_(port_buffer|repeater)$")),
-    ("hold", re.compile(r"^hold\d+$")),
+    ("hold", re.compile(r"^(hold\d+|scan_link_delay_\d+)$")),
     ("repair", re.compile(r"^(rebuffer|remap|load_slew|max_length|max_cap|fanout|split|clone|gate_clone|wire|buffer)\d+$")),
 )
 
@@ -175,7 +175,7 @@ def port_group(port):
     return "other port"
 
 
-def hold_origins(components, ports, nets, pins, classes):
+def chain_origins(components, ports, nets, pins, classes, selected):
     driver = {}
     loads = collections.defaultdict(list)
     input_net = {}
@@ -217,7 +217,7 @@ def hold_origins(components, ports, nets, pins, classes):
     origin_ports = collections.defaultdict(set)
     sinks = collections.Counter()
     for inst, kind in classes.items():
-        if kind != "hold" and not DELAY.match(components.get(inst, "")):
+        if not selected(inst, kind):
             continue
         origin = "unresolved"
         source = inst
@@ -293,7 +293,16 @@ def measure(build, level, sizes, pins):
         "steps": steps,
         "removed": removed,
     }
-    result["origins"], result["sinks"] = hold_origins(components, ports, nets, pins, classes)
+
+    def hold_cell(inst, kind):
+        return kind == "hold" or DELAY.match(components.get(inst, ""))
+
+    def repair_buffer(inst, kind):
+        master = components.get(inst, "")
+        return kind == "repair" and BUFFER.match(master) and not DELAY.match(master)
+
+    result["origins"], result["sinks"] = chain_origins(components, ports, nets, pins, classes, hold_cell)
+    result["repair_origins"], result["repair_sinks"] = chain_origins(components, ports, nets, pins, classes, repair_buffer)
     return result
 
 
@@ -339,6 +348,10 @@ def report(results, out):
              + ", ".join(f"{origin} {number}" for origin, number in result["origins"].most_common()))
         line("  hold buffers and delay cells by what their chain feeds: "
              + ", ".join(f"{sink} {number}" for sink, number in result["sinks"].most_common()))
+        line("  repair buffers (delay cells apart) by what drives their chain: "
+             + ", ".join(f"{origin} {number}" for origin, number in result["repair_origins"].most_common()))
+        line("  repair buffers (delay cells apart) by what their chain feeds: "
+             + ", ".join(f"{sink} {number}" for sink, number in result["repair_sinks"].most_common(12)))
         line()
         copies = COPIES if level == PARTITION else 1
         placed_total += copies * placed
