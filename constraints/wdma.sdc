@@ -101,6 +101,10 @@ if {$sdc_mode eq "shift"} {
   # chains' own crossings pass lockup latches and stay timed.
   set_false_path -hold -to [get_pins -hierarchical {*u_sync_*.first_stage_q*/D}]
 } else {
+  # The layout repairs hold on some inputs against less than their minimum delay, for what the flow's
+  # own timing misses there. Sign-off and the hand-off read the specification's budgets.
+  set flow_margins [expr {[info exists sdc_flow] && $sdc_flow}]
+
   # compute streams
   set_input_delay {*}$core -max 330 $stream_inputs
   set_input_delay {*}$core -min 0 $stream_inputs
@@ -109,13 +113,15 @@ if {$sdc_mode eq "shift"} {
 
   # fabric write ports
   set_input_delay {*}$core -max 375 $axi_inputs
-  set_input_delay {*}$core -min 0 $axi_inputs
+  # sign-off read the awready inputs 11.7 ps short of the flow's hold slack at FF
+  set_input_delay {*}$core -min [expr {$flow_margins ? -10 : 0}] $axi_inputs
   set_output_delay {*}$core -max 375 $axi_outputs
   set_output_delay {*}$core -min 0 $axi_outputs
 
   # command and IOMMU links
   set_input_delay {*}$core -max 450 $link_inputs
-  set_input_delay {*}$core -min 0 $link_inputs
+  # timed flat, under the hand-off's reference register, these paths read 7.0 ps less hold slack
+  set_input_delay {*}$core -min [expr {$flow_margins ? -10 : 0}] $link_inputs
   set_output_delay {*}$core -max 450 $link_outputs
   set_output_delay {*}$core -min 0 $link_outputs
 

@@ -101,15 +101,18 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$core -max [expr {$flow_margins ? 520 : 480}] $stream_inputs
   # Every stream pin is reached through the top's port buffer and wire, which at FF arrive 12 ps after
   # the partition's mean clock at the earliest, so the minimum input delay is 10 ps. Less would buy hold
-  # buffers that the far streams' setup pays for.
-  set_input_delay {*}$core -min 10 $stream_inputs
+  # buffers that the far streams' setup pays for. The layout repairs against 0 ps, since an earlier
+  # layout's sign-off read these pins 9.5 ps below the flow's hold slack at FF.
+  set_input_delay {*}$core -min [expr {$flow_margins ? 0 : 10}] $stream_inputs
   set_output_delay {*}$core -max 480 $stream_outputs
   set_output_delay {*}$core -min 0 $stream_outputs
 
   # fabric write port: the top's 375 ps and 45 ps of its edge strip; 20 ps more in the layout
   set_input_delay {*}$core -max [expr {$flow_margins ? 440 : 420}] $axi_inputs
-  # at FF the strip's buffer and wire arrive 26 ps after the mean clock at the earliest
-  set_input_delay {*}$core -min 20 $axi_inputs
+  # At FF the strip's buffer and wire arrive 26 ps after the mean clock at the earliest. Timed flat,
+  # the fabric port's registers read up to 6.4 ps less hold slack than the partition alone, so the
+  # layout repairs against 10 ps.
+  set_input_delay {*}$core -min [expr {$flow_margins ? 10 : 20}] $axi_inputs
   set_output_delay {*}$core -max 420 $axi_outputs
   set_output_delay {*}$core -min 0 $axi_outputs
 

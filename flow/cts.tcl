@@ -87,10 +87,17 @@ foreach entry $memories {
 }
 detailed_placement
 
+if {$scan_restitch} {
+  source flow/scan_restitch.tcl
+}
+
 # port budgets follow the tree once it stands
 set ::clock_tree_built 1
 read_timing
 estimate_parasitics -placement
+if {$scan_restitch} {
+  source flow/scan_leaf_delays.tcl
+}
 if {$level eq "wdma"} {
   source flow/clock_balance.tcl
   detailed_placement

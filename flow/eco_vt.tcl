@@ -4,10 +4,10 @@ load_stage 8_droute $repair_corners
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 extract_parasitics {*}$extraction -for_timing
 
-# The paths that the routed repair left short of its margin are mostly fabric inputs into a partition.
-# Their top-level cells (port buffer, hold buffers) take the SLVT cell of the same footprint, which
-# needs no new routing. A swap is taken back when the cell's hold slack falls below the block's margin,
-# since those hold buffers are there for the fast corner.
+# The cells on paths that the routed repair left short of its margin take the SLVT cell of the same
+# footprint, which needs no new routing. At the top these are mostly fabric inputs into a partition,
+# in the partition its own register paths. A swap is taken back when the cell's hold slack falls below
+# the block's margin, since hold buffers on those paths are there for the fast corner.
 set block [ord::get_db_block]
 set db [ord::get_db]
 # The hand-off constraints count the port budgets from a reference register up to 6 ps from the one

@@ -1,7 +1,6 @@
 set clock_tree_built 1
 source flow/setup.tcl
-# the top's routed database passes its Vt stage first
-load_stage [expr {$level eq "wdma" ? "8_eco" : "8_droute"}] $repair_corners
+load_stage 8_eco $repair_corners
 set reports $build/reports
 
 # fill every row; the fillers' supply pins join the rails

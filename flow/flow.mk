@@ -1,6 +1,6 @@
 # layout stages of each level; each reads the previous stage's database
 LEVELS := wdma_channel wdma
-STAGES := 1_floorplan 2_scan 3_pdn 4_gplace 5_dplace 6_cts 7_groute 8_droute 9_final
+STAGES := 1_floorplan 2_scan 3_pdn 4_gplace 5_dplace 6_cts 7_groute 8_droute 8_eco 9_final
 PARTITION_VIEW_STAGE ?= 9_final
 VIEWS := $(BUILD)/wdma_channel/views
 CORNERS := SS TT FF
@@ -38,7 +38,7 @@ $(STAMPS)/3_pdn: flow/pdn_$$*.tcl FORCE
 $(BUILD)/%/3_pdn.odb: $(STAMPS)/3_pdn $(BUILD)/%/2_scan.odb
 	$(call router_stage,$*,flow/pdn_$*.tcl,3_pdn)
 
-$(STAMPS)/4_gplace: flow/place_global.tcl flow/scan_stitch.tcl FORCE
+$(STAMPS)/4_gplace: flow/place_global.tcl flow/scan_stitch.tcl flow/scan_geometry.tcl FORCE
 	$(call stamp)
 $(BUILD)/%/4_gplace.odb: $(STAMPS)/4_gplace $(BUILD)/%/3_pdn.odb
 	$(call router_stage,$*,flow/place_global.tcl,4_gplace)
@@ -48,7 +48,7 @@ $(STAMPS)/5_dplace: flow/place_detail.tcl FORCE
 $(BUILD)/%/5_dplace.odb: $(STAMPS)/5_dplace $(BUILD)/%/4_gplace.odb
 	$(call router_stage,$*,flow/place_detail.tcl,5_dplace)
 
-$(STAMPS)/6_cts: flow/cts.tcl FORCE
+$(STAMPS)/6_cts: flow/cts.tcl flow/scan_restitch.tcl flow/scan_leaf_delays.tcl flow/scan_geometry.tcl FORCE
 	$(call stamp)
 $(BUILD)/%/6_cts.odb: $(STAMPS)/6_cts $(BUILD)/%/5_dplace.odb
 	$(call router_stage,$*,flow/cts.tcl,6_cts)
@@ -63,16 +63,15 @@ $(STAMPS)/8_droute: flow/droute.tcl FORCE
 $(BUILD)/%/8_droute.odb: $(STAMPS)/8_droute $(BUILD)/%/7_groute.odb
 	$(call router_stage,$*,flow/droute.tcl,8_droute)
 
-# the top only: faster cells on the paths that routing left short of its margin
-$(BUILD)/wdma/stamps/8_eco: flow/eco_vt.tcl FORCE
+# faster cells on the paths that routing left short of its margin
+$(STAMPS)/8_eco: flow/eco_vt.tcl FORCE
 	$(call stamp)
-$(BUILD)/wdma/8_eco.odb: $(BUILD)/wdma/stamps/8_eco $(BUILD)/wdma/8_droute.odb
-	$(call router_stage,wdma,flow/eco_vt.tcl,8_eco)
-$(BUILD)/wdma/9_final.odb: $(BUILD)/wdma/8_eco.odb
+$(BUILD)/%/8_eco.odb: $(STAMPS)/8_eco $(BUILD)/%/8_droute.odb
+	$(call router_stage,$*,flow/eco_vt.tcl,8_eco)
 
 $(STAMPS)/9_final: flow/final.tcl FORCE
 	$(call stamp)
-$(BUILD)/%/9_final.odb: $(STAMPS)/9_final $(BUILD)/%/8_droute.odb
+$(BUILD)/%/9_final.odb: $(STAMPS)/9_final $(BUILD)/%/8_eco.odb
 	$(call router_stage,$*,flow/final.tcl,9_final)
 
 # The top's own scripts, and the partition's views by content: the top is synthesized against the

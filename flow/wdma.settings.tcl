@@ -76,6 +76,8 @@ set scan_first_port 32
 set scan_excluded {(^|\.)u_(reset_)?sync_[^.]*\.}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 set scan_output_gate AND2x2_ASAP7_75t_L
+# the top's one chain keeps its first stitch: its links carry few hold cells
+set scan_restitch 0
 
 # placement
 set place_density 0.60
@@ -97,8 +99,9 @@ set clock_max_sink_slew 60
 set memory_clock_pins {^[rw]?clk$}
 set repair_corners {SS FF}
 set cts_setup_margin 10
-# sign-off found the fabric's awready inputs 3.4 ps short of hold at FF where the flow saw +8.3 ps
-set hold_margin 15
+# Hold at every end; the fabric inputs, which sign-off reads further below the flow, carry their own
+# margin in the constraints.
+set hold_margin 5
 
 # global and detailed routing
 set route_adjustment 0.25

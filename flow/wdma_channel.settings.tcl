@@ -50,6 +50,11 @@ set scan_first_port 0
 set scan_excluded {(^|\.)u_(reset_)?sync_[^.]*\.}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 set scan_output_gate AND2x2_ASAP7_75t_L
+# chains stitched again leaf by leaf once the tree stands (flow/scan_restitch.tcl)
+set scan_restitch 1
+# links between leaves with less estimated hold slack than this take one delay cell (ps)
+set scan_link_slack 15
+set scan_link_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set scan_enable_buffer BUFx12f_ASAP7_75t_L
 
 # placement
@@ -72,9 +77,10 @@ set clock_max_sink_slew 60
 set memory_clock_pins {^[rw]?clk$}
 set repair_corners {SS FF}
 set cts_setup_margin 10
-# hold inside the block is a few ps worse in flat timing than alone, and at a margin of 5 the
-# stream inputs missed sign-off's fast-corner hold by 4.5 ps
-set hold_margin 20
+# Hold at every end, the scan links' included: sign-off reads the worst end 0.9 ps below the flow's
+# extraction, and the hierarchy timed flat moves no end inside the block by more than 1 ps. The port
+# paths that lose more carry their own margin in the constraints.
+set hold_margin 5
 
 # global and detailed routing
 set route_adjustment 0.25
