@@ -21,8 +21,10 @@ foreach inst [$block getInsts] {
 }
 set placed_area [expr {$cell_area * $placed_growth + $macro_area}]
 set core_area [expr {$placed_area / $utilization_target}]
-set aspect [expr {[lindex $first_outline 1] / [lindex $first_outline 0]}]
-set core_width [expr {sqrt($core_area / $aspect)}]
+# The core keeps a fixed height and takes the area in its width. The register files' M4 pins then stand
+# where they stood against the M6 straps' via stacks in the layout that routed clean: lower macro rows
+# left shorts at their pins.
+set core_width [expr {$core_area / $core_height}]
 
 # never narrower than the macro row and its margins
 set macro_master [[ord::get_db] findMaster [lindex $macro_masters 0]]
@@ -31,7 +33,6 @@ set macro_height [microns [$macro_master getHeight]]
 set pairs [expr {[llength $macro_row_order] / 2}]
 set macro_row_width [expr {$pairs * (2 * $macro_width + $pair_channel) + ($pairs - 1) * $pair_gap + 8.0}]
 set core_width [expr {ceil(max($core_width, $macro_row_width) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.0f um2 (placed %.0f with growth %.2f), macros %.0f um2, core %.2f x %.2f, die %.2f x %.2f" \

@@ -175,6 +175,15 @@ foreach net_name {VDD VSS} {
       } else {
         continue
       }
+      # a strap that would come within 1 um of the other net's metal keeps its width
+      set clear 1
+      foreach other [top_shapes $block [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]] {
+        if {[$other getTechLayer] eq [$box getTechLayer] && [$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] && \
+            [$other yMin] < $high + [dbu 1.0] && [$other yMax] > $low - [dbu 1.0]} {
+          set clear 0
+        }
+      }
+      if {!$clear} continue
       odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $low [$box xMax] $high STRIPE
       odb::dbSBox_destroy $box
       incr widened
@@ -182,6 +191,16 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "power grid: $widened edge straps on M8 widened to $top_strap_width um"
+
+# no M8 or M9 shape of one net may touch the other's
+foreach vdd [top_shapes $block VDD] {
+  foreach vss [top_shapes $block VSS] {
+    if {[$vdd getTechLayer] eq [$vss getTechLayer] && [$vdd xMin] < [$vss xMax] && [$vdd xMax] > [$vss xMin] && \
+        [$vdd yMin] < [$vss yMax] && [$vdd yMax] > [$vss yMin]} {
+      error "power grid: VDD and VSS overlap on [[$vdd getTechLayer] getName] at ([microns [$vdd xMin]], [microns [$vdd yMin]])"
+    }
+  }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

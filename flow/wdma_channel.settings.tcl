@@ -10,9 +10,12 @@ set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG* *xp33_ASAP7_75t_*}
 
 # floorplan: outline from the placed area at the target utilization
 set utilization_target 0.63
-set first_outline {185.0 149.0}
-# placed area over synthesized standard-cell area (scan, repair, hold, taps)
-set placed_growth 1.28
+# core height of the first sized outline, a whole number of rows
+set core_height 158.49
+# placed area over synthesized standard-cell area (scan, repair, hold, taps), measured on the routed
+# layout of the chains stitched by leaf (1.224); the outline is sized for 62%, since at 63.3% detailed
+# routing left shorts in a crowded spot of the tile walker's logic
+set placed_growth 1.25
 set core_margin 0.54
 set tap_distance 20
 set macro_halo 1.0
