@@ -15,7 +15,10 @@ def read(path):
             fields = line.split()
             if len(fields) < 2:
                 sys.exit(f"hold_compare: unparsed line in {path}: {line.rstrip()}")
-            value = min(float(value) for value in fields[1:])
+            try:
+                value = min(float(value) for value in fields[1:])
+            except ValueError:
+                sys.exit(f"hold_compare: unparsed line in {path}: {line.rstrip()}")
             if math.isfinite(value):
                 slacks[fields[0]] = value
     if not slacks:
