@@ -304,3 +304,55 @@ freeze. One of them, IM-10, changed the top's RTL. Runs are named as in the runs
      - minor
      - The outermost M8 straps on the north and south edges are drawn at the full 2.0 um toward the die's edge. The top's own drop on VDD fell to 15.64 mV, with timing unchanged.
      - ``make ir``; runs/ir/edge_straps/
+   * - IM-14
+     - The partition's scan chains were stitched by location before the clock tree existed, so 16,769 of its 23,588 links joined flops on different leaves, and a link has no logic to hold against their skew. Hold repair at the 20 ps margin put 17,735 delay cells on the links, 14% of the partition's placed instances, and they toggled with the flops' data in functional operation.
+     - minor
+     - The core flops are stitched again leaf by leaf once the tree stands, each chain with its old length and ports. A link onto a later-clocked leaf under 15 ps of estimated hold slack takes one delay cell. The links carry 985 delay cells (1,784 links between leaves).
+     - ``make scan-links``, ``make scanshift``, the floorplan and scan check, sign-off's shift hold at SS and FF; runs/closure_1.3.rst
+   * - IM-15
+     - The hold margins of 20 ps in the partition and 15 ps at the top were set for the stream and fabric inputs alone and applied at every end. Measured, the partition's ends not fed from its ports move by at most 1 ps between the level timed alone and the hierarchy timed flat, and the top's by at most 1.6 ps.
+     - minor
+     - Every end is repaired with 5 ps. The port paths that flat timing or sign-off read lower take their own margin as a lower minimum input delay in the layout's constraints: the partition's streams (0 ps for 10) and fabric inputs (10 ps for 20), and the top's fabric and link inputs (-10 ps for 0).
+     - ``make hold-compare``, ``make flat`` (FF hold), sign-off's hold at FF; runs/closure_1.3.rst
+   * - IM-16
+     - With the top's margin at 5 ps, ``cmd_data[95]`` into the descriptor queue read -1.1 ps of hold at FF timed flat, since the hand-off constraints count the link budgets from a reference register that leaves the top's link-fed ends 7.0 ps less slack than the top timed alone.
+     - minor
+     - The top's command and IOMMU inputs are repaired against -10 ps. Flat hold at FF then read +7.5 ps.
+     - ``make flat`` (func and shift, FF); runs/closure_1.3.rst
+
+Outline review, release 1.3
+---------------------------
+
+The partition's outline was sized again after the scan-link delay cells were removed. The derivation and
+its first layout were reviewed from the requirements and the derivation alone, by working cases of
+area and pins against the outline, the channel, the bumps and IR shares, and the far streams' wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - OR-1
+     - Sized at 63% (``placed_growth`` 1.22, 193.64 x 156.33 um), the partition left 101 router violations: 67 in a 6 x 6 um spot of the tile walker's logic, where the chains stitched by leaf add wire (27.1 um of wire per um2 of core, against 24.0 in release 1.2), and 34 at the register files' ``M4`` pins, whose row stood 3.22 um lower against the ``M6`` straps.
+     - serious
+     - The core is sized for 62% (``placed_growth`` 1.25 against the measured 1.224) and keeps its height of 158.49 um, taking the area in its width, so the register files keep their place against the straps. A trial at 62% with the row 1.58 um lower still left 16 violations at one register file's pins. The layout routes with no violation at either level.
+     - the router's report in CI's flow gate; runs/closure_1.3.rst (runs F, I, J)
+   * - OR-2
+     - On the 333.99 um die the grid widened a 62 nm VSS strap on M8, 1.05 um below the north VDD strap, by 2 um toward the edge, and the two overlapped by 0.89 um over 400 um. The grid check and the floorplan check passed, and only the router reported the short.
+     - serious
+     - An outermost M8 strap is widened only where it stays 1 um clear of the other net, and the grid stage stops on any overlap of VDD and VSS on M8 or M9. The check stopped the grid stage on that die.
+     - the grid stage (``pdn_wdma.tcl``); runs/closure_1.3.rst (run I)
+   * - OR-3
+     - The bump rule fits 7 rows while the die is at least 333.0 um tall and 10 columns while it is at least 466.0 um wide. At 63% the die was 0.99 um above the row limit, and a growth of 1.21 would have lost the seventh row of 10 sites under the north strip.
+     - minor
+     - With the core's height fixed the die stays 340.47 um tall, and its width of 467.96 um keeps 1.96 um over the column limit. The count of 34 bumps a rail is printed by the grid stage and read by the IR check.
+     - ``make ir``; the grid stage's bump count
+   * - OR-4
+     - The documents and the limits' comments still gave the old outline, and the area per bump was given as 4,645 um2 where the release 1.2 die gives 4,770 um2.
+     - minor
+     - The physical implementation, the integration notes and the specification give the new outline and 4,686 um2 a bump. The limits are the specification's locked ceilings on die area and keep their text; both new areas lie under them.
+     - review of the documents

@@ -10,7 +10,7 @@ sizes, budgets and the floorplan in the Dunnage-WDMA specification and its physi
 Outline and pins
 ----------------
 
-The block is 476.39 x 340.47 um (Dunnage-WDMA specification, section Die). Its signals are routed on
+The block is 467.96 x 340.47 um (Dunnage-WDMA specification, section Die). Its signals are routed on
 M2 to M7, and M8 and M9 carry only its supply. The supply pins are the M9 straps, 2.0 um wide, which
 run north to south over the whole outline. Every signal pin lies on the edge of its interface.
 
@@ -62,7 +62,7 @@ Bumps, keep-out and supply
 --------------------------
 
 The block is fed from a checkerboard of VDD and VSS bumps at 50 um pitch with 16 um pads. The sites lie
-symmetric about the block's vertical centre line (x = 238.19 um), in columns at the centre line plus and
+symmetric about the block's vertical centre line (x = 233.98 um), in columns at the centre line plus and
 minus 25 um and then every 50 um, and in rows from 25 um above the south edge every 50 um. The outline
 holds 7 rows of 10 sites. Counting columns from the centre line (0 for the first east of it, -1 for the
 first west) and rows from the south, a site is VDD where column and row add up to an even number, and

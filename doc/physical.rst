@@ -32,7 +32,7 @@ date, since only their stages write them.
    * - ``8_droute``: detailed route, hold repair on extracted wires
      - ``droute.tcl``
      - ``route-<level>``
-   * - ``8_eco`` (top only): SLVT cells of the same footprint on paths within 20 ps of setup slack,
+   * - ``8_eco``: SLVT cells of the same footprint on paths within 10 ps of the routed setup margin,
        where hold allows
      - ``eco_vt.tcl``
      -
@@ -51,9 +51,37 @@ alike. The flow reads the functional constraints with ``scan_en`` left free (``s
 repair also covers the shift paths, but not hold on the crossings between ``clk`` and ``ring_clk``
 or the resets' removal, which have no hold check in the functional mode.
 Sign-off reads each mode on its own, with ``scan_en`` held by case analysis.
-Hold is repaired with a margin, since sign-off's extraction and timer found hold up to 12 ps worse
-than the flow's own: 20 ps in the partition, whose stream inputs missed by 4.5 ps at FF with 5, and
-15 ps at the top, whose fabric ``awready`` inputs missed by 3.4 ps with 5.
+Hold is repaired with a margin of 5 ps at every end of both levels, the scan links included. Sign-off
+reads the partition's worst end 0.9 ps below the flow's extraction, and timed flat under the hand-off
+constraints the partition's scan inputs move by at most 0.1 ps and its other ends by at most 1 ps,
+except those fed from its ports (``make hold-compare``, ``runs/closure_1.3.rst``). Inside the top the
+ends move by at most 1.6 ps. Shift and functional hold therefore need the same margin, and one repair
+serves both. The ports whose paths lose more carry their own margin as a lower minimum input delay in
+the layout's constraints only, while sign-off and the hand-off read the specification's budgets:
+
+.. list-table:: Hold margins on port paths (layout only)
+   :header-rows: 1
+
+   * - inputs
+     - specified minimum delay
+     - layout's minimum delay
+     - cause
+   * - partition ``stream_*``
+     - 10 ps
+     - 0 ps
+     - an earlier layout's sign-off read them 9.5 ps below the flow at FF
+   * - partition ``axi_*``
+     - 20 ps
+     - 10 ps
+     - flat, the fabric port's registers read up to 6.4 ps below the partition alone
+   * - top ``axi*``
+     - 0 ps
+     - -10 ps
+     - sign-off read ``awready`` 11.7 ps below the flow at FF
+   * - top ``cmd_*``, ``iommu_*``
+     - 0 ps
+     - -10 ps
+     - flat, the hand-off's reference register leaves these paths 7.0 ps less slack than the top alone
 
 Outline
 -------
@@ -61,8 +89,15 @@ Outline
 The partition's core is sized from the placed area at the specification's 63% utilization. The placed
 area counts the standard cells after scan insertion, repair, hold buffers, taps and the clock tree,
 and the ten register files. It is taken as the synthesized cell area times a growth factor, which is
-measured on the routed layout and kept in the settings (``placed_growth``). The outline keeps the
-first cut's proportions (185 x 149 um) and is never narrower than the macro row.
+measured on the routed layout and kept in the settings (``placed_growth``). The core keeps the height
+of the first sized outline, 158.49 um, and takes the area in its width, never narrower than the macro
+row. At that height the register files' ``M4`` pins stand against the ``M6`` straps' via stacks as in
+the layouts that routed clean, while outlines that lowered the row by 1.58 and 3.22 um left shorts at
+those pins (``runs/closure_1.3.rst``).
+
+The routed layout with the chains stitched by leaf grew 1.224 times over synthesis. At that growth the
+outline came to 63.3%, and detailed routing left shorts in a crowded spot of the tile walker's logic,
+so the settings take 1.25, which sizes the core for 62%.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -71,55 +106,55 @@ first cut's proportions (185 x 149 um) and is never narrower than the macro row.
      - value
    * - synthesized standard-cell area
      - 13,116 um2
-   * - growth to the placed area (1.28)
-     - 16,788 um2
+   * - growth to the placed area (1.25)
+     - 16,395 um2
    * - ten ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 2,809 um2
-   * - core = (placed area + register files) / 0.63
-     - 196.56 x 158.49 um (31,153 um2)
+   * - core = (placed area + register files) / 0.63, at a height of 158.49 um
+     - 192.35 x 158.49 um (30,485 um2)
    * - die, with a 0.54 um margin
-     - 197.64 x 159.57 um
+     - 193.43 x 159.57 um
    * - utilization of the routed layout (cells, taps and register files)
-     - 63.9%
-
-Most of the growth is hold buffers and repair. The scan chains join neighbouring flops, whose shift
-paths the flow repairs for hold, and each of the 1,629 ports that switch has its own buffer.
+     - 62.2%
 
 The layouts are larger than the specification's estimates, mostly because the partition is. Its
-synthesis alone gives 1.23 times the estimate, and layout adds hold buffers (most of them on the scan
-chains), repair, taps, the clock tree and port buffers. The table counts placed instances (standard
-cells, taps and macros, fill apart) of the release layout with ``make size``, and
-``runs/size_breakdown.rst`` gives them by class.
+synthesis alone gives 1.23 times the estimate, and layout adds repair, hold buffers, taps, the clock
+tree and port buffers. The table counts placed instances (standard cells, taps and macros, fill apart)
+with ``make size`` on a build of the release 1.3 sources, and ``runs/size_breakdown.rst`` gives them by
+class.
 
-.. list-table:: Measured size against the estimates (release layout, ``make size``)
+.. list-table:: Measured size against the estimates (``make size``)
    :header-rows: 1
 
    * - level
      - estimate
      - synthesized
-     - placed
+     - placed, release 1.2
+     - placed, release 1.3
      - placed over estimate
    * - ``wdma_channel``
      - 70,000
      - 86,217
-     - 124,901
-     - 1.78
+     - 122,276
+     - 104,918
+     - 1.50
    * - ``wdma``, partitions apart
      - 35,000
-     - 12,997
-     - 41,363
-     - 1.18
+     - 12,883
+     - 36,576
+     - 34,765
+     - 0.99
    * - block, top and four partitions
      - 315,000
-     - 357,865
-     - 540,967
-     - 1.72
+     - 357,751
+     - 525,680
+     - 454,437
+     - 1.44
 
-In the partition the standard cells, taps included, grow 1.32 times in area over synthesis (release
-layout, ``make size``), against the 1.28 of ``placed_growth``. Most of the growth is hold delay on the
-scan chains: of the partition's 19,826 hold buffers and delay cells, 17,019 feed a flop's scan input.
-The top holds 9,559 hold buffers, twice as many as the first full pass, since the partition's inputs
-now take their minimum delays from the top (section Port budgets) and the top gives them that delay.
+In the partition the standard cells, taps included, grow 1.23 times in area over synthesis. Of its
+5,069 hold buffers and delay cells, 958 feed a flop's scan input, against 17,128 of 19,882 in release
+1.2. The rest serve the stream inputs (1,405 cells, 0 ps of minimum input delay in the layout), the
+register files' pins and register data inputs.
 
 The die is four partitions two by two, with the spine between the west and east pairs, the channel
 between the north and south pairs, and a strip along each edge for the port buffers.
@@ -131,7 +166,7 @@ between the north and south pairs, and a strip along each edge for the port buff
      - width (um)
      - height (um)
    * - partitions
-     - 2 x 197.64
+     - 2 x 193.43
      - 2 x 159.57
    * - spine
      - 70
@@ -143,13 +178,13 @@ between the north and south pairs, and a strip along each edge for the port buff
      - 2 x 5
      - 2 x 5
    * - core, snapped up to sites (0.054 um) and rows (0.27 um)
-     - 475.31
+     - 466.88
      - 339.39
    * - die, with a 0.54 um margin
-     - 476.39
+     - 467.96
      - 340.47
 
-The die is 476.39 x 340.47 um, 162,196 um2 and 1.40:1. The channel measures 10.35 um on the routed
+The die is 467.96 x 340.47 um, 159,326 um2 and 1.37:1. The channel measures 10.35 um on the routed
 layout, since the north pair moves up until its edges cover a fair part of the global router's gcells.
 The die area is the goal on ``die_area_um2``, and a change of the partition's synthesized area moves
 it by the same derivation.
@@ -196,9 +231,9 @@ held so that hold repair cannot turn them into delay cells.
 The fabric inputs into a partition carry the top's port buffer and two hold buffers, because at FF
 the partitions' port registers are clocked about 45 ps after the top's reference register. Setup
 repair does not remove them, and timed flat from the hand-off reference these paths missed by
-0.3 ps. After routing, the top's ``8_eco`` stage gives each top-level gate on a path within 20 ps of
-setup slack the SLVT cell of the same footprint, and takes a swap back where the cell's hold slack
-would fall below the 15 ps margin (64 cells, ``runs/closure_1.2.rst``).
+0.3 ps. After routing, the ``8_eco`` stage gives each gate on a path within 10 ps of the routed setup
+margin (20 ps at the top) the SLVT cell of the same footprint, and takes a swap back where the cell's
+hold slack would fall below the hold margin (``runs/closure_1.2.rst``). The stage runs at both levels.
 
 The far streams' runs are the top's tightest paths at sign-off. Each M7 run is 2.1 kOhm and couples
 about 40 fF onto its neighbours, 0.16 um away, and the extraction that sign-off reads puts that charge
@@ -543,9 +578,9 @@ M8 and M9 keep a gap of 2.17 um. Vias between M6 and M7 have a cut pitch of 0.34
 M8 and M9 of 0.114 um, to keep the deck's via spacing.
 
 The bumps form a checkerboard of VDD and VSS at 50 um pitch, symmetric about the die's vertical centre
-line (x = 238.19 um), with the first row 25 um above the south edge. The die holds 7 rows of 10 sites.
+line (x = 233.98 um), with the first row 25 um above the south edge. The die holds 7 rows of 10 sites.
 The two sites nearest the keep-out (x = centre +- 25 um, y = 25 um) carry the monitor's own supply, and
-M8 and M9 keep 2 um clear around their 16 um pads. That leaves 34 bumps on each rail, one per 4,645 um2
+M8 and M9 keep 2 um clear around their 16 um pads. That leaves 34 bumps on each rail, one per 4,686 um2
 of die. Each pad covers two M9 straps of its net. The power grid stage writes the bump list to
 ``build/wdma/bumps.csv`` and the feed points, three along each of the net's M9 straps under each pad,
 to ``build/wdma/power_sources.toml``, which are the sources of the top's IR analysis.
@@ -568,6 +603,19 @@ so that it starts and ends near its ports. The ``ring_clk`` flops close the last
 the chain's last ``QN`` gated by ``scan_en`` (``AND2x2``), placed at its port, so the output is low in
 functional operation. ``scan_en`` gets its buffer tree in repair (``-case_ports``), and the flow times
 it for hold alone, since it switches only in shift.
+
+A link between two flops has no logic, so its hold rests on the skew between their clocks. Stitched
+before the tree, 16,769 of the partition's 23,588 links joined flops on different leaves, and hold
+repair put 17,735 delay cells on them. Once the partition's tree stands, ``scan_restitch.tcl`` stitches
+its core flops again leaf by leaf: the flops of each leaf follow one another in a nearest-neighbour
+tour, the leaves follow the first stitch's bands and rows by their centres, and every chain keeps its
+length, its ports and its lockup latch. About 1,700 links then cross between leaves, one per leaf. A
+link onto a later-clocked leaf whose estimated hold slack is under 15 ps (the 5 ps margin and 10 ps for
+the estimate's error before routing) takes one delay cell, the smallest ``HB`` cell that lifts it to
+15 ps (``scan_leaf_delays.tcl``), and hold repair then covers what the estimate missed. A delay cell was
+chosen over a lockup latch because it draws power only when the data toggles. The top keeps its one
+chain as first stitched, since its links carried 106 delay cells. The chain order is written by the
+flow on every build and read back by ``make scanshift`` and the floorplan and scan check.
 
 .. list-table:: Chains after placement
    :header-rows: 1

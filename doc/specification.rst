@@ -111,7 +111,7 @@ The design has full scan with the kit's SDFH flops, which have only an inverted 
 Die
 ---
 
-The die is 476.39 x 340.47 um (162,196 um2, 1.40:1). It follows from the partition's utilization of 63%. The partition's 13,116 um2 of synthesized cells grow by 1.28 with scan, repair, hold and port buffers, taps and the clock tree, and with the ten register files (2,809 um2) that gives a core of 31,153 um2 at 63%, or 196.56 x 158.49 um in the first outline's proportions, and a partition of 197.64 x 159.57 um with its margin. Two partitions side by side with the 70 um spine and two 5 um edge strips give the width; two above each other with the 10 um channel and the strips give the height. Both are snapped up to the rows and sites and take a 0.54 um margin. The derivation is set out in Dunnage-WDMA specification, physical implementation, section Outline. The die area is the design's goal on ``die_area_um2``.
+The die is 467.96 x 340.47 um (159,326 um2, 1.37:1). It follows from the partition's utilization of 63%. The partition's 13,116 um2 of synthesized cells grow by 1.25 with scan, repair, hold and port buffers, taps and the clock tree (1.224 measured, rounded up so that the core is sized for 62%), and with the ten register files (2,809 um2) that gives a core of 30,485 um2, or 192.35 x 158.49 um at the core's fixed height, and a partition of 193.43 x 159.57 um with its margin. Two partitions side by side with the 70 um spine and two 5 um edge strips give the width; two above each other with the 10 um channel and the strips give the height. Both are snapped up to the rows and sites and take a 0.54 um margin. The derivation is set out in Dunnage-WDMA specification, physical implementation, section Outline. The die area is the design's goal on ``die_area_um2``.
 
 RTL freeze
 ----------

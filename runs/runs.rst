@@ -800,3 +800,80 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      - 26,696
      -
      - SIGNOFF PASS, 29 checks; make flat +7.4 ps, make ir 15.64 / 16.08 mV, every own check passes (record: release_1.2)
+   * - restitch
+     - wdma_channel
+     - final
+     - -20.8
+     - -46.3
+     - +21.2 FF
+     -
+     - 0
+     - 103,052
+     -
+     - chains stitched again by clock leaf after the tree, margins unchanged; scan-link delay cells 17,735 to 2,718; partition power 108.76 mW (sign-off power alone); flat -0.1 ps SS (record: closure_1.3, run A)
+   * - margins
+     - wdma_channel
+     - final
+     - -21.8
+     - -31.8
+     - +8.2 FF
+     -
+     - 0
+     - 101,313
+     -
+     - hold margin 5 ps at both levels, port paths with their own margins; scan-link cells 595; utilization 60.9%; flat -1.2 ps SS inside the partition (record: closure_1.3, run B)
+   * - partition-vt
+     - wdma_channel
+     - final
+     - -2.9
+     - -5.5
+     - +6.2 FF
+     -
+     - 0
+     - 99,644
+     -
+     - lockup latches on links between leaves under 15 ps, Vt stage in the partition; flat +11.4 / +7.2 ps; partition power 108.29 mW; utilization 60.6% (record: closure_1.3, runs C to E)
+   * - outline-63
+     - wdma_channel
+     - final
+     - +9.7
+     - 0
+     - +5.1 FF
+     -
+     - 101
+     - 100,894
+     -
+     - outline at 63% (193.64 x 156.33 um); 101 router violations, 2 VDD-VSS shorts at the top; flat hold -1.1 ps FF on cmd_data (record: closure_1.3, runs F to H)
+   * - outline-62
+     - wdma_channel
+     - final
+     - -6.8
+     - -11.0
+     - +7.6 FF
+     -
+     - 16
+     - 99,292
+     -
+     - outline at 62%, nearest-neighbour order in each leaf, guarded edge straps; 16 violations at one register file's pins; flat -0.7 ps SS (record: closure_1.3, run I)
+   * - core-height
+     - wdma_channel
+     - final
+     - +10.0
+     - 0
+     - +9.6 FF
+     - 1,569 congested cells
+     - 0
+     - 99,944
+     -
+     - core kept at 158.49 um high, 192.35 um wide (62.2%); flat +11.3 / +9.6 ps; make ir 15.53 / 16.37 mV; the release 1.3 sources (record: closure_1.3, run J)
+   * - core-height
+     - wdma
+     - final
+     - +20.0
+     - 0
+     - +8.7 FF
+     - 30 congested cells
+     - 0
+     - 24,895
+     -
+     - die 467.96 x 340.47 um, 68 supply bumps (record: closure_1.3, run J)

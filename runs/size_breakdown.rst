@@ -326,3 +326,173 @@ Against empty-3 the partition holds 3,228 more placed instances and the top 5,43
 hold cells whose chains start at a stream input rose from 683 to 795: the minimum input delays did not
 shorten them, and the held input nets moved them behind the port buffers (runs/closure.rst). The top's hold buffers went from 4,428 to 9,559: the partition's inputs now take
 their minimum delays from the top, whose hold repair gives its paths to the partition's pins that delay.
+
+
+Release 1.2 databases, renewed
+------------------------------
+
+``make size`` and ``make scan-links`` on a build of the release 1.2 sources (b1c3523) from an empty
+folder, whose final databases equal the release run's (525,680 placed instances, as recorded). The
+repair buffers are now also followed to what their chains feed, and the ring clock's balance buffers
+count as clock tree.
+
+.. code-block:: none
+
+   level wdma_channel
+     class                                    count    area um2  masters
+     synthesized function cells               81907     14282.5  SDFHx1 23119, INVxp67 9533, INVx1 7778, AO32x1 6642
+     scan additions                               9         0.9  AND2x2 8, DLLx1 1
+     hold buffers and delay cells             19882      1231.8  HB1xp67 16389, HB2xp67 2470, HB3xp67 588, HB4xp67 433
+     timing and design repair                 11699       921.1  INVxp67 1657, BUFx3 1513, INVx2 1379, HB1xp67 1349; 1349 delay cells
+       by name: rebuffer 10313, remap 1378, load_slew 8
+     clock tree                                2164       362.8  BUFx4 1038, BUFx8 632, BUFx16f 286, BUFx12f 208
+     port buffers and stream repeaters         1629       166.3  BUFx4 1629
+     tie cells                                   12         0.5  TIELOx1 7, TIEHIx1 5
+     tap and end cells                         4964       144.8  TAPCELL 4964
+     other                                        0         0.0  
+     fill and decap                          367097     10279.3  FILLER 337932, FILLERxp5 29165
+     macros and partitions                       10              10 fakeregfile_128x64
+     placed instances, fill apart           122276  (estimate 70000, 1.75 of it)
+     standard cells, taps and fill apart    117302
+     synthesized standard cells              86217     13115.6  (10 macros and partitions apart)
+     synthesized cells in the layout         81909
+     synthesized cells not in the layout      4308  INVx1 2612, BUFx2 127, AND2x2 104, AND5x1 104, NOR2x1 95, AND4x1 92
+     growth over synthesis, cells             1.36
+     growth over synthesis, area              1.30  (taps included)
+     hold buffers and delay cells by what drives their chain: register QN 17747, logic 2638, stream port (576 ports) 821, test port (9 ports) 19, ring port (4 ports) 4, fabric port (2 ports) 2
+     hold buffers and delay cells by what their chain feeds: register SI 17128, register D 1120, register SE 1026, logic and register D 561, logic and register SI 557, logic 431, register file 354, clock gate 13, fabric port 12, spine port 10, logic and register file 6, test port 4, logic and register SE 4, clock gate and logic and register SE 2, fabric port and logic 2, clock gate and register SE 1
+     repair buffers (delay cells apart) by what drives their chain: logic 3536, register QN 67, reset port (1 ports) 3, spine port (1 ports) 2, register Q 1, stream port (1 ports) 1, test port (1 ports) 1
+     repair buffers (delay cells apart) by what their chain feeds: logic 1611, register SE 1292, logic and register SE 195, register D 184, logic and register D 81, register file 79, clock gate and logic 54, logic and register SI 41, clock gate and logic and register SE 36, clock gate and register SE 18, clock gate 10, logic and register file 6
+
+   level wdma
+     class                                    count    area um2  masters
+     synthesized function cells               12970      2004.7  AO32x1 3107, INVxp67 2426, SDFHx1 2275, INVx1 981
+     scan additions                               2         0.3  DLLx1 1, AND2x2 1
+     hold buffers and delay cells              4979       421.1  BUFx2 2991, BUFx4 1974, BUFx3 8, BUFx6f 6
+     timing and design repair                  3425       300.6  BUFx2 1943, BUFx3 810, BUFx5 296, BUFx6f 126
+       by name: rebuffer 1540, load_slew 1418, max_length 430, remap 36, wire 1
+     clock tree                                 171        34.6  BUFx8 86, BUFx16f 30, BUFx4 28, BUFx12f 27
+     port buffers and stream repeaters         5143       710.6  BUFx4 3985, BUFx12f 1158
+     tie cells                                    6         0.3  TIEHIx1 5, TIELOx1 1
+     tap and end cells                         9874       287.9  TAPCELL 9874
+     other                                        0         0.0  
+     fill and decap                          770539     22348.2  FILLER 762256, FILLERxp5 8283
+     macros and partitions                       10              2 fakeram7_64x256, 4 fakeram_32x46, 4 wdma_channel
+     placed instances, fill apart            36576  (estimate 35000, 1.05 of it)
+     standard cells, taps and fill apart     26696
+     synthesized standard cells              13008      1786.5  (10 macros and partitions apart)
+     synthesized cells in the layout         12972
+     synthesized cells not in the layout        36  AO32x1 13, INVx1 6, OA211x2 3, NOR2x1 2, OR2x2 2, AND2x2 2
+     growth over synthesis, cells             2.05
+     growth over synthesis, area              2.10  (taps included)
+     hold buffers and delay cells by what drives their chain: stream port (1154 ports) 1744, logic 1184, register QN 1019, partition fabric 580, command and IOMMU port (119 ports) 345, fabric port (48 ports) 100, partition spine 7
+     hold buffers and delay cells by what their chain feeds: partition stream 1744, logic 1387, fabric port 580, register file 398, partition spine 378, register D 271, register SI 106, partition fabric 100, logic and register file 7, logic and register SI 5, test port 3
+     repair buffers (delay cells apart) by what drives their chain: register file 1119, logic 862, register QN 393, partition spine 255, test port (23 ports) 243, command and IOMMU port (92 ports) 148, ring port (47 ports) 132, partition ring 118, partition test 103, reset port (1 ports) 16
+     repair buffers (delay cells apart) by what their chain feeds: logic 2365, partition ring 165, partition spine 155, logic and register SI 139, register SE 124, test port 105, logic and register file 68, partition test 65, register file 58, logic and partition spine 20, register SI 19, partition test and register SE 19
+
+   block: 4 x wdma_channel + wdma, placed instances, fill apart 525680 (estimate 315000, 1.67 of it)
+
+The scan links at FF and SS in shift mode, each link's slack with its delay cells and without them
+(its slack less the delay from the driving ``QN`` to the ``SI`` pin). A link is on one leaf when both
+flops' clock pins are on one net of the tree:
+
+.. code-block:: none
+
+   scan links of wdma_channel, 9_final, shift mode, FF, hold slack in ps
+     links 23588, from a scan input port 8, delay cells 17735
+     links                   count  cells  least slack  without cells     < 0     < 5    < 10    < 20
+     same leaf                6619    311         20.0            7.3       0       0       8     295
+     different leaves        16769  17374         20.0          -18.5     722    2342    6586   14431
+     from other cells          192     25         22.0            4.7       0       1       1      11
+   scan links of wdma_channel, 9_final, shift mode, SS, hold slack in ps
+     links 23588, from a scan input port 8, delay cells 17735
+     links                   count  cells  least slack  without cells     < 0     < 5    < 10    < 20
+     same leaf                6619    311         46.7           22.1       0       0       0       0
+     different leaves        16769  17374         42.5          -15.6       6      10      27     126
+     from other cells          192     25         49.8           34.0       0       0       0       0
+
+Of the partition's 11,699 repair cells, 10,313 are named by setup repair (``rebuffer``) and 1,378 by
+its rebuilt logic (``remap``). About a third are buffers (3,611), most of them feeding logic, 1,292
+the ``scan_en`` tree and 79 a register file. The rest are the inverters and gates that setup repair
+put on the paths that missed the layout's own budgets, and 1,349 ``HB1xp67`` that it used as buffers.
+
+Release 1.3 sources
+-------------------
+
+``make size`` and ``make scan-links`` on a build of the release 1.3 sources, whose final databases
+equal those of the release run (``runs/closure_1.3.rst``).
+
+.. code-block:: none
+
+   level wdma_channel
+     class                                    count    area um2  masters
+     synthesized function cells               81532     14254.8  SDFHx1 22843, INVxp67 9693, INVx1 7513, AO32x1 6608
+     scan additions                               9         0.9  AND2x2 8, DLLx1 1
+     hold buffers and delay cells              5069       372.7  HB1xp67 2599, HB4xp67 1011, HB3xp67 789, HB2xp67 623
+     timing and design repair                  9482       809.8  BUFx3 1342, INVx2 1134, INVx1 1092, INVxp67 637; 561 delay cells
+       by name: rebuffer 7793, remap 1683, load_slew 6
+     clock tree                                2220       398.9  BUFx4 839, BUFx8 751, BUFx12f 347, BUFx16f 283
+     port buffers and stream repeaters         1620       165.3  BUFx4 1620
+     tie cells                                   12         0.5  TIELOx1 7, TIEHIx1 5
+     tap and end cells                         4964       144.8  TAPCELL 4964
+     other                                        0         0.0  
+     fill and decap                          375204     10574.7  FILLER 350085, FILLERxp5 25119
+     macros and partitions                       10              10 fakeregfile_128x64
+     placed instances, fill apart           104918  (estimate 70000, 1.50 of it)
+     standard cells, taps and fill apart     99944
+     synthesized standard cells              86217     13115.6  (10 macros and partitions apart)
+     synthesized cells in the layout         81534
+     synthesized cells not in the layout      4683  INVx1 2752, BUFx2 127, AO32x1 122, AND5x1 121, AND2x2 119, AND4x1 107
+     growth over synthesis, cells             1.16
+     growth over synthesis, area              1.23  (taps included)
+     hold buffers and delay cells by what drives their chain: logic 3107, stream port (577 ports) 1405, register QN 1089, test port (8 ports) 22, fabric port (2 ports) 4, spine port (3 ports) 3
+     hold buffers and delay cells by what their chain feeds: register D 2553, register file 1054, register SI 958, logic 634, register SE 249, logic and register D 152, fabric port 13, clock gate 5, logic and register SI 4, clock gate and register SE 4, logic and register file 2, test port 1, logic and register SE 1
+     repair buffers (delay cells apart) by what drives their chain: logic 3006, register QN 81, spine port (7 ports) 7, reset port (1 ports) 3
+     repair buffers (delay cells apart) by what their chain feeds: logic 1582, register SE 961, register D 165, logic and register D 115, logic and register SE 98, register file 72, clock gate and register SE 33, clock gate and logic and register SE 30, clock gate and logic 19, logic and register SI 15, logic and register RESETN 3, clock gate 3
+
+   level wdma
+     class                                    count    area um2  masters
+     synthesized function cells               12862      1994.8  AO32x1 3034, SDFHx1 2499, INVxp67 2468, INVx1 756
+     scan additions                               2         0.3  DLLx1 1, AND2x2 1
+     hold buffers and delay cells              3841       327.3  BUFx2 2220, BUFx4 1620, BUFx3 1
+     timing and design repair                  2845       237.5  BUFx2 1671, BUFx3 818, BUFx5 146, BUFx4 86
+       by name: rebuffer 1499, load_slew 1177, max_length 148, remap 21
+     clock tree                                 187        37.6  BUFx8 94, BUFx16f 32, BUFx4 32, BUFx12f 29
+     port buffers and stream repeaters         5152       711.5  BUFx4 3994, BUFx12f 1158
+     tie cells                                    6         0.3  TIEHIx1 5, TIELOx1 1
+     tap and end cells                         9864       287.6  TAPCELL 9864
+     other                                        0         0.0  
+     fill and decap                          771739     22377.4  FILLER 763063, FILLERxp5 8676
+     macros and partitions                       10              2 fakeram7_64x256, 4 fakeram_32x46, 4 wdma_channel
+     placed instances, fill apart            34765  (estimate 35000, 0.99 of it)
+     standard cells, taps and fill apart     24895
+     synthesized standard cells              12883      1790.4  (10 macros and partitions apart)
+     synthesized cells in the layout         12864
+     synthesized cells not in the layout        19  AO32x1 14, AND3x1 2, OR2x6 1, NOR2x2 1, BUFx2 1
+     growth over synthesis, cells             1.93
+     growth over synthesis, area              2.01  (taps included)
+     hold buffers and delay cells by what drives their chain: register QN 1199, logic 1134, stream port (788 ports) 993, command and IOMMU port (155 ports) 363, fabric port (48 ports) 116, partition spine 22, partition fabric 14
+     hold buffers and delay cells by what their chain feeds: logic 1621, partition stream 993, register D 594, register file 192, register SI 174, partition spine 130, partition fabric 116, fabric port 14, test port 5, logic and register SI 2
+     repair buffers (delay cells apart) by what drives their chain: logic 847, register file 717, partition spine 261, test port (25 ports) 241, register QN 228, partition ring 170, command and IOMMU port (105 ports) 146, ring port (47 ports) 105, partition test 99, reset port (1 ports) 10
+     repair buffers (delay cells apart) by what their chain feeds: logic 1860, partition ring 212, partition spine 144, register SE 123, test port 100, register file 73, partition test 64, logic and register file 53, logic and register SI 51, logic and partition spine 33, clock gate and register SE 21, register SI 18
+
+   block: 4 x wdma_channel + wdma, placed instances, fill apart 454437 (estimate 315000, 1.44 of it)
+
+.. code-block:: none
+
+     links 23588, from a scan input port 8, delay cells 985
+     links                   count  cells  least slack  without cells     < 0     < 5    < 10    < 20
+     same leaf               21767     18          9.6            7.3       0       0       4     506
+     different leaves         1784    935          9.8          -13.6      38     150     420    1125
+     from other cells           29      2         25.2           25.2       0       0       0       0
+   scan links of wdma_channel, 9_final, shift mode, SS, hold slack in ps
+     links 23588, from a scan input port 8, delay cells 985
+     links                   count  cells  least slack  without cells     < 0     < 5    < 10    < 20
+     same leaf               21767     18         26.8           21.4       0       0       0       0
+     different leaves         1784    935         31.6            4.2       0       1       2      15
+     from other cells           29      2         53.6           53.6       0       0       0       0
+
+The partition's scan links carry 985 delay cells, against 17,735. The links between leaves fell from
+16,769 to 1,784. The partition's repair cells fell from 11,699 to 9,482 (``rebuffer`` 7,793 against
+10,313) with no change to repair's settings; which change of the layout caused that was not isolated.
+The top's hold buffers fell from 4,979 to 3,841 with its 5 ps margin.

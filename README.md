@@ -4,7 +4,7 @@ Dunnage-WDMA is the four-channel write-back tensor DMA of one compute cluster in
 
 ![Floorplan of the routed top: partitions, spine macros, keep-out and bumps](doc/wdma_layout.png)
 
-**Status: release 1.2, signed off.** Both levels pass the sign-off command: `wdma_channel` and `wdma` each give SIGNOFF PASS (28 and 29 checks), and every one of the project's own checks passes, so `make signoff` exits 0. The figures below come from one run of `make signoff JOBS=10 SIGNOFF_ARGS=--record` from an empty build folder on commit 0a143bc (run `release-1.2` in [runs/runs.rst](runs/runs.rst)), recorded in [runs/release_1.2.rst](runs/release_1.2.rst) with the sign-off excerpts in [runs/signoff_excerpts/](runs/signoff_excerpts). `signoff run signoff/NAME.toml --release` on the same databases then gave SIGNOFF PASS at both levels (29 checks at the partition, 30 at the top, the `record` check included). The release note is [doc/release_1.2.rst](doc/release_1.2.rst).
+**Status: release 1.2 signed off; release 1.3 in progress.** Release 1.3 recovers area and power on the same RTL: the partition's scan chains are stitched again by clock leaf once the tree stands, hold is repaired with 5 ps at every end with the port paths' own margins in the layout's constraints, and the partition's outline is sized again for the new placed area (192.35 x 158.49 um core, 62.2%). A build of the release 1.3 sources routes with no violation at both levels and passes `make flat`, `make ir` and `make checks` ([runs/closure_1.3.rst](runs/closure_1.3.rst)); its `make signoff` run is under way and is not yet recorded here. The table below still gives release 1.2's figures, from one run of `make signoff JOBS=10 SIGNOFF_ARGS=--record` from an empty build folder on commit 0a143bc (run `release-1.2` in [runs/runs.rst](runs/runs.rst)), recorded in [runs/release_1.2.rst](runs/release_1.2.rst) with the sign-off excerpts in [runs/signoff_excerpts/](runs/signoff_excerpts); `--release` gave SIGNOFF PASS at both levels on it. The release note is [doc/release_1.2.rst](doc/release_1.2.rst).
 
 | target | limit | measured | check |
 |---|---|---|---|
