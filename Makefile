@@ -33,8 +33,17 @@ early: $(BUILD)/wdma_channel/5_dplace.odb $(BUILD)/wdma/5_dplace.odb
 	signoff run signoff/wdma.toml -j $(JOBS) --early $(BUILD)/wdma/5_dplace.def --out $(BUILD)/signoff/wdma.early
 
 # the project's own checks of the placed levels
-checks: check-wdma_channel check-wdma
+checks: check-wdma_channel check-wdma power-sources
 	tclsh scripts/flow_gate.tcl $(BUILD) signoff/pending
+
+# the top's sign-off configuration carries the bump feed points that the grid stage writes
+.PHONY: power-sources
+power-sources: $(BUILD)/wdma/3_pdn.odb
+	grep '^sources\.' $(BUILD)/wdma/power_sources.toml > $(BUILD)/wdma/power_sources.built
+	grep '^sources\.' signoff/wdma.toml > $(BUILD)/wdma/power_sources.configured
+	cmp -s $(BUILD)/wdma/power_sources.built $(BUILD)/wdma/power_sources.configured \
+	  || { echo "power-sources: FAIL, signoff/wdma.toml's feed points differ from $(BUILD)/wdma/power_sources.toml"; exit 1; }
+	@echo "power-sources: PASS, signoff/wdma.toml's feed points equal the grid stage's"
 
 # sign-off of the sources with coverage and mutants, which runs beside the layout in CI
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
