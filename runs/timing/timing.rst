@@ -1,8 +1,8 @@
 Timing of the release layout
 ============================
 
-These reports time the databases of the release 1.2 run (``make signoff`` from a clean checkout of
-commit 0a143bc): the partition's and the top's ``9_final.odb`` with their ``final.spef``, and for the
+These reports time the databases of the release 1.3 sources (``make signoff`` from a clean checkout of
+commit e32342f, whose layouts commit bcf2175 keeps): the partition's and the top's ``9_final.odb`` with their ``final.spef``, and for the
 flat run both ``final.v`` netlists, each partition copy with the partition's own SPEF.
 ``make timing-reports`` writes ``build/reports/<level>/<mode>_<corner>_<check>.rpt`` for
 ``wdma_channel``, ``wdma`` and ``flat``, one corner a session, with the sign-off constraints of each
@@ -18,12 +18,14 @@ layouts is in ``runs/signoff_excerpts/``.
    :file: summary.csv
    :header-rows: 1
 
-Every report passes. The top alone and the flat hierarchy read their worst functional setup at SS on
-a fabric input of channel 2 (top alone, below), and the flat run's worst path lies inside that
-partition::
+Every report passes. The top alone reads its worst functional setup at SS on a command input into the
+descriptor queue, and the flat run's worst path lies inside channel 0::
 
-    axi in           clk                   9.7  axi2_wready -> u_channel2/axi_wready
-    registers        clk                   7.4  u_channel2/u_combine_buffer.head_line_q[3]$_SDFFE_PP0P_/QN -> u_channel2/u_combine_buffer.head_line_q[0]$_SDFFE_PP0P_/D
+    command in       clk                  13.9  cmd_data[33] -> u_descriptor_queue.low_q[33]$_DFFE_PP_/D
+    registers        clk                  11.3  u_channel0/u_combine_buffer.m_target_q[0]$_DFFE_PP_/QN -> u_channel0/u_combine_buffer.free_chosen_index_q[1]$_SDFF_PP0_/D
+
+Hold at FF is now 9 to 11 ps at both levels and flat, against 15 ps in release 1.2, since every end is
+repaired with 5 ps (Dunnage-WDMA physical implementation, section Flow).
 
 In release 1.1 the fabric inputs of channel 3 read -0.2 ps for the top alone and -0.3 ps flat, against
 +5.2 ps in sign-off. Their top side is the port buffer and two hold buffers, which the top's hold
@@ -52,14 +54,14 @@ whose sessions choose their reference register at FF, by up to 1.3 ps.
      - report (reference chosen at FF)
      - hand-off views (reference chosen at SS)
    * - ``wdma_channel``
-     - 15.7
-     - 17.0
+     - 9.3
+     - 9.3
    * - ``wdma``
-     - 15.1
-     - 15.1
+     - 10.5
+     - 10.5
 
-All twelve sessions ran on the release 1.2 views and the check passed. The hand-off top reads setup
-at SS at +9.7 ps, as the report does; the check judges the views' completeness, not slack.
+All twelve sessions ran on the release 1.3 views and the check passed. The hand-off top reads setup
+at SS at +13.9 ps, as the report does; the check judges the views' completeness, not slack.
 The check was seen to fail, on the first databases it ran on, a constraint file that sources the sign-off helper, on a missing
 partition Liberty file at FF, and on a port name that matches nothing. Unchecked: setup at TT and FF,
 and hold at TT, which the reports leave out.
