@@ -109,18 +109,18 @@ block has no metal, and ``make handoff`` checks that in the merged GDS before it
 block's own M8 and M9 straps cross the keep-out, so the monitor's supply keeps only the two 20 um
 squares on M8 and M9.
 
-.. list-table:: Power and current at the virus window, sign-off's power check (TT, 0.7 V), release 1.2 run
+.. list-table:: Power and current at the virus window, sign-off's power check (TT, 0.7 V), release 1.3 sources
    :header-rows: 1
 
    * - level
      - power
      - current
    * - ``wdma``, its four partitions included
-     - 485.4 mW
-     - 693 mA
+     - 487.1 mW
+     - 696 mA
    * - one ``wdma_channel``
-     - 108.6 mW
-     - 155 mA
+     - 109.2 mW
+     - 156 mA
 
 The figures are the sign-off command's ``power_mw`` of each level, over the workload's steady
 four-channel window (``FIGURE virus_from_ns`` to ``virus_to_ns``, 975 to 4,391 ns of the ``workload``
@@ -334,15 +334,15 @@ Software programs each channel's ``ASID`` over the ring, then sends descriptors 
 Known limits and open items
 ---------------------------
 
-Release 1.2 passes sign-off at both levels, and every one of the project's own checks passes
-(Dunnage-WDMA release 1.2). These limits hold for every copy:
+The release 1.3 sources pass sign-off at both levels, and every one of the project's own checks passes
+(runs/release_1.3.rst). These limits hold for every copy:
 
 * The memories' timing and power views are typical only and carry a 10% derate in timing, so every
   figure that rests on them is an estimate.
 * The static IR drop meets the specification's 21 mV in total at 2.5 mW for each SRAM and 1.25 times
-  the virus (``make ir``: 15.64 mV on VDD and 16.08 mV on VSS), with the top's own share at 15.64 mV
+  the virus (``make ir``: 15.53 mV on VDD and 16.37 mV on VSS), with the top's own share at 15.53 mV
   against 16.62 mV, at the far streams' port buffers in the north strip. The sign-off command,
-  with the memories at their Liberty power, reads the top at 1.19% and the partition at 0.40% at the
+  with the memories at their Liberty power, reads the top at 1.24% and the partition at 0.39% at the
   virus, against 1.9% and 0.5%. With every memory at 9.2 mW the project's check read 33.6 mV in total
   on the release 1.0 layout, so the cluster must hold the memories to the specified power.
 * The IR analysis is static and at TT. It leaves out the bumps, the package, dynamic drop and

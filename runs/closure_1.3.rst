@@ -89,6 +89,86 @@ J. The core keeps its height of 158.49 um and takes the area in its width, so th
    3.40 / 3.80 mV against 4.38 mV). These are the release 1.3 sources; a build from a clean checkout
    gave the same final databases.
 
+K. The partition's stream inputs repaired against the specified 10 ps again (run ``stream-margin``), to
+   take back the hold delay that the 0 ps of the layout put on the stream and register file paths, which
+   toggle every cycle at the virus window. Sign-off now reads the stream inputs' hold at most 2.6 ps
+   below the flow (release 1.3 build, FF), so the old 9.5 ps no longer stands. The partition's hold
+   cells fell only from 5,069 to 4,878, ``make flat`` passed (+3.6 ps at SS, +7.0 ps of hold at FF), and
+   sign-off's power read 109.26 mW, no lower. The change was not kept.
+
+Power at the virus window
+-------------------------
+
+Sign-off's power of the partition (``signoff run ... --only power``, TT, the workload's virus window),
+summed from its per-instance report by class, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - total
+     - register files
+     - flops, latches, clock gates
+     - clock tree buffers
+     - hold buffers and delay cells
+     - repair
+     - port buffers
+     - synthesized logic
+   * - release 1.2 (recorded)
+     - 108.58
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - A, stitched by leaf
+     - 108.76
+     - 67.74
+     - 19.83
+     - 7.71
+     - 1.41
+     - 2.33
+     - 3.98
+     - 5.76
+   * - E, latches and Vt stage, old outline
+     - 108.29
+     - 67.68
+     - 20.01
+     - 7.55
+     - 1.29
+     - 2.28
+     - 4.10
+     - 5.38
+   * - J, release 1.3 sources
+     - 109.24
+     - 67.43
+     - 19.76
+     - 8.07
+     - 2.29
+     - 2.21
+     - 3.99
+     - 5.48
+   * - K, stream inputs at 10 ps
+     - 109.26
+     - 67.61
+     - 19.69
+     - 8.16
+     - 2.25
+     - 2.14
+     - 3.99
+     - 5.42
+
+The cells removed drew little at the virus window: the scan links' delay cells follow flops that the
+workload rarely toggles, and in J the 615 delay cells on links draw 0.02 mW. The partition's power is
+62% register files, whose figure is their typical Liberty power, 18% flops and 7% clock tree, and the
+clock tree alone moved by 0.6 mW from one layout to the next. Three attempts aimed at the power (the
+stitch by leaf in A, a delay cell in place of each lockup latch, whose clock pin toggles every cycle, in
+H to J, and the stream inputs' specified minimum delay in K) did not bring the releasable layouts
+below release 1.2's 108.58 mW: the best is J at 109.24 mW, 0.6% above it. E read 108.29 mW but misses
+the utilization target. The power target stays open with that figure and cause.
+
 .. list-table:: Partition (``wdma_channel``), experiment builds
    :header-rows: 1
 

@@ -877,3 +877,25 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      - 24,895
      -
      - die 467.96 x 340.47 um, 68 supply bumps (record: closure_1.3, run J)
+   * - release-1.3
+     - wdma_channel
+     - sign-off
+     - +17.8
+     - 0
+     - +9.2 FF
+     - 1,569 congested cells
+     - 0
+     - 99,944
+     - 16,003
+     - make signoff from a clean checkout of e32342f; SIGNOFF PASS, 28 checks; power 109.24 mW (record: release_1.3)
+   * - release-1.3
+     - wdma
+     - sign-off
+     - +13.2
+     - 0
+     - +9.2 FF
+     - 30 congested cells
+     - 0
+     - 24,895
+     - 3,309
+     - first run stopped in ir on stale feed points; after bcf2175 SIGNOFF PASS, 29 checks; power 487.11 mW; make flat +11.3 ps, make ir 15.53 / 16.37 mV (record: release_1.3)

@@ -4,32 +4,32 @@ Dunnage-WDMA is the four-channel write-back tensor DMA of one compute cluster in
 
 ![Floorplan of the routed top: partitions, spine macros, keep-out and bumps](doc/wdma_layout.png)
 
-**Status: release 1.2 signed off; release 1.3 in progress.** Release 1.3 recovers area and power on the same RTL: the partition's scan chains are stitched again by clock leaf once the tree stands, hold is repaired with 5 ps at every end with the port paths' own margins in the layout's constraints, and the partition's outline is sized again for the new placed area (192.35 x 158.49 um core, 62.2%). A build of the release 1.3 sources routes with no violation at both levels and passes `make flat`, `make ir` and `make checks` ([runs/closure_1.3.rst](runs/closure_1.3.rst)); its `make signoff` run is under way and is not yet recorded here. The table below still gives release 1.2's figures, from one run of `make signoff JOBS=10 SIGNOFF_ARGS=--record` from an empty build folder on commit 0a143bc (run `release-1.2` in [runs/runs.rst](runs/runs.rst)), recorded in [runs/release_1.2.rst](runs/release_1.2.rst) with the sign-off excerpts in [runs/signoff_excerpts/](runs/signoff_excerpts); `--release` gave SIGNOFF PASS at both levels on it. The release note is [doc/release_1.2.rst](doc/release_1.2.rst).
+**Status: release 1.3 sources signed off at both levels; release bars and tag pending.** Release 1.3 keeps the RTL and recovers area: the partition's scan chains are stitched again by clock leaf once the tree stands, hold is repaired with 5 ps at every end with the port paths' own margins in the layout's constraints, and the partition's outline is sized again for the new placed area. The figures below come from `make signoff JOBS=10 SIGNOFF_ARGS=--record` from an empty build folder on commit e32342f (run `release-1.3` in [runs/runs.rst](runs/runs.rst), recorded in [runs/release_1.3.rst](runs/release_1.3.rst)): the partition gave SIGNOFF PASS and every own check passed, while the top's sign-off stopped on stale bump feed points in its configuration. Commit bcf2175 renewed them, with a check in `make checks`, and the top's sign-off on the same databases then gave SIGNOFF PASS. A whole `make signoff` that exits 0 on bcf2175 or later, and `--release` at both levels, are still to be recorded, so release 1.3 is not tagged; release 1.2 (tag `v1.2`, [doc/release_1.2.rst](doc/release_1.2.rst)) is the last signed-off release. Sign-off excerpts are in [runs/signoff_excerpts/](runs/signoff_excerpts).
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup at SS (0.63 V, 100 C), 5% OCV, extracted, both modes | ≥ 0 | partition +17.1 ps, top +14.1 ps, flat +7.4 ps | sign-off `slack`; `make flat` |
-| hold at SS and FF, both modes | ≥ 0 | partition +14.8 ps, top +14.6 ps, flat +15.1 ps | sign-off `slack`; `make flat` |
+| setup at SS (0.63 V, 100 C), 5% OCV, extracted, both modes | ≥ 0 | partition +17.8 ps, top +13.2 ps, flat +11.3 ps | sign-off `slack`; `make flat` |
+| hold at SS and FF, both modes | ≥ 0 | partition +9.2 ps, top +9.2 ps, flat +9.6 ps | sign-off `slack`; `make flat` |
 | port budgets: streams 330 ps, fabric 375 ps, command and IOMMU 450 ps, ring 2 ns | met | met at both levels | sign-off `constrained`, `slack` |
-| SLVT share | ≤ 28% of cells | partition 14.3%, top 15.0% | `make checks` |
-| partition utilization | 63% | 63.9% | sign-off `placement`, `make checks` |
+| SLVT share | ≤ 28% of cells | partition 15.5%, top 16.1% | `make checks` |
+| partition utilization | 63% | 62.2% | sign-off `placement`, `make checks` |
 | channels between partitions | ≤ 12 um | 10.35 um | `make checks` |
-| outline | partition ≤ 31,540 um², top ≤ 162,200 um² | 31,537 um², 162,196 um² (476.39 x 340.47 um, 1.40:1) | sign-off `size` |
+| outline | partition ≤ 31,540 um², top ≤ 162,200 um² | 30,865 um², 159,328 um² (467.96 x 340.47 um, 1.37:1) | sign-off `size` |
 | scan chains balanced | within 5% | 33 chains of 2,922 to 2,949 flops (0.9%); every chain shifts | `make checks`, `make scanshift` |
-| static IR drop, 1.25 x virus, from the bumps, per rail | ≤ 21 mV in total | 15.64 mV (VDD), 16.08 mV (VSS); partition 3.53 / 3.49 against its 4.38; top 15.64 / 15.45 against its 16.62 | `make ir` |
-| static IR drop at the virus, sign-off | top 1.9%, partition 0.5% | top 1.19% on both rails (8.31 / 8.33 mV), partition 0.40% (2.82 mV) | sign-off `ir` |
+| static IR drop, 1.25 x virus, from the bumps, per rail | ≤ 21 mV in total | 15.53 mV (VDD), 16.37 mV (VSS); partition 3.40 / 3.80 against its 4.38; top 15.53 / 15.18 against its 16.62 | `make ir` |
+| static IR drop at the virus, sign-off | top 1.9%, partition 0.5% | top 1.24% (8.68 mV), partition 0.39% (2.74 mV) | sign-off `ir` |
 | line rate at a round trip of `TRACKER_DEPTH` − 1 | ≥ 99.5% | 100% | sign-off `bench` (workload) |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
 | mutants killed | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 at each level | sign-off `mutants` |
 | coverage | the command's bars | partition 99.60% of lines and 99.13% of branches; top 99.59% and 98.73% | sign-off `coverage` |
 
-The memories' timing and power views are typical only, so every figure that rests on them is an estimate. Placed instances, fill apart, are 122,276 in each partition and 36,576 at the top, 525,680 in all against the estimate of about 315,000 (`make size`).
+The memories' timing and power views are typical only, so every figure that rests on them is an estimate. Placed instances, fill apart, are 104,918 in each partition and 34,765 at the top, 454,437 in all against the estimate of about 315,000 (1.44 times; release 1.2 had 525,680), from `make size`. The partition's scan links carry 985 hold delay cells, against 17,735 in release 1.2 (`make scan-links`). Power at the virus window is 109.2 mW a partition and 487.1 mW for the block (release 1.2: 108.6 and 485.4 mW).
 
 ## What is signed off and what is open
 
-Signed off by the sign-off command: both levels, `wdma_channel` and `wdma`, each with its timing in both modes at every corner, its IR share, DRC, LVS, equivalence, crossings, mutants and coverage. Passed besides: the hierarchy timed flat at both corners, the own IR check at 1.25 times the virus power (total and each level's share), the floorplan and scan targets, the scan shift through all 33 chains, the four-state reset check and the hand-off views (`make handoff`, checked by `make handoff-check`).
+Signed off by the sign-off command on the release 1.3 databases: both levels, `wdma_channel` and `wdma`, each with its timing in both modes at every corner, its IR share, DRC, LVS, equivalence, crossings, mutants and coverage (the top in a second run after its configuration's feed points were renewed). Passed besides, in the same `make signoff` run: the hierarchy timed flat at both corners, the own IR check at 1.25 times the virus power (total and each level's share), the floorplan and scan targets, the scan shift through all 33 chains, the four-state reset check and the IR check's self-test; `make handoff` and `make handoff-check` pass on the same databases.
 
-Open, in `signoff/pending`: only the flow's own gate. Global routing leaves cells over its 25% reserve at both levels, which detailed routing clears with no violation, and the partition's layout slack reads −20.1 ps against the layout's tighter internal budgets, where sign-off, at the specification's budgets, passes.
+Open: a whole `make signoff` run that exits 0 on the current sources, `--release` at both levels and the `v1.3` tag. The power at the virus window stays 0.6% above release 1.2's in the partition and 0.3% at the top: the cells removed drew little there, and three attempts did not bring it below ([runs/closure_1.3.rst](runs/closure_1.3.rst)). In `signoff/pending`: only the flow's own gate, global-route overflow at both levels, which detailed routing clears with no violation.
 
 The IR margin at 21 mV holds only for memories that draw the specification's 2.5 mW (the integration notes, section Known limits and open items). The sign-off command takes each memory at its Liberty power (6.6 to 6.9 mW a register file, 3.35 mW a spine macro), above the specification's 2.5 mW, which `make ir` keeps. How the two IR models differ, part by part, is in [runs/ir/compare/](runs/ir/compare). Findings of the design review and of the implementation, with the test or run for each, are in [doc/design_review.rst](doc/design_review.rst); the chip team's view of the block, with its limits, is in [doc/integration.rst](doc/integration.rst).
 
@@ -39,9 +39,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design description, testbench, coverage, mutants) on both levels beside the layout, builds both levels from synthesis to GDS, then runs the sign-off command's early checks on each placed level, the project's floorplan and scan check, the flow's gate, equivalence of each level's last netlist with the RTL, and the four-state reset check. `.ci/run` installs what it needs and calls it; from a fresh clone with an empty HOME it passed in 29 minutes on this machine at commit 0a143bc, whose sources the release 1.2 run measured, with other runs sharing the machine.
+It runs the sign-off command's function checks (lock, design description, testbench, coverage, mutants) on both levels beside the layout, builds both levels from synthesis to GDS, then runs the sign-off command's early checks on each placed level, the project's floorplan and scan check, the flow's gate, equivalence of each level's last netlist with the RTL, and the four-state reset check. `.ci/run` installs what it needs and calls it; from a fresh clone with an empty HOME it passed in 29 minutes on this machine at commit 0a143bc (release 1.2 sources), with other runs sharing the machine; on the release 1.3 sources its parts (early checks, floorplan and scan check, flow gate, equivalence of both levels) passed one by one, and the whole command has not been run again since.
 
-`make signoff` rebuilds every level from an empty build folder to GDS and runs the sign-off command on the partition, then on the top, then the project's own checks (`checks`, `flat`, `ir`, `ir-selftest`, `xcheck`, `scanshift`). About 131 to 169 minutes at `JOBS=10` to 12, most of it in the partition's two single-threaded constraint audits ([runs/timing/audit_time.rst](runs/timing/audit_time.rst)). Other targets: `make handoff` (GDS, LEF, Liberty per corner, netlists, SPEF and resolved SDC per mode of both levels under `build/handoff/`, then `handoff-check`), `make timing-reports` and `make timing-excerpts` (reports of both levels and of the flat hierarchy, excerpts in [runs/timing/](runs/timing)), `make ir-record` (IR maps and worst windows), `make size`, `make picture`, and `make model` (the protocol models, outside CI).
+`make signoff` rebuilds every level from an empty build folder to GDS and runs the sign-off command on the partition, then on the top, then the project's own checks (`checks`, `flat`, `ir`, `ir-selftest`, `xcheck`, `scanshift`). About 131 to 169 minutes at `JOBS=10` to 12, most of it in the partition's two single-threaded constraint audits ([runs/timing/audit_time.rst](runs/timing/audit_time.rst)). Other targets: `make scan-links` and `make hold-compare` (what the scan links and the hold margins rest on), `make handoff` (GDS, LEF, Liberty per corner, netlists, SPEF and resolved SDC per mode of both levels under `build/handoff/`, then `handoff-check`), `make timing-reports` and `make timing-excerpts` (reports of both levels and of the flat hierarchy, excerpts in [runs/timing/](runs/timing)), `make ir-record` (IR maps and worst windows), `make size`, `make picture`, and `make model` (the protocol models, outside CI).
 
 Required on the machine: the sign-off command `signoff` (version 1.6d here), which is the project's sign-off; OpenROAD and KLayout, with KLayout's Python module for the GDS merge; Python with matplotlib for `make ir-record` and `make picture`; Verilator; Debian's `rumur` for the models; and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also gives their versions and which step each runs. `build/` may be a link to a folder elsewhere; every result is rebuilt from the repository.
 
