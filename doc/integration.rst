@@ -360,12 +360,12 @@ The release 1.3 sources pass sign-off at both levels, and every one of the proje
   which missed by 0.3 ps in release 1.1, keep 9.7 ps (``runs/closure_1.2.rst``).
 * No scan description or test patterns are delivered, and only the functional and shift modes are
   constrained.
-* The layouts hold 525,680 placed instances, fill apart, against the estimate of 315,000
-  (``make size`` in ``runs/release_1.2.rst``; the classes are in ``runs/size_breakdown.rst``), which a flat timing or power run of the cluster carries.
+* The layouts hold 454,437 placed instances, fill apart, against the estimate of 315,000
+  (``make size`` on the release 1.3 sources; the classes are in ``runs/size_breakdown.rst``), which a
+  flat timing or power run of the cluster carries.
+* Hold at FF is about 9 ps at both levels and timed flat, from a repair margin of 5 ps at every end.
 
 Open items, from ``signoff/pending`` after the release run:
 
 * ``wdma_channel_flow_overflow`` and ``wdma_flow_overflow``: global routing leaves cells over its 25%
   reserve at both levels, which detailed routing clears with no violation.
-* ``wdma_channel_flow_setup``: the partition's layout reads -20.1 ps at SS against the layout's own
-  tighter stream budgets; sign-off, at the specification's budgets, passes.
