@@ -67,5 +67,6 @@ release is not met (``runs/closure_1.3.rst``, section Power at the virus window)
 both levels, from the 5 ps margin.
 
 Sign-off excerpts are in ``runs/signoff_excerpts/`` (partition from the ``make signoff`` run, top from
-its second run). ``signoff run ... --release`` was started at both levels on these databases; its
-result is not part of this record.
+its second run). ``signoff run signoff/wdma_channel.toml --release`` on the same databases, with the
+recorded figures of this run, gave SIGNOFF PASS (29 checks, ``record`` 20 of 20;
+``wdma_channel.release.txt``). The top's ``--release`` run had not ended when this record was written.
