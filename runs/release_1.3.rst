@@ -69,4 +69,5 @@ both levels, from the 5 ps margin.
 Sign-off excerpts are in ``runs/signoff_excerpts/`` (partition from the ``make signoff`` run, top from
 its second run). ``signoff run signoff/wdma_channel.toml --release`` on the same databases, with the
 recorded figures of this run, gave SIGNOFF PASS (29 checks, ``record`` 20 of 20;
-``wdma_channel.release.txt``). The top's ``--release`` run had not ended when this record was written.
+``wdma_channel.release.txt``), and ``signoff run signoff/wdma.toml --release`` on the top's databases
+and the configuration of bcf2175 gave SIGNOFF PASS (30 checks, ``record`` 20 of 20; ``wdma.release.txt``).

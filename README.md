@@ -4,7 +4,7 @@ Dunnage-WDMA is the four-channel write-back tensor DMA of one compute cluster in
 
 ![Floorplan of the routed top: partitions, spine macros, keep-out and bumps](doc/wdma_layout.png)
 
-**Status: release 1.3 sources signed off at both levels; release bars and tag pending.** Release 1.3 keeps the RTL and recovers area: the partition's scan chains are stitched again by clock leaf once the tree stands, hold is repaired with 5 ps at every end with the port paths' own margins in the layout's constraints, and the partition's outline is sized again for the new placed area. The figures below come from `make signoff JOBS=10 SIGNOFF_ARGS=--record` from an empty build folder on commit e32342f (run `release-1.3` in [runs/runs.rst](runs/runs.rst), recorded in [runs/release_1.3.rst](runs/release_1.3.rst)): the partition gave SIGNOFF PASS and every own check passed, while the top's sign-off stopped on stale bump feed points in its configuration. Commit bcf2175 renewed them, with a check in `make checks`, and the top's sign-off on the same databases then gave SIGNOFF PASS. `--release` on the same databases gave SIGNOFF PASS at the partition (29 checks, `record` included). A whole `make signoff` that exits 0 on bcf2175 or later and `--release` at the top are still to be recorded, so release 1.3 is not tagged; release 1.2 (tag `v1.2`, [doc/release_1.2.rst](doc/release_1.2.rst)) is the last signed-off release. Sign-off excerpts are in [runs/signoff_excerpts/](runs/signoff_excerpts).
+**Status: release 1.3 sources signed off at both levels, release bars passed; one clean `make signoff` run and the tag pending.** Release 1.3 keeps the RTL and recovers area: the partition's scan chains are stitched again by clock leaf once the tree stands, hold is repaired with 5 ps at every end with the port paths' own margins in the layout's constraints, and the partition's outline is sized again for the new placed area. The figures below come from `make signoff JOBS=10 SIGNOFF_ARGS=--record` from an empty build folder on commit e32342f (run `release-1.3` in [runs/runs.rst](runs/runs.rst), recorded in [runs/release_1.3.rst](runs/release_1.3.rst)): the partition gave SIGNOFF PASS and every own check passed, while the top's sign-off stopped on stale bump feed points in its configuration. Commit bcf2175 renewed them, with a check in `make checks`, and the top's sign-off on the same databases then gave SIGNOFF PASS. `--release` on the same databases gave SIGNOFF PASS at both levels (29 checks at the partition, 30 at the top, `record` included). A whole `make signoff` that exits 0 in one run on bcf2175 or later is still to be recorded, so release 1.3 is not tagged; release 1.2 (tag `v1.2`, [doc/release_1.2.rst](doc/release_1.2.rst)) is the last signed-off release. Sign-off excerpts are in [runs/signoff_excerpts/](runs/signoff_excerpts).
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -29,7 +29,7 @@ The memories' timing and power views are typical only, so every figure that rest
 
 Signed off by the sign-off command on the release 1.3 databases: both levels, `wdma_channel` and `wdma`, each with its timing in both modes at every corner, its IR share, DRC, LVS, equivalence, crossings, mutants and coverage (the top in a second run after its configuration's feed points were renewed). Passed besides, in the same `make signoff` run: the hierarchy timed flat at both corners, the own IR check at 1.25 times the virus power (total and each level's share), the floorplan and scan targets, the scan shift through all 33 chains, the four-state reset check and the IR check's self-test; `make handoff` and `make handoff-check` pass on the same databases.
 
-Open: a whole `make signoff` run that exits 0 on the current sources, `--release` at the top and the `v1.3` tag. The power at the virus window stays 0.6% above release 1.2's in the partition and 0.3% at the top: the cells removed drew little there, and three attempts did not bring it below ([runs/closure_1.3.rst](runs/closure_1.3.rst)). In `signoff/pending`: only the flow's own gate, global-route overflow at both levels, which detailed routing clears with no violation.
+Open: a whole `make signoff` run that exits 0 on the current sources, and the `v1.3` tag. The power at the virus window stays 0.6% above release 1.2's in the partition and 0.3% at the top: the cells removed drew little there, and three attempts did not bring it below ([runs/closure_1.3.rst](runs/closure_1.3.rst)). In `signoff/pending`: only the flow's own gate, global-route overflow at both levels, which detailed routing clears with no violation.
 
 The IR margin at 21 mV holds only for memories that draw the specification's 2.5 mW (the integration notes, section Known limits and open items). The sign-off command takes each memory at its Liberty power (6.6 to 6.9 mW a register file, 3.35 mW a spine macro), above the specification's 2.5 mW, which `make ir` keeps. How the two IR models differ, part by part, is in [runs/ir/compare/](runs/ir/compare). Findings of the design review and of the implementation, with the test or run for each, are in [doc/design_review.rst](doc/design_review.rst); the chip team's view of the block, with its limits, is in [doc/integration.rst](doc/integration.rst).
 
