@@ -216,13 +216,15 @@ One line per cycle needs R+5 IDs. At R = ``TRACKER_DEPTH`` - 1 this is ``TRACKER
 Translation
 -----------
 
-The walker runs ahead of the stream by up to 16 lines. Each emitted line address is looked up in the micro-TLB (first port) in the cycle after it is emitted and written into the lookahead queue as translated or pending. The miss engine takes one target at a time: the oldest pending lookahead entry, or a pending commit flag, or a buffer line that needs translation, in that order of preference among the last two. When both a lookahead entry and another target are waiting, the engine alternates between the lookahead and the others, so continuous lookahead misses never hold back a flag or a line by more than one page lookup. It reads the target's address in the cycle after the choice (a buffer line through the shared tag read port), looks the page up in the second port in the next cycle and finishes a hit in the cycle after that, and on a miss sends one request on ``xlat_req`` (at most one outstanding) and waits. A response with the channel's flush count fills the micro-TLB (round-robin replacement, one clock gate per entry), translates the target and every pending lookahead entry of the same page. A response with another count is dropped and the page is looked up and requested again.
+The walker runs ahead of the stream by up to 16 lines. Each emitted line address is looked up in the micro-TLB (first port) in the cycle after it is emitted and written into the lookahead queue as translated or pending. The miss engine takes one target at a time: the oldest pending lookahead entry, or a pending commit flag whose commit write is not in flight, or a buffer line that needs translation, in that order of preference among the last two. When both a lookahead entry and another target are waiting, the engine alternates between the lookahead and the others, so continuous lookahead misses never hold back a flag or a line by more than one page lookup. It reads the target's address in the cycle after the choice (a buffer line through the shared tag read port), looks the page up in the second port in the next cycle and finishes a hit in the cycle after that, and on a miss sends one request on ``xlat_req`` (at most one outstanding) and waits. A response with the channel's flush count fills the micro-TLB (round-robin replacement, one clock gate per entry), translates the target and every pending lookahead entry of the same page. A response with another count is dropped and the page is looked up and requested again.
 
 An ``ASID`` write clears the micro-TLB and, in the cycle in which the core takes it, ends every lookup of the old contents as a flush does: a walker line is written as pending, a second-port lookup is aborted and a response is dropped. A miss whose request is waiting for ``xlat_req_ready`` or for its response is marked stale, its response is dropped, and the page is looked up and requested again with the new identifier. Translations already held in the lookahead queue, in buffer lines and for flags are kept, so lines of tiles that are open at the write may still use the old address space. ``ASID`` is therefore written while the channel is idle.
 
 A fault is never cached. It marks the target as faulted and records the target's page in a faulted-page register until resume. From the next cycle, every pending lookahead entry of that page is marked faulted at once, and a walker line of that page that misses the first port is written as faulted, so the lookahead keeps one line per cycle and the stream fills the buffer at full rate. A buffer line or flag on that page that reaches the miss engine finishes as faulted in the check cycle without a request. Other pages translate normally. A fault on a second page before resume sets a defer flag, after which every target that misses the micro-TLB finishes as faulted without a request, so no faulted page is requested twice before resume. Resume clears the register and the flag in the cycle in which it marks the faulted addresses as untranslated.
 
 A beat pairs only with a lookahead entry that is translated or faulted. A faulted entry marks its new line as faulted. The flag address of every tile is translated from the allocation of its slot.
+
+A target can go while its lookup is out: a lookahead entry is popped as faulted and written again, or a tile slot is freed and allocated again. The result of such a target is dropped, with its fault, and only the micro-TLB fill is kept. A flag whose commit write is in flight is not looked up, so the OKAY that frees its slot never meets a lookup of it.
 
 Tile drain and commit
 ---------------------
@@ -289,7 +291,7 @@ The miss engine then translates the faulted addresses again, and the lines issue
 Flush
 -----
 
-``flush_valid`` and ``flush_epoch`` are registered. In the next cycle the channel takes the new flush count, clears the micro-TLB, marks every translated lookahead entry, every flag and every line as untranslated (including the beats in the lookup stages), and aborts a second-port lookup. Nothing translated from the old micro-TLB gets through in that cycle: a walker line looked up in the first port is written as pending although it hits, a response that arrives with the old count (the top can send one in the same cycle as ``flush_valid``) is dropped and its page requested again, and the marking takes priority over any translation result of that cycle. No line is selected in the cycle after that, because the registered eligible vector still shows the old translations. Each data write records the flush count at selection and the commit write at its issue.
+``flush_valid`` and ``flush_epoch`` are registered. In the next cycle the channel takes the new flush count, clears the micro-TLB, marks every translated lookahead entry, every flag and every line as untranslated (including the beats in the lookup stages), and aborts a second-port lookup. A flag whose commit write is in flight is translated again only if that write ends in an error, before the commit is written again. Nothing translated from the old micro-TLB gets through in that cycle: a walker line looked up in the first port is written as pending although it hits, a response that arrives with the old count (the top can send one in the same cycle as ``flush_valid``) is dropped and its page requested again, and the marking takes priority over any translation result of that cycle. No line is selected in the cycle after that, because the registered eligible vector still shows the old translations. Each data write records the flush count at selection and the commit write at its issue.
 
 ``flush_done`` is low from the second cycle after ``flush_valid`` until no busy tracker entry and no commit in flight has an older count. Lines are translated again by the miss engine, one page lookup at a time, before they become eligible. A stopped channel completes its flush the same way.
 

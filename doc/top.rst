@@ -80,7 +80,7 @@ A hit therefore raises ``xlat_resp_valid`` at edge 2 and a miss raises ``iommu_r
 Fill
 ~~~~
 
-The IOMMU response register takes one response and holds it until it has been used, with ``iommu_resp_ready`` high while it is empty. A response whose tag has no request outstanding is dropped. Every other response answers its channel (``xlat_resp_ppn``, ``xlat_resp_fault`` and the flush count at which the request's lookup missed) and frees the channel's request register. A successful response whose flush count is still current also fills the cache. The macros have no write mask and one row holds a whole set, so the fill re-reads the set's row and writes it back with one way replaced.
+The IOMMU response register takes one response and holds it until it has been used, with ``iommu_resp_ready`` high while it is empty. A response answers the request with its tag only if that request's handshake came in an earlier cycle than the response's handshake, so the register records with each response whether its tag's request had been accepted. Any other response is dropped, also one whose tag is waiting in the IOMMU request register. An answer goes to its channel (``xlat_resp_ppn``, ``xlat_resp_fault`` and the flush count at which the request's lookup missed) and frees the channel's request register. A successful response whose flush count is still current also fills the cache. The macros have no write mask and one row holds a whole set, so the fill re-reads the set's row and writes it back with one way replaced.
 
 .. list-table::
    :header-rows: 1

@@ -44,6 +44,8 @@ module micro_tlb
   input  logic [TILE_SLOT_W-1:0] slot_allocate_index,
   input  logic [TILE_SLOTS-1:0]  slot_open,
   input  logic [VA_W-4:0]        slot_flag_word [TILE_SLOTS],
+  input  logic [TILE_SLOT_W-1:0] commit_slot,
+  input  logic                   commit_in_flight,
   output logic [TILE_SLOTS-1:0]  flag_ready,
   output logic [PPN_W-1:0]       flag_ppn [TILE_SLOTS],
 
@@ -241,12 +243,16 @@ module micro_tlb
   logic [PPN_W-1:0]  flag_ppn_q [TILE_SLOTS];
   logic              flag_pick_valid;
   logic [TILE_SLOT_W-1:0] flag_pick_index;
+  logic [TILE_SLOTS-1:0] flag_writing;
 
+  // A flag whose commit write is in flight is translated again only if that write ends in an error,
+  // because on OKAY its slot is freed and the next tile takes it.
   always_comb begin
     flag_pick_valid = 1'b0;
     flag_pick_index = '0;
     for (int slot = TILE_SLOTS - 1; slot >= 0; slot--) begin
-      if (slot_open[slot] && (flag_state_q[slot] == STATE_PENDING)) begin
+      flag_writing[slot] = commit_in_flight && (commit_slot == TILE_SLOT_W'(slot));
+      if (slot_open[slot] && !flag_writing[slot] && (flag_state_q[slot] == STATE_PENDING)) begin
         flag_pick_valid = 1'b1;
         flag_pick_index = TILE_SLOT_W'(slot);
       end
@@ -430,16 +436,54 @@ module micro_tlb
     end
   end
 
+  // A lookahead entry can be popped as faulted, and then written again, while its lookup is out. The
+  // result of a target that has gone is dropped, and only the micro-TLB fill is kept. A pop in the
+  // result's own cycle is left out, because that entry is already faulted and the pop path depends on
+  // the result.
+  logic              target_live_q;
+  logic              target_popped;
+  logic              target_lost;
+  logic              result_apply;
+
+  always_comb begin
+    target_popped = 1'b0;
+    case (target_kind_q)
+      TARGET_LOOKAHEAD: begin
+        target_popped = head_pop && (la_read_ptr_q == target_index_q[LA_W-1:0]);
+        target_lost = line_valid && (la_write_ptr_q == target_index_q[LA_W-1:0]);
+      end
+      TARGET_FLAG: begin
+        target_lost = !slot_open[target_index_q[TILE_SLOT_W-1:0]]
+                      || (slot_allocate && (slot_allocate_index == target_index_q[TILE_SLOT_W-1:0]));
+      end
+      default: begin
+        target_lost = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target_live_q <= 1'b0;
+    end else if (engine_start) begin
+      target_live_q <= 1'b1;
+    end else if ((engine_state_q != ENGINE_IDLE) && (target_lost || target_popped)) begin
+      target_live_q <= 1'b0;
+    end
+  end
+
+  assign result_apply = result_valid & target_live_q & !target_lost;
+
   assign engine_line_busy = (engine_state_q != ENGINE_IDLE) & (target_kind_q == TARGET_LINE);
   assign engine_line_index = target_index_q;
   assign tag_request = (engine_state_q == ENGINE_READ) & (target_kind_q == TARGET_LINE);
 
-  assign line_result_valid = result_valid & (target_kind_q == TARGET_LINE);
+  assign line_result_valid = result_apply & (target_kind_q == TARGET_LINE);
   assign line_result_index = target_index_q;
   assign line_result_ppn = result_ppn;
   assign line_result_fault = result_fault;
 
-  assign fault_valid = result_valid & result_fault;
+  assign fault_valid = result_apply & result_fault;
 
   logic              fault_page_first;
 
@@ -503,7 +547,7 @@ module micro_tlb
         if (la_state_q[entry] == STATE_FAULTED) begin
           la_state_q[entry] <= STATE_PENDING;
         end
-      end else if (result_valid && (target_kind_q == TARGET_LOOKAHEAD) && (target_index_q == LINE_INDEX_W'(entry))) begin
+      end else if (result_apply && (target_kind_q == TARGET_LOOKAHEAD) && (target_index_q == LINE_INDEX_W'(entry))) begin
         la_state_q[entry] <= result_fault ? STATE_FAULTED : STATE_READY;
         la_ppn_q[entry] <= result_ppn;
       end else if (fill && la_same_page[entry] && (la_state_q[entry] == STATE_PENDING)) begin
@@ -530,7 +574,7 @@ module micro_tlb
         if (flag_state_q[slot] == STATE_FAULTED) begin
           flag_state_q[slot] <= STATE_PENDING;
         end
-      end else if (result_valid && (target_kind_q == TARGET_FLAG) && (target_index_q == LINE_INDEX_W'(slot))) begin
+      end else if (result_apply && (target_kind_q == TARGET_FLAG) && (target_index_q == LINE_INDEX_W'(slot))) begin
         flag_state_q[slot] <= result_fault ? STATE_FAULTED : STATE_READY;
         flag_ppn_q[slot] <= result_ppn;
       end

@@ -42,6 +42,7 @@ module translation_cache
     SLOT_LOOKUP,
     SLOT_PIPE,
     SLOT_SEND,
+    SLOT_OFFER,
     SLOT_WAIT
   } slot_state_t;
 
@@ -90,6 +91,7 @@ module translation_cache
   // iommu response register
   logic                        resp_valid_q;
   logic                        resp_ready_q;
+  logic                        resp_waiting_q;
   logic [IOMMU_TAG_W-1:0]      resp_tag_q;
   logic [PPN_W-1:0]            resp_ppn_q;
   logic                        resp_fault_q;
@@ -144,7 +146,7 @@ module translation_cache
   logic [SET_W-1:0]            resp_set;
 
   always_comb begin
-    resp_known = resp_valid_q && (slot_state_q[resp_tag_q] == SLOT_WAIT);
+    resp_known = resp_valid_q && resp_waiting_q && (slot_state_q[resp_tag_q] == SLOT_WAIT);
     resp_needs_fill = resp_known && !resp_fault_q && (slot_epoch_q[resp_tag_q] == epoch);
     fill_free = !fill_choose_q && !fill_write_q;
     fill_start = resp_needs_fill && fill_free;
@@ -232,6 +234,11 @@ module translation_cache
           end
           SLOT_SEND: begin
             if (send_load && send_grant[c]) begin
+              slot_state_q[c] <= SLOT_OFFER;
+            end
+          end
+          SLOT_OFFER: begin
+            if (send_valid_q && iommu_req_ready && (send_tag_q == 2'(c))) begin
               slot_state_q[c] <= SLOT_WAIT;
             end
           end
@@ -324,8 +331,11 @@ module translation_cache
     end
   end
 
+  // A response answers a request only if the request's handshake came in an earlier cycle, so the slot
+  // state is sampled with the response. Any other response is dropped as one with no request.
   always_ff @(posedge clk) begin
     if (resp_take) begin
+      resp_waiting_q <= (slot_state_q[iommu_resp_tag] == SLOT_WAIT);
       resp_tag_q <= iommu_resp_tag;
       resp_ppn_q <= iommu_resp_ppn;
       resp_fault_q <= iommu_resp_fault;
@@ -533,7 +543,8 @@ module translation_cache
   always_comb begin
     old_request_pending = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
-      if ((slot_state_q[c] == SLOT_SEND || slot_state_q[c] == SLOT_WAIT) && (slot_epoch_q[c] != epoch)) begin
+      if ((slot_state_q[c] == SLOT_SEND || slot_state_q[c] == SLOT_OFFER || slot_state_q[c] == SLOT_WAIT)
+          && (slot_epoch_q[c] != epoch)) begin
         old_request_pending = 1'b1;
       end
     end

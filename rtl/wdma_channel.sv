@@ -147,6 +147,7 @@ module wdma_channel
   logic [SEQUENCE_W-1:0]  slot_sequence [TILE_SLOTS];
   logic [TILE_SLOT_W-1:0] commit_slot;
   logic                   commit_release;
+  logic                   commit_in_flight;
   logic [2:0]             open_tiles;
 
   logic                   beat_valid;
@@ -295,6 +296,8 @@ module wdma_channel
     .slot_allocate_index (slot_allocate_index),
     .slot_open           (slot_open),
     .slot_flag_word      (slot_flag_word),
+    .commit_slot         (commit_slot),
+    .commit_in_flight    (commit_in_flight),
     .flag_ready          (flag_ready),
     .flag_ppn            (flag_ppn),
     .fault_valid         (fault_valid),
@@ -435,6 +438,7 @@ module wdma_channel
     .slot_pending         (slot_pending),
     .commit_release       (commit_release),
     .commit_done          (commit_done),
+    .commit_in_flight     (commit_in_flight),
     .drain_valid          (drain_valid),
     .drain_slot           (drain_slot),
     .error_valid          (error_valid),

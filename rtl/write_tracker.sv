@@ -66,6 +66,7 @@ module write_tracker
   input  logic [TILE_SLOTS-1:0]   slot_pending,
   output logic                    commit_release,
   output logic                    commit_done,
+  output logic                    commit_in_flight,
   output logic                    drain_valid,
   output logic [TILE_SLOT_W-1:0]  drain_slot,
 
@@ -416,6 +417,7 @@ module write_tracker
 
   assign commit_release = commit_okay;
   assign commit_done = commit_done_q;
+  assign commit_in_flight = commit_in_flight_q;
 
   // tile drain
   logic [TILE_SLOTS-1:0] last_merged_q;
