@@ -24,7 +24,7 @@ The bench contains these partner models:
 * Command sender. It sends each descriptor as two 128-bit beats, with optional gaps between descriptors, and restarts at a descriptor boundary when ``rst_n`` falls.
 * Four stream senders. A sender knows the walk of every tile whose descriptor has been taken on the command link, and offers no beat before that. Its enables follow the walk, or a subset chosen by the run, and it restarts at a tile boundary with ``rst_n``.
 * Four fabric models. Each has its own round trip (fixed, or drawn from a range, which returns responses out of order), its own ``awready`` and ``wready`` back-pressure (so W beats are taken before, with or after their AW), error responses chosen by address, by strobe, by count or by commit sequence number, and responses for IDs with no write in flight. Most of those name the ID of an AW request that is waiting for ``awready``. A burst mode holds responses until eighteen are due and then returns them in consecutive cycles in random order. The fabric writes memory only for writes it answers with OKAY, and drops every write in flight when ``rst_n`` falls.
-* IOMMU model. It looks the page table up when it takes a request, answers after a latency drawn from a range in any order, and can fault a page for a number of requests or until the bench mends it. It can also answer tags that have no request outstanding. It drops every request when ``rst_n`` falls.
+* IOMMU model. It looks the page table up when it takes a request, answers after a latency drawn from a range in any order, and can fault a page for a number of requests or until the bench mends it. It can also answer tags that have no request outstanding, and it can hold ``iommu_req_ready`` low while a request waits and answer that request's tag before it takes the request. It drops every request when ``rst_n`` falls.
 * Ring driver. It sends a frame in every ``ring_clk`` cycle while it has work, resends a write that returns with ``ack`` 0, and sends again the frames that a ring reset lost. After a ring reset its first frame enters at the third ``ring_clk`` edge after ``ring_rst_n`` rises. On request it sends one probe frame at the second edge, which may be dropped.
 * Supervisor, one per channel. When ``STATUS`` shows a fault or an error it reads ``FAULT_VA``, mends the faulted page if the run says so, and writes ``COMMAND.resume``.
 
@@ -87,6 +87,14 @@ Checks
      - every IOMMU request
    * - a page that faulted is not requested again before its channel is resumed
      - every IOMMU request
+   * - a response whose handshake does not come after its request's handshake is ignored, so the request is answered by its later response, no channel stops and every line is written at its own page
+     - ``iommu_early``, at least two answers of each kind: a fault or a wrong page, 20 cycles before the request is taken, one cycle before it or in the same cycle
+   * - a commit goes to the line that the page table gives for its own flag
+     - every commit write in ``flag_flush``
+   * - a flag whose commit write is in flight is not translated again by a flush, so a flag page that no longer translates after the last commit was issued is not requested and stops no channel
+     - ``flag_flush``, every channel, with the commit answered 40 to 80 cycles after its AW handshake
+   * - a flush reaches the channel while its commit is in flight (the ``FLUSH`` frame enters the ring after the commit's AW handshake and at least 30 cycles before its response), and the next tile waits for the commit's tile slot
+     - ``flag_flush``, at least two commits on every channel
    * - a fault that comes while the core still sees a resume written to the running channel stops the channel until the next resume
      - ``faults``, a fault eight cycles after the write reaches the node
    * - a stopped channel's descriptors fill the queue (``QUEUE_STATUS`` 32) and hold the command link, and a descriptor for another channel is taken only after the resume
@@ -192,10 +200,14 @@ Each run is selected by ``+test=NAME``, and ``+seed=N`` changes the random choic
      - Channels 0 and 1 miss on two pages of one set, all four channels on four pages of another, and channels 2 and 3 (one address space) on one page, at the same time. Twenty more pages in other sets evict the micro-TLBs, then the first pages are written again. Checks one IOMMU request for each page, and one or two for the shared page. Then, after a flush, every channel writes one page in each of the 64 sets twice, the second time after its micro-TLB has been evicted, and each page must be requested once. All 256 pages are remapped and flushed, and a third pass must write to the new pages, each requested once more.
    * - ``core_reset``
      - ``rst_n`` alone for 60 cycles in mid-traffic, in the cycle after beat 0 of a descriptor was taken, with writes outstanding. Descriptors are offered from the first cycle after the release. The address space identifiers are written while the core is in reset, and those writes must be refused until the release. ``TILES_COMMITTED`` of every channel is read during the reset and after it. After the traffic, eight short core resets follow at offsets of 1 to 50 cycles from the last ``ASID`` report, so one of them meets each phase of the status copy, and every ``ASID`` read during them must return the value reported before the reset. Last, every channel writes one page in each of the 64 sets, the core is reset while all 256 pages are remapped, and the same lines written after the release must go to the new pages, each requested once. Memory and commits of the new traffic and of the tiles committed before are then checked.
+   * - ``iommu_early``
+     - Each channel runs three tiles over three pages each, so every channel misses on ten pages. The IOMMU holds ``iommu_req_ready`` low while a request waits and answers the request's tag first, with a fault or with a page that the bench never mapped, in turn 20 cycles before it takes the request, one cycle before or in the same cycle. It then takes the request and answers it with the page table. Every channel is supervised. Checks at least two answers of each of the six kinds at the intended cycle, no fault or error stop, and memory and commits as in every run.
+   * - ``flag_flush``
+     - Two rounds on all channels: the first tile's flag is alone in one page and the flags of the next four tiles are in another. The second tile's stream is held until the first tile has committed, so each channel holds four tiles and the fifth waits for the first one's slot. ``FLUSH`` is written after the first commits' AW handshakes, the commits are answered 70 to 110 cycles after them, and the IOMMU holds the answer for the first flag page until 40 cycles after the channel's commit response. Then twelve tiles on every channel with flags over three pages, commits answered after 40 to 70 cycles and four flushes during the traffic. Last, four tiles on every channel with all flags in one page. While the last commits are in flight (answered after 40 to 80 cycles), every flag page is made to fault and ``FLUSH`` is written. Checks every commit's address against the page table, that no flag page is requested after that flush, that ``STATUS`` shows no fault or error after each part (with ``FAULT_VA`` reported if it does), and at least two commits on each channel that a flush reached in flight while the next tile waited for the slot.
    * - ``ring_reset``
      - The first four frames after the initial reset read ``ASID`` of every channel. Then ``ring_rst_n`` alone for three ring cycles with frames in the ring and traffic on all channels. A probe frame enters at the second ``ring_clk`` edge after the release (it may be dropped), and an ``IDENT`` read enters at the third and must be carried. Also checks an unlisted address, a write to a read-only register, frames with hop 5, 6 and 7, and core writes to one node in consecutive ring cycles, which must be refused and return with the hop above. After the reset the address space identifiers and ``TILES_COMMITTED`` are read.
 
-Findings are named as in the Dunnage-WDMA design review, and the cases of the second review of the plan as "second review, case N".
+Findings are named as in the Dunnage-WDMA design review, the cases of the second review of the plan as "second review, case N", and the others after the rule of the Dunnage-WDMA interface that they check.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +250,10 @@ Findings are named as in the Dunnage-WDMA design review, and the cases of the se
      - ``flush``, ``faults`` (faulting flag page)
    * - second review, case 5 (commit write with an error response)
      - ``errors``
+   * - IOMMU response before its request's handshake
+     - ``iommu_early``
+   * - flag translation across a flush with its commit in flight
+     - ``flag_flush``
 
 Running
 -------
@@ -248,11 +264,12 @@ From the project root, with ``$FLOW_HOME`` set, build with the files of ``design
 
    verilator --binary --timing -j 4 -Wno-fatal --top-module wdma_tb -Mdir build/tb/obj \
      $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") models/*.v \
+     -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
      tb/wdma_model_pkg.sv tb/wdma_tb.sv
    build/tb/obj/Vwdma_tb +test=workload +seed=1
 
-The kit's cell model supplies ``ICGx1_ASAP7_75t_R``. The simulator takes the same files and plusargs (see tools/). The twelve runs take about 18 s together in Verilator at seed 1 (``errors``, ``faults`` and ``flush`` up to 3 s each), and about as long in the simulator. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
+The kit's cell models supply ``ICGx1_ASAP7_75t_R`` and the ``AO21x1_ASAP7_75t_R`` of the reset synchronizers' bypass. The simulator takes the same files and plusargs (see tools/). The fourteen runs take about 82 s together in Verilator at seed 1 (``errors`` 13 s, ``flush`` 15 s, ``iommu_early`` and ``flag_flush`` 3 s each), and about 43 s in the simulator. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
 
 Interpretations
 ---------------
@@ -260,6 +277,7 @@ Interpretations
 The bench reads these points of the Dunnage-WDMA interface as follows:
 
 * A response with no write in flight is one whose ID has had no AW handshake since its last response. The fabric model sends such responses only in cycles in which it holds ``awready`` low, so none can meet an AW handshake of its ID in the same cycle.
+* An IOMMU request is outstanding from its handshake, so a response is its answer only if the response's handshake comes in a later cycle. The IOMMU model sends the answer meant for the cycle of a request's handshake only after a cycle with ``iommu_resp_valid`` low and ``iommu_resp_ready`` high, and the run fails if that answer is not taken in the same cycle as the request.
 * The ring domain is in reset until the second ``ring_clk`` edge after ``ring_rst_n`` rises, the core domain until the second ``clk`` edge after ``rst_n`` rises. A frame that enters at the second edge may be dropped or carried, and is only checked to come back intact if it comes back.
 * A core write counts as arriving during a core reset when it reaches its node at least three ring cycles after ``rst_n`` falls and before ``rst_n`` rises, which allows two ring cycles for the reset to cross.
 * A frame on ``ring_in`` in cycle n is on ``ring_out`` in cycle n + 5.
@@ -281,7 +299,7 @@ Not covered
 Failing checks
 --------------
 
-No check fails on the current RTL.
+On the release 1.3 RTL, ``iommu_early`` and ``flag_flush`` fail. Every other check passes.
 
 Mutation
 --------

@@ -558,6 +558,23 @@ module wdma_tb;
   int early_watch_port = -1;
   int early_writes = 0;
 
+  // commits whose own flag page is checked against the page table, in runs that remap no flag page
+  bit check_flag_address;
+
+  function automatic void check_flag_line(int p, longint address);
+    tile_rec t;
+    longint key;
+    longint expected;
+    if (model.order[p].size() == 0) return;
+    t = model.tiles[model.order[p][0]];
+    key = table_key(model.asid[p], t.flag_line >> (PAGE_OFFSET_W - 6));
+    if (!model.page_table.exists(key)) return;
+    expected = (model.page_table[key].ppn << (PAGE_OFFSET_W - 6)) | (t.flag_line & 63);
+    if ((address >> 6) != expected)
+      fail($sformatf("port %0d: commit of tile %0d written at %h, but its flag %h translates to line %h",
+                     p, t.seq, address, (t.flag_line << 6) | (t.flag_lane * 8), expected << 6));
+  endfunction
+
   function automatic longint virtual_line(longint physical_line);
     longint ppn = physical_line >> (PAGE_OFFSET_W - 6);
     if (!model.owner.exists(ppn)) return -1;
@@ -615,6 +632,7 @@ module wdma_tb;
       if (axi_awid[p] == COMMIT_ID && commit_hold[p])
         fail($sformatf("port %0d: commit write issued again after its error response at cycle %0d, before the channel was resumed",
                        p, commit_hold_cycle[p]));
+      if (axi_awid[p] == COMMIT_ID && check_flag_address) check_flag_line(p, longint'(axi_awaddr[p]));
       model.aw_event(p, int'(axi_awid[p]), axi_awaddr[p], axi_awlen[p], axi_awsize[p], axi_awburst[p]);
       if (axi_awid[p] != COMMIT_ID && p == order_watch_port) order_seen.push_back(virtual_line(longint'(axi_awaddr[p]) >> 6));
       if (axi_awid[p] != COMMIT_ID && p == early_watch_port) early_writes++;
@@ -654,6 +672,7 @@ module wdma_tb;
             commit_holds[p]++;
           end
         end
+        if (f.commit && f.resp == RESP_OKAY) commit_answered(p, f);
         if (f.commit && commit_pass[p]) begin
           commit_pass[p] = 0;
           if (release_after_commit[p] >= 0) stream_release_at[p] = cycle + release_after_commit[p];
@@ -765,6 +784,37 @@ module wdma_tb;
   longint blocked_page [longint];
   int blocked_channel [longint];
 
+  // answers for these pages, by table key, held until the cycle given
+  longint held_answer [longint];
+
+  // early answers: a request that waits for iommu_req_ready has its tag answered before its
+  // handshake, in six ways taken in turn, and is then taken and answered properly. Kind k is a
+  // fault (even k) or a wrong page (odd k), taken EARLY_GAP cycles before the request (k / 2 = 0),
+  // one cycle before it (1) or in the same cycle (2).
+  localparam int EARLY_KINDS = 6;
+  localparam int EARLY_GAP = 20;
+  typedef enum {EARLY_NONE, EARLY_OFFER, EARLY_OFFERED, EARLY_HOLD, EARLY_ACCEPT} early_step_t;
+
+  bit early_answers;
+  bit iommu_early;
+  early_step_t early_step;
+  int early_kind;
+  int early_next;
+  int early_tag;
+  longint early_response_cycle;
+  longint early_request_cycle;
+  longint early_wrong_ppn;
+  int early_on_time [EARLY_KINDS];
+
+  function automatic string early_name(int kind);
+    string what = (kind % 2 == 0) ? "fault" : "wrong page";
+    case (kind / 2)
+      0: return $sformatf("%s taken %0d or more cycles before the request", what, EARLY_GAP);
+      1: return $sformatf("%s taken one cycle before the request", what);
+      default: return $sformatf("%s taken in the cycle of the request", what);
+    endcase
+  endfunction
+
   function automatic int channel_of_asid(int asid);
     for (int c = 0; c < CHANNELS; c++) if (model.asid[c] == asid) return c;
     return -1;
@@ -787,6 +837,7 @@ module wdma_tb;
       iommu_resp_valid <= 1'b0;
       iommu_pending.delete();
       iommu_driving = 0;
+      early_step = EARLY_NONE;
       blocked_page.delete();
       blocked_channel.delete();
     end else begin
@@ -812,9 +863,19 @@ module wdma_tb;
         t.taken = cycle;
         iommu_pending.push_back(t);
         iommu_requests_taken++;
+        if (early_step != EARLY_NONE) begin
+          if (t.tag != early_tag) fail($sformatf("IOMMU request with tag %0d taken while tag %0d was waiting", t.tag, early_tag));
+          early_request_cycle = cycle;
+        end
       end
+
+      // an early answer is no answer, so it leaves iommu_pending alone, also when its request was taken at this edge
       if (iommu_driving && iommu_resp_valid && iommu_resp_ready) begin
-        if (!iommu_spurious) begin
+        if (iommu_early) begin
+          early_response_cycle = cycle;
+          if (trace_port >= 0)
+            $display("trace %0d: IOMMU early answer for tag %0d, %s", cycle, early_tag, early_name(early_kind));
+        end else if (!iommu_spurious) begin
           for (int k = 0; k < iommu_pending.size(); k++) begin
             if (iommu_pending[k].tag == iommu_driven_tag) begin
               if (trace_port >= 0 && iommu_pending[k].channel == trace_port)
@@ -844,11 +905,78 @@ module wdma_tb;
         iommu_driving = 0;
       end
       next_ready = chance(iommu_ready_pct);
-      if (!iommu_driving) begin
+      if (early_answers) next_ready = 0;
+      case (early_step)
+        EARLY_NONE: begin
+          if (early_answers && iommu_req_valid === 1'b1 && iommu_req_ready !== 1'b1) begin
+            early_kind = early_next;
+            early_next = (early_next + 1) % EARLY_KINDS;
+            early_tag = int'(iommu_req_tag);
+            early_step = EARLY_OFFER;
+          end
+        end
+        EARLY_OFFERED: begin
+          if (early_response_cycle == cycle) begin
+            if (early_kind / 2 == 0) begin
+              early_step = EARLY_HOLD;
+            end else if (early_kind / 2 == 1) begin
+              next_ready = 1;
+              early_step = EARLY_ACCEPT;
+            end else begin
+              if (early_request_cycle == cycle) early_on_time[early_kind]++;
+              else fail($sformatf("IOMMU early answer for tag %0d taken, but its request was not taken in the same cycle", early_tag));
+              early_step = EARLY_NONE;
+            end
+          end else if (early_kind / 2 == 2) begin
+            // iommu_resp_ready fell, and the request has now been taken: the answer is withdrawn
+            fail($sformatf("IOMMU early answer for tag %0d not taken in the cycle of its request", early_tag));
+            iommu_resp_valid <= 1'b0;
+            iommu_driving = 0;
+            early_step = EARLY_NONE;
+          end
+        end
+        EARLY_HOLD: begin
+          if (cycle >= early_response_cycle + EARLY_GAP) begin
+            next_ready = 1;
+            early_step = EARLY_ACCEPT;
+          end
+        end
+        EARLY_ACCEPT: begin
+          if (early_request_cycle == cycle) begin
+            if ((early_kind / 2 == 0 && cycle - early_response_cycle >= EARLY_GAP) ||
+                (early_kind / 2 == 1 && cycle - early_response_cycle == 1))
+              early_on_time[early_kind]++;
+            early_step = EARLY_NONE;
+          end else begin
+            next_ready = 1;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // the answer in the cycle of the request goes out only after an idle cycle with iommu_resp_ready high,
+      // so that it is taken at the next edge
+      if (!iommu_driving && early_step == EARLY_OFFER) begin
+        if (early_kind / 2 < 2 || (iommu_resp_valid !== 1'b1 && iommu_resp_ready === 1'b1)) begin
+          iommu_resp_valid <= 1'b1;
+          iommu_resp_tag <= 2'(early_tag);
+          iommu_resp_ppn <= (early_kind % 2 == 0) ? 36'hF_DEAD_BEEF : 36'(early_wrong_ppn);
+          iommu_resp_fault <= (early_kind % 2 == 0);
+          iommu_driving = 1;
+          iommu_spurious = 0;
+          iommu_early = 1;
+          if (early_kind / 2 == 2) next_ready = 1;
+          early_step = EARLY_OFFERED;
+        end else begin
+          iommu_resp_valid <= 1'b0;
+        end
+      end else if (!iommu_driving) begin
         pick = -1;
         eligible = 0;
         for (int k = 0; k < iommu_pending.size(); k++) begin
-          if (iommu_pending[k].due <= cycle + 1 && (iommu_pending[k].key != iommu_hold_key || cycle >= iommu_release_cycle)) begin
+          if (iommu_pending[k].due <= cycle + 1 && (iommu_pending[k].key != iommu_hold_key || cycle >= iommu_release_cycle) &&
+              !(held_answer.exists(iommu_pending[k].key) && cycle < held_answer[iommu_pending[k].key])) begin
             eligible++;
             if (iommu_latency_min == iommu_latency_max) begin
               if (pick < 0) pick = k;
@@ -862,6 +990,7 @@ module wdma_tb;
           iommu_resp_fault <= iommu_pending[pick].fault;
           iommu_driving = 1;
           iommu_spurious = 0;
+          iommu_early = 0;
           iommu_driven_tag = iommu_pending[pick].tag;
         end else if (!next_ready && spurious_pct > 0 && iommu_pending.size() < 4 && chance(spurious_pct)) begin
           used = '{default: 0};
@@ -874,6 +1003,7 @@ module wdma_tb;
           iommu_resp_fault <= 1'b0;
           iommu_driving = 1;
           iommu_spurious = 1;
+          iommu_early = 0;
           spurious_iommu_sent++;
         end else begin
           iommu_resp_valid <= 1'b0;
@@ -882,6 +1012,17 @@ module wdma_tb;
       iommu_req_ready <= next_ready;
     end
   end
+
+  // a commit answered after a flush that came while it was in flight, with the channel's next tile
+  // waiting for its slot; a FLUSH frame reaches the channels about 17 cycles after it enters the ring
+  localparam int FLUSH_REACH = 30;
+  longint flush_entered = -1;
+  int flush_slot_reuses [CHANNELS];
+
+  function automatic void commit_answered(int p, flight_t f);
+    if (flush_entered > f.aw_cycle && flush_entered + FLUSH_REACH <= cycle && model.order[p].size() > TILE_SLOTS)
+      flush_slot_reuses[p]++;
+  endfunction
 
   // what was outstanding when a FLUSH write entered the ring must be answered before the flush completes
   typedef struct {
@@ -904,6 +1045,7 @@ module wdma_tb;
   function automatic void flush_sent();
     watched_write_t w;
     watched_request_t r;
+    flush_entered = cycle;
     for (int p = 0; p < CHANNELS; p++) begin
       for (int id = 0; id < 128; id++) begin
         if (!model.flight[p][id].valid) continue;
@@ -1553,6 +1695,7 @@ module wdma_tb;
       resume_landed[c] = -100000;
       flush_watched_commits[c] = 0;
       flush_watched_data[c] = 0;
+      flush_slot_reuses[c] = 0;
       last_b_cycle[c] = -10;
       last_b_line[c] = -1;
       b_driving[c] = 0;
@@ -1566,6 +1709,12 @@ module wdma_tb;
       stream_strb[c] = '0;
     end
     spurious_pct = 0;
+    early_answers = 0;
+    early_step = EARLY_NONE;
+    early_next = 0;
+    iommu_early = 0;
+    for (int kind = 0; kind < EARLY_KINDS; kind++) early_on_time[kind] = 0;
+    check_flag_address = 0;
     iommu_latency_min = 8;
     iommu_latency_max = 8;
     iommu_ready_pct = 100;
@@ -3076,6 +3225,227 @@ module wdma_tb;
     finish_run();
   endtask
 
+  // answers to the tag of a request before the request is taken, each followed by the real answer
+  task automatic run_iommu_early();
+    for (int c = 0; c < CHANNELS; c++) supervise[c] = 1;
+    iommu_latency_min = 8;
+    iommu_latency_max = 16;
+    resume_delay = 20;
+    cycle_limit = 8000;
+    wait_cycles(2);
+    default_asids();
+    early_wrong_ppn = fresh_ppn();
+    for (int c = 0; c < CHANNELS; c++) begin
+      map_pages(c, flag_va(c, 0), 4096);
+      map_pages(c, region(c), 9 * 4096);
+    end
+
+    // each tile covers three pages, so every channel misses on ten
+    early_answers = 1;
+    for (int k = 0; k < 3; k++)
+      for (int c = 0; c < CHANNELS; c++)
+        send(c, make_descriptor(region(c) + k * 3 * 4096, 1024, 3, 4096, 1, 0, 1, 0, flag_va(c, k)));
+    wait_idle();
+    early_answers = 0;
+
+    for (int kind = 0; kind < EARLY_KINDS; kind++) begin
+      $display("IOMMU answers before the request was taken, %s: %0d", early_name(kind), early_on_time[kind]);
+      rule(early_on_time[kind] >= 2, $sformatf("only %0d IOMMU answers before the request was taken, %s", early_on_time[kind], early_name(kind)));
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      rule(fault_stops[c] == 0 && error_stops[c] == 0,
+           $sformatf("channel %0d: %0d fault stops, %0d error stops, although every real answer was a translation",
+                     c, fault_stops[c], error_stops[c]));
+    finish_run();
+  endtask
+
+  // every channel that a fault or an error has stopped is reported with its FAULT_VA, and resumed
+  task automatic expect_running(string when);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    wait_ring(RING_GAP + 2);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_read(c + 1, REG_STATUS, status);
+      if (status[2:1] == 2'b00) continue;
+      ring_read(c + 1, REG_FAULT_VA_LOW, low);
+      ring_read(c + 1, REG_FAULT_VA_HIGH, high);
+      fail($sformatf("channel %0d: STATUS reads %h with FAULT_VA %h %s", c, status, {high[15:0], low}, when));
+      model.fix_pages(model.asid[c]);
+      start_resume(c);
+      ring_write(c + 1, REG_COMMAND, 32'd1);
+      resume_writing[c] = 0;
+      resume_landed[c] = cycle;
+      resumes[c]++;
+    end
+  endtask
+
+  // On every channel the oldest tile's flag is alone in page A and the next four tiles' flags are in
+  // page B. The second tile's stream is held until the first has committed, so the channel holds four
+  // tiles and the fifth waits for the first one's slot. FLUSH is written after the first commits' AW
+  // handshakes, and the answer for page A is held until 40 cycles after the channel's first commit
+  // response. The lines ahead of the stream are translated again before the flags, so the first
+  // commits are answered 70 to 110 cycles after their AW handshake, when page A has been asked for.
+  int channels_left;
+
+  task automatic flag_slot_reuse(int round, int commit_wait [CHANNELS], int flush_after);
+    longint base [CHANNELS];
+    longint first_flag [CHANNELS];
+    int committed [CHANNELS];
+    int completed;
+    for (int c = 0; c < CHANNELS; c++) begin
+      base[c] = region(c) + 64'h50_0000 + longint'(round) * 64'h1_0000;
+      first_flag[c] = base[c] + 64'h3280;
+      map_pages(c, base[c], 4096);
+      map_pages(c, first_flag[c], 8);
+      map_pages(c, base[c] + 64'h8108, 32);
+      committed[c] = model.commits_ok[c];
+      commit_delay[c] = commit_wait[c] - round_trip_min[c];
+      stream_pause_at[c] = stream_accepted[c] + 8;
+      send(c, make_descriptor(base[c], 512, 1, 0, 1, 0, 1, 0, first_flag[c]));
+      for (int k = 1; k <= TILE_SLOTS; k++)
+        send(c, make_descriptor(base[c] + k * 512, 512, 1, 0, 1, 0, 1, 0, base[c] + 64'h8108 + (k - 1) * 8));
+    end
+    read_flush_count(completed);
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (!model.flight[c][COMMIT_ID].valid) @(posedge clk);
+      held_answer[table_key(model.asid[c], vpn_of(first_flag[c]))] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+    wait_cycles(flush_after);
+    flush_active = 1;
+    channels_left = CHANNELS;
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int channel = c;
+      fork
+        begin
+          while (model.commits_ok[channel] == committed[channel]) @(posedge clk);
+          held_answer[table_key(model.asid[channel], vpn_of(first_flag[channel]))] = cycle + 40;
+          commit_delay[channel] = 0;
+          stream_pause_at[channel] = -1;
+          channels_left--;
+        end
+      join_none
+    end
+    ring_write(0, REG_FLUSH, 32'd1);
+    wait_flush(completed + 1);
+    flush_active = 0;
+    flush_end_cycle = cycle;
+    while (channels_left > 0) @(posedge clk);
+    wait_idle();
+    held_answer.delete();
+  endtask
+
+  // flags over three pages on every channel, with commits answered after 40 to 70 cycles, and four
+  // flushes during the traffic
+  task automatic flag_pages_traffic();
+    longint base;
+    int completed;
+    for (int c = 0; c < CHANNELS; c++) begin
+      base = region(c) + 64'h70_0000;
+      map_pages(c, base, 4 * 4096);
+      commit_delay[c] = 20 + 10 * c;
+      for (int k = 0; k < 12; k++)
+        send(c, make_descriptor(base + (k % 8) * 512, 256, 1, 0, 1, 0, 1, 0, base + (1 + k % 3) * 4096 + 8 * k));
+    end
+    for (int n = 0; n < 4; n++) begin
+      wait_cycles(60 + 17 * n);
+      read_flush_count(completed);
+      flush_active = 1;
+      ring_write(0, REG_FLUSH, 32'd1);
+      wait_flush(completed + 1);
+      flush_active = 0;
+      flush_end_cycle = cycle;
+    end
+    wait_idle();
+    for (int c = 0; c < CHANNELS; c++) commit_delay[c] = 0;
+  endtask
+
+  // Four tiles on every channel with every flag in page F. The first three commits are answered at
+  // once and the last after 40 to 80 cycles. While the last commits are in flight, every page F is
+  // unmapped and FLUSH written. No flag is left to write, so no page F may be asked for again.
+  task automatic flag_page_unmapped(int commit_wait [CHANNELS]);
+    longint flags [CHANNELS];
+    int committed [CHANNELS];
+    int requests [CHANNELS];
+    int completed;
+    for (int c = 0; c < CHANNELS; c++) begin
+      flags[c] = region(c) + 64'h60_5000;
+      map_pages(c, region(c) + 64'h60_0000, 4096);
+      map_pages(c, flags[c], 32);
+      committed[c] = model.commits_ok[c];
+      for (int k = 0; k < 4; k++)
+        send(c, make_descriptor(region(c) + 64'h60_0000 + k * 1024, 1024, 1, 0, 1, 0, 1, 0, flags[c] + k * 8));
+    end
+    read_flush_count(completed);
+    channels_left = CHANNELS;
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int channel = c;
+      fork
+        begin
+          while (model.commits_ok[channel] < committed[channel] + 3) @(posedge clk);
+          commit_delay[channel] = commit_wait[channel] - round_trip_min[channel];
+          while (!model.flight[channel][COMMIT_ID].valid) @(posedge clk);
+          channels_left--;
+        end
+      join_none
+    end
+    while (channels_left > 0) @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++) begin
+      requests[c] = model.request_count(model.asid[c], vpn_of(flags[c]));
+      model.set_faults(model.asid[c], vpn_of(flags[c]), -1, 0);
+    end
+    flush_active = 1;
+    ring_write(0, REG_FLUSH, 32'd1);
+    wait_flush(completed + 1);
+    flush_active = 0;
+    flush_end_cycle = cycle;
+    wait_idle();
+    wait_cycles(100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      requests[c] = model.request_count(model.asid[c], vpn_of(flags[c])) - requests[c];
+      rule(requests[c] == 0, $sformatf("channel %0d: %0d IOMMU requests for flag page %h after it was unmapped and flushed with the last commit in flight",
+                                       c, requests[c], flags[c] & ~64'hFFF));
+      commit_delay[c] = 0;
+    end
+    expect_running("after the flag page was unmapped and flushed with the last commit in flight");
+    for (int c = 0; c < CHANNELS; c++) model.set_faults(model.asid[c], vpn_of(flags[c]), 0, 0);
+  endtask
+
+  // flag translations across flushes that come while commits are in flight
+  task automatic run_flag_flush();
+    int first_waits [CHANNELS] = '{70, 80, 90, 110};
+    int second_waits [CHANNELS] = '{110, 100, 90, 80};
+    int last_waits [CHANNELS] = '{80, 65, 50, 40};
+    for (int c = 0; c < CHANNELS; c++) begin
+      round_trip_min[c] = 20;
+      round_trip_max[c] = 20;
+    end
+    iommu_latency_min = 8;
+    iommu_latency_max = 12;
+    check_flag_address = 1;
+    cycle_limit = 8000;
+    wait_cycles(2);
+    default_asids();
+
+    flag_slot_reuse(0, first_waits, 0);
+    flag_slot_reuse(1, second_waits, 8);
+    expect_running("after the flushes with the first commits in flight");
+    iommu_latency_min = 20;
+    iommu_latency_max = 40;
+    flag_pages_traffic();
+    expect_running("after the flushes during traffic with flags over three pages");
+    iommu_latency_min = 8;
+    iommu_latency_max = 12;
+    flag_page_unmapped(last_waits);
+
+    $display("commits answered after a flush that came while they were in flight, with the next tile waiting for the slot: %0d %0d %0d %0d",
+             flush_slot_reuses[0], flush_slot_reuses[1], flush_slot_reuses[2], flush_slot_reuses[3]);
+    for (int c = 0; c < CHANNELS; c++)
+      rule(flush_slot_reuses[c] >= 2, $sformatf("channel %0d: %0d commits answered after a flush in flight with the next tile waiting for the slot, expected at least 2",
+                                               c, flush_slot_reuses[c]));
+    finish_run();
+  endtask
+
   // state at a hang
   task automatic dump_state();
     tile_rec t;
@@ -3134,6 +3504,8 @@ module wdma_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "clock_ratio": run_clock_ratio();
+      "iommu_early": run_iommu_early();
+      "flag_flush": run_flag_flush();
       default: begin
         fail($sformatf("no run named %s", test_name));
         $finish(0);
