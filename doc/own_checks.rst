@@ -27,8 +27,8 @@ Two short simulations cover what the sign-off command does not: a four-state res
      - ``synth``
      - stages whose netlists ``build/LEVEL/STAGE.v`` take the reset check
    * - ``SCAN_STAGE``
-     - ``5_dplace``
-     - stage whose stitched netlists ``build/LEVEL/STAGE.v`` take the scan shift
+     - ``final``
+     - netlists ``build/LEVEL/STAGE.v`` that take the scan shift, by default the delivered ones, with the partition's chains as stitched by clock leaf and their delay cells
    * - ``SIM_THREAD_ARGS``, ``SIM_NETLIST_ARGS``
      - set in ``tools/``
      - the simulator's thread limit (4), and its switch that runs the cell models without their timing

@@ -3,7 +3,7 @@
 
 SIM_CHECKS := $(BUILD)/sim_checks
 XCHECK_STAGES ?= synth
-SCAN_STAGE ?= 5_dplace
+SCAN_STAGE ?= final
 SCAN_CHAINS_wdma_channel := 8
 SCAN_CHAINS_wdma := 33
 
@@ -82,7 +82,7 @@ xcheck-selftest: scripts/xcheck/rtl_wdma_channel.f scripts/xcheck/xcheck_tb.sv
 	    echo "xcheck-selftest: FAIL, the mutant was not caught (exit $$status)"; exit 1; \
 	  fi
 
-# scan shift through every chain of the stitched netlists; the tracer gives each chain's length and parity
+# scan shift through every chain of the delivered netlists; the tracer gives each chain's length and parity
 SCAN_DIR := $(SIM_CHECKS)/scanshift
 SCAN_NETLISTS_wdma_channel := $(BUILD)/wdma_channel/$(SCAN_STAGE).v
 SCAN_NETLISTS_wdma := $(BUILD)/wdma/$(SCAN_STAGE).v $(BUILD)/wdma_channel/$(SCAN_STAGE).v
