@@ -131,7 +131,7 @@ A beat is written to the macros in the third cycle after its handshake. ``t0`` i
 
 A beat in lookup 1 does not see the decision of the beat in lookup 2, so when both have the same line address the later beat takes the earlier beat's target from the merge stage, and then merges into it or closes it as the rules above say. Consecutive beats to one line therefore land in one line. If lookup 2 waits for a free line, the forwarded target is copied into its hit vector, because the merge stage empties under it.
 
-The input, skid, lookup and merge data registers each have a clock gate at their root (``u_gate_main``, ``u_gate_skid``, ``u_gate_lookup``, ``u_gate_merge``), and so do the W output and skid registers (``u_gate_wdata``, ``u_gate_wskid``). ``stream_ready`` is registered. It is high while the skid register is empty and beats are expected: the walker has a tile with lines still to emit, or more lines have been emitted than beats taken.
+The input, skid, lookup and merge data registers each have a clock gate at their root (``u_gate_main``, ``u_gate_skid``, ``u_gate_lookup``, ``u_gate_merge``), and so do the W output and skid registers (``u_gate_wdata``, ``u_gate_wskid``). ``stream_ready`` is registered. It is high while the skid register is empty and either the walker has a tile with lines still to emit or more lines have been emitted than beats taken.
 
 Issue path
 ----------
@@ -320,4 +320,4 @@ A refused write leaves the node with ``ack`` 0 and ``hop`` 7 (its hop 0 reduced 
 
 The ring side of the node runs on the synchronized ring reset, which rises at the second ``ring_clk`` edge after ``ring_rst_n`` rises. A frame sampled at that edge or earlier is dropped, and a frame sampled at the third edge or later is carried. The write crossing takes no frame while the ring reset is low, so a write frame that arrives during the reset changes neither the request nor the held data.
 
-The held data registers have no reset, so a reset of the source side cannot change them while the other side may capture them. A core reset drops the snapshot request, holds the write acknowledge low and clears the core-up register, and the ring side keeps the last copy until the first copy after the release. The core side loads no copy during the reset and for 24 ``clk`` cycles (four ring cycles) after it, so a request raised just before the reset is captured on the ring side before the held data changes, and the first copy after the release still arrives within 16 ring cycles. The level reaches the ring side two or three ring cycles after the reset is asserted. From then until about two ring cycles after the release, ``ASID`` and ``COMMAND`` writes are refused with ``ack`` 0 and ``hop`` 7, and a write request that the core had not yet taken is dropped, so it is never carried out after the release. A write acknowledged in the first ring cycles of a reset, before the level arrives, is dropped in the same way. A reset shorter than the synchronizer delay may not be seen by the ring side, and a write acknowledged just before it can then still be carried out after the release. A ring reset clears the ring node, its copy of the core values and a write not yet taken by the core. The core side finishes its half of the handshake, and after the release the next copy arrives within 16 ring cycles.
+The held data registers have no reset, so a reset of the source side cannot change them while the other side may capture them. A core reset drops the snapshot request, holds the write acknowledge low and clears the core-up register, and the ring side keeps the last copy until the first copy after the release. The core side loads no copy during the reset and for 24 ``clk`` cycles (four ring cycles at the rated clocks) after it, so a request raised just before the reset is captured on the ring side before the held data changes, and the first copy after the release still arrives within 16 ring cycles. The wait is long enough only for the clock ratio that the Dunnage-WDMA integration notes, section Clocks, require. The level reaches the ring side two or three ring cycles after the reset is asserted. From then until about two ring cycles after the release, ``ASID`` and ``COMMAND`` writes are refused with ``ack`` 0 and ``hop`` 7, and a write request that the core had not yet taken is dropped, so it is never carried out after the release. A write acknowledged in the first ring cycles of a reset, before the level arrives, is dropped in the same way. A reset shorter than the synchronizer delay may not be seen by the ring side, and a write acknowledged just before it can then still be carried out after the release. A ring reset clears the ring node, its copy of the core values and a write not yet taken by the core. The core side keeps a raised request, with data loaded before or during the ring reset, until the ring side acknowledges it after the release, so the first copy after the release can be old.

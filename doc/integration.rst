@@ -148,13 +148,14 @@ Clocks
      - 100 MHz from the tester, in phase with ``clk``
      - south, east of the keep-out
 
-The two clocks need no phase or frequency relation in functional operation. Every value that passes
-between them is held in a register of the sending domain while a request and acknowledge cross through
-two-flop synchronizers. The block is timed with 25 ps of setup and 8 ps of hold uncertainty on both
-clocks and 5% on-chip variation. Its registers see the clock through its own trunk and trees, and the
-port budgets below count from the arrival of ``clk`` at one reference register of the top, the one whose
-arrival at SS is nearest the mean arrival at the registers. The hand-off constraints name it with
-``-reference_pin`` (see Hand-off views), and the Liberty views carry the clock pin's insertion delay.
+The two clocks need no phase relation. The ``ring_clk`` period must be at most 12 ``clk`` periods
+(``ring_clk`` at least 100 MHz with ``clk`` at 1.2 GHz). Every value that passes between them is held in
+a register of the sending domain while a request and acknowledge cross through two-flop synchronizers.
+The block is timed with 25 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip
+variation. Its registers see the clock through its own trunk and trees, and the port budgets below count
+from the arrival of ``clk`` at one reference register of the top, the one whose arrival at SS is nearest
+the mean arrival at the registers. The hand-off constraints name it with ``-reference_pin`` (see
+Hand-off views), and the Liberty views carry the clock pin's insertion delay.
 
 Resets
 ------
@@ -162,6 +163,8 @@ Resets
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring. Both are active low and may be asserted
 asynchronously, and each is released inside the block through two flops of its own clock, so the
 cluster need not synchronize them. With ``test_mode`` at 1 the block takes both directly from the ports.
+Each clock must run for at least three edges while its reset is asserted, and at power-up ``ring_rst_n``
+must have had them before ``rst_n`` is released.
 
 ``rst_n`` must also reset the four AXI partners (it is their ARESETn), the IOMMU link partner, the
 command-link sender and the four stream senders. A core reset then ends every transfer on both sides at
@@ -329,7 +332,7 @@ Views are rebuilt from the repository, never committed. The README states which 
 Software sequence
 -----------------
 
-Software programs each channel's ``ASID`` over the ring, then sends descriptors on the command link. Each tile's commit flag, written after every byte of the tile has been acknowledged, tells software that the tile is in memory. After a fault, software reads ``STATUS`` and ``FAULT_VA``, repairs the mapping, and writes ``COMMAND.resume``. Before it reuses a page that it has remapped, software writes ``FLUSH`` and waits for ``FLUSH_STATUS.busy`` to fall. A ring write that comes back with ``ack`` 0 must be sent again.
+Software programs each channel's ``ASID`` over the ring, then sends descriptors on the command link. An ``ASID`` write is in effect for every descriptor that the command link takes after the write's frame has returned with ``ack`` 1. Each tile's commit flag, written after every byte of the tile has been acknowledged, tells software that the tile is in memory. After a fault, software reads ``STATUS`` and ``FAULT_VA``, repairs the mapping, and writes ``COMMAND.resume``. Before it reuses a page that it has remapped, software writes ``FLUSH`` and waits for ``FLUSH_STATUS.busy`` to fall. A ring write that comes back with ``ack`` 0 must be sent again.
 
 Known limits and open items
 ---------------------------
@@ -349,10 +352,11 @@ The release 1.3 sources pass sign-off at both levels, and every one of the proje
   electromigration, and the monitor's own supply is not analysed (power integrity, section What the
   analysis leaves out).
 * A channel keeps one line per cycle only while the fabric round trip stays below 16 cycles
-  (``TRACKER_DEPTH``). At a round trip of R cycles it runs at 20/(R + 5) of line rate.
-* Each tile's commit takes one AW cycle and commits leave one at a time, so tiles of L lines run at
-  min(L/(R + 6), L/(L + 1), 20/(R + 5)) of line rate (Dunnage-WDMA interface, section Compute
-  streams). No tile length keeps the full rate.
+  (``TRACKER_DEPTH``). At a longer round trip of R cycles, the rate of a long tile is at least
+  20/(R + 5) of line rate.
+* Each tile's commit takes one AW cycle and commits leave one at a time, so a sequence of tiles runs
+  below line rate, as the Dunnage-WDMA interface, section Compute streams, gives for tiles of L lines.
+  No tile length keeps the full rate.
 * The 32 rows of the descriptor queue are shared, so descriptors for a stopped channel can fill it and
   hold the command link for every channel until resume.
 * Timed flat under the hand-off constraints on the router's extraction, the hierarchy keeps 7.4 ps of

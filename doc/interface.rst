@@ -38,9 +38,9 @@ Clocks and resets
 
 Each reset is synchronized inside the block (assertion is immediate, release takes two edges of the domain's clock). While a domain is in reset, every ``ready`` and ``valid`` output of that domain is low, so no port accepts or offers a transfer while the logic behind it is in reset.
 
-A core reset (``rst_n`` alone) clears every descriptor, buffer line, write in flight, translation, commit and counter in the core domain. Because the AXI, IOMMU, command and stream partners are reset with it, nothing that was in flight before the reset is seen after it: no B response, no IOMMU response and no remainder of a descriptor or tile. The ring domain keeps its state and goes on passing frames. A write to a core register that arrives while the core is in reset is refused with ``ack`` 0 (see Register ring). The ring side learns of the reset through a synchronizer, so a write that arrives in the first three ring cycles of a core reset can still be acknowledged, and it is then dropped like a core write acknowledged before the reset and not yet taken by the core, and status reads return the values last reported before the reset until the core reports again, within 16 ring cycles of the release.
+A core reset (``rst_n`` alone) clears every descriptor, buffer line, write in flight, translation, commit and counter in the core domain. Because the AXI, IOMMU, command and stream partners are reset with it, nothing that was in flight before the reset is seen after it: no B response, no IOMMU response and no remainder of a descriptor or tile. The ring domain keeps its state and goes on passing frames. A write to a core register that arrives while the core is in reset is refused with ``ack`` 0 (see Register ring). The ring side learns of the reset through a synchronizer, so a write that arrives in the first three ring cycles of a core reset can still be acknowledged. A core write acknowledged shortly before a core reset or in its first three ring cycles is dropped, or, if the reset is shorter than about two ring cycles, may be carried out after the release. Status reads return the values last reported before the reset until the core reports again, within 16 ring cycles of the release.
 
-A ring reset (``ring_rst_n`` alone) clears the ring nodes and any frame in them. The core domain keeps every register, including the address space identifiers, and the traffic goes on. A register write whose crossing had not completed at the reset is lost. After the release the ring side reads the core values again within 16 ring cycles.
+A ring reset (``ring_rst_n`` alone) clears the ring nodes and any frame in them. The core domain keeps every register, including the address space identifiers, and the traffic goes on. A register write whose crossing had not completed at the reset is lost. In the first 16 ring cycles after the release, a read of a core register may return 0 or a value older than 16 ring cycles.
 
 A domain's reset ends when its synchronized reset is released, at the second edge of its clock after the reset port rises. From then on the block can take a transfer in every cycle: it raises ``cmd_ready``, ``axiN_bready`` and ``iommu_resp_ready`` no later than the fourth ``clk`` edge after ``rst_n`` rises, and ``streamN_ready`` as soon as the channel has an open tile. The ring has no flow control, so a frame that enters before the ring's reset has ended (before the third ``ring_clk`` edge after ``ring_rst_n`` rises) is dropped, and a frame that enters at that edge or later is carried.
 
@@ -66,7 +66,7 @@ Compute streams
      - in
      - byte enables, bit k for byte k
 
-Beat n of a tile is written to line address n of that tile's walk (see Descriptors). Only bytes with their enable set are written. A beat with no enable set is accepted and writes nothing. The sender must hold a beat with its valid asserted until it is accepted, and must not offer a beat before the channel has a tile that it belongs to; the channel holds ``streamN_ready`` low while it has no open tile with beats still to come. Beats follow the descriptors of their channel in command-link order, with no gap or marker between tiles.
+Beat n of a tile is written to line address n of that tile's walk (see Descriptors). Only bytes with their enable set are written. A beat with no enable set is accepted and writes nothing. The sender must hold a beat with its valid asserted until it is accepted. A beat of a tile may be offered from the cycle after the command link has taken the second beat of its descriptor, and not earlier. ``streamN_ready`` can be high while no beat is expected, for about three cycles after the last beat of the channel's last tile, and a beat accepted then waits for its tile. Beats follow the descriptors of their channel in command-link order, with no gap or marker between tiles.
 
 A channel accepts one beat in every cycle while its buffer has room, its translations hit and the fabric round trip R (from the AW handshake of a write to the B handshake of its response) is below ``TRACKER_DEPTH`` (16) cycles, for as long as no tile ends. Every tile end costs rate in two ways. A channel has one commit write in flight at a time, and the next commit's AW handshake comes 6 cycles after the B handshake of the previous one, so the channel commits at most one tile every R + 6 cycles. The commit write also goes ahead of a waiting data write on AW, so a tile of L lines takes L + 1 AW cycles. A long sequence of tiles of L lines, with every translation hitting and no back-pressure, therefore runs at this many lines per cycle:
 
@@ -74,7 +74,7 @@ A channel accepts one beat in every cycle while its buffer has room, its transla
 
    rate = min(L/(R + 6), L/(L + 1), 20/(R + 5))
 
-The last term is the tracker's limit, which applies from a round trip of ``TRACKER_DEPTH`` cycles (Dunnage-WDMA specification, section Sizing). No tile length gives one line per cycle. Where two terms nearly meet, the four tile slots fill while the lines that the commits held back are issued, and the rate can be below the formula: by up to 3 points for tiles of R + 5 to R + 7 lines, and by up to 1 point at R = 28 for tiles of 21 and 22 lines, where L/(R + 6) meets the tracker's limit. Elsewhere it is within 0.2 points. These figures were measured for R from 4 to 28 cycles and L from 4 to 64 lines, over 100 tiles after the first 150. The first tiles after an idle period can run faster or slower, because the buffer takes up to one held-back line for each tile until the tile slots fill. Tiles of 48 lines at R = 15 run at 99.4% from the 20th to the 140th tile against 98.0% later, and tiles of 11 lines at R = 8 at 76.0% against 78.6%. Earlier issues of this section stated one commit every R + 7 cycles and the full rate for tiles of at least R + 7 lines, which was wrong, as the testbench's ``deep`` run found when it measured 52.4% for tiles of 11 lines at R = 15 against that statement's 50%. The formula comes from a sweep of tile lengths and round trips in a copy of the testbench.
+The last term is the tracker's limit, which applies from a round trip of ``TRACKER_DEPTH`` cycles (Dunnage-WDMA specification, section Sizing). No tile length gives one line per cycle. Where two terms nearly meet, the four tile slots fill while the lines that the commits held back are issued, and the rate can be below the formula. For R from 4 to 15 it is up to 6.4 points below the formula for tiles of R + 5 to R + 7 lines, and elsewhere between 0.5 points below and 0.6 points above it. For R from 16 to 28 it is between 5.8 points below and 0.4 points above the formula. These margins were measured on one channel with a fixed round trip, AW and W always ready and every translation hitting, at every R from 4 to 28 and L from 4 to 64, from the first beat of tile 150 to that of tile 250. The first tiles after an idle period can run faster or slower, because the buffer takes up to one held-back line for each tile until the tile slots fill. Tiles of 48 lines at R = 15 run at 99.4% from the 20th to the 140th tile against 98.0% later, and tiles of 11 lines at R = 8 at 76.0% against 78.6%.
 
 After a translation fault or an error response, the channel goes on accepting beats until its buffer is full.
 
@@ -133,7 +133,7 @@ The command link carries one 184-bit descriptor in two beats of 128 bits. Beat 0
      - ``flag``
      - virtual address bits 47 to 3 of the tile's 8-byte commit flag
 
-The walk visits the rows in the order of the loop below, outermost first. Addresses wrap at 48 bits.
+The walk visits the rows in the order of the loop below, outermost first. Addresses wrap at 48 bits, and a row that runs past the top of the address space continues at address 0.
 
 .. code-block:: text
 
@@ -203,7 +203,7 @@ The flag's virtual address is translated before the tile drains, like the tile's
 
 A commit write that gets an error response stops the channel. Its address and data are kept, and resume writes it again. Later commits of the channel wait until it has been acknowledged with OKAY. Each channel has at most one commit write in flight.
 
-With no contention, the commit write's ``awvalid`` rises at most 12 ``clk`` cycles after the B handshake of the tile's last data acknowledgment. No contention means that the AW channel is free (``awready`` high, no data write waiting to be issued in that cycle), the flag's translation is present, and the previous tile of the channel has been committed. Where the previous tile's commit is acknowledged after the last data acknowledgment, the 12 cycles count from the B handshake of that commit, and where the tile's last beat is accepted after its last data acknowledgment (a last beat with no byte enabled), they count from that beat's handshake.
+With no contention, the commit write's ``awvalid`` rises at most 12 ``clk`` cycles after the B handshake of the tile's last data acknowledgment. No contention means that the AW channel is free (``awready`` high, no data write waiting to be issued in that cycle), the translations of the flag and of the tile's last line are present, and the previous tile of the channel has been committed. Where the previous tile's commit is acknowledged after the last data acknowledgment, the 12 cycles count from the B handshake of that commit, and where the tile's last beat is accepted after its last data acknowledgment (a last beat with no byte enabled), they count from that beat's handshake.
 
 Translation
 -----------
@@ -255,7 +255,7 @@ A channel that is stopped by a fault or error takes part in a flush as well: it 
 Faults and errors
 -----------------
 
-A translation fault on a line address marks that line, and every later line address of the same page, as faulted, and stops the channel from issuing writes. The channel asks the IOMMU for that page again only on resume. An error response stops it too. A stopped channel keeps every buffer line and both byte masks, goes on accepting beats until its buffer is full, and reports ``STATUS.fault`` or ``STATUS.error`` with the virtual line address in ``FAULT_VA``. Writes that were in flight complete normally.
+A translation fault on a line address marks that line, and every later line address of the same page, as faulted, and stops the channel from issuing writes. The channel asks the IOMMU for that page again only on resume. An error response stops it too. With ``awready`` and ``wready`` high, the ``awvalid`` of the channel's last data write before resume rises at most 7 cycles after the handshake of the IOMMU response that stops it, or 5 cycles after the B handshake of the error response that stops it. Writes already selected may still leave later while AW or W back-pressure holds them. A stopped channel keeps every buffer line and both byte masks, goes on accepting beats until its buffer is full, and reports ``STATUS.fault`` or ``STATUS.error`` with the virtual line address in ``FAULT_VA``. Writes that were in flight complete normally.
 
 A write of 1 to ``COMMAND.resume`` restarts the channel. Resume waits until every write in flight has its response, translates the faulted addresses again, and then issues only the bytes that are written and not yet acknowledged, including a commit flag that got an error. Replay is therefore idempotent: a byte acknowledged with OKAY is never written again, and a byte is never written with a value older than one already acknowledged. If the translation faults again, the channel stops again. A commit write that gets an error while a resume is in progress is covered by that resume and written again after it. A resume written while the channel is not stopped has no effect.
 
@@ -288,7 +288,7 @@ The ring is a chain of five nodes on ``ring_clk``: the top node, then channels 0
      - ``ack``
      - 0 when sent, set by the node that carried out the access
 
-A node passes a frame whose ``ack`` is 1 unchanged. A frame whose ``ack`` and ``hop`` are both 0 is for this node: a read returns the register in ``data``, a write is carried out, and ``ack`` is set. Every other frame whose ``ack`` is 0 leaves the node with ``hop`` reduced by one, modulo 8. A write to a register of the core domain is refused while the node's previous core write has not yet been taken by the core (about four ring cycles, and for the whole of a core reset). A refused frame is also passed on with ``hop`` reduced by one (it leaves the node with ``hop`` 7), so no later node carries it out, and it leaves the ring with ``ack`` 0. The sender must resend a frame that returns with ``ack`` 0. Reads of unlisted addresses return 0, and writes to them or to read-only registers are ignored; both are acknowledged.
+A node passes a frame whose ``ack`` is 1 unchanged. A frame whose ``ack`` and ``hop`` are both 0 is for this node: a read returns the register in ``data``, a write is carried out, and ``ack`` is set. Every other frame whose ``ack`` is 0 leaves the node with ``hop`` reduced by one, modulo 8. A write to a register of the core domain is refused while the node's previous core write has not yet been taken by the core (about four ring cycles, and for the whole of a core reset). A refused frame is also passed on with ``hop`` reduced by one (it leaves the node with ``hop`` 7), so no later node carries it out, and it leaves the ring with ``ack`` 0. The sender must resend a frame that returns with ``ack`` 0. Reads of unlisted addresses return 0, and writes to them or to read-only registers are ignored; both are acknowledged. A read of ``COMMAND`` returns 0, and a write frame returns with its ``data`` unchanged.
 
 Channel registers (hop 1 to 4 for channels 0 to 3):
 
@@ -354,7 +354,7 @@ Top registers (hop 0):
      - read
      - bits 5 to 0 descriptors held in the queue
 
-Every read register except ``IDENT`` holds a value of the core domain. The core sends a fresh copy of its registers to the ring side at least once every 16 ring cycles, so a read returns a value at most 16 ring cycles old. A write to ``ASID`` is seen in a read once it has crossed and the next copy has arrived.
+Every read register except ``IDENT`` holds a value of the core domain. The core sends a fresh copy of its registers to the ring side at least once every 16 ring cycles, so a read returns a value at most 16 ring cycles old, except during a core reset and in the first 16 ring cycles after the release of either reset (see Clocks and resets). A write to ``ASID`` is seen in a read once it has crossed and the next copy has arrived.
 
 Requests that meet
 ------------------

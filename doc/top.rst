@@ -202,9 +202,9 @@ Resets
 
 ``u_reset_sync_core`` and ``u_reset_sync_ring`` synchronize ``rst_n`` and ``ring_rst_n`` for the top's own registers; each partition synchronizes both resets itself. The synchronized reset goes low at once and rises at the second edge of its clock after the port rises. Every register of the top except the synchronizers takes it synchronously. ``cmd_ready``, ``iommu_req_valid`` and ``iommu_resp_ready`` are ANDed after their registers with the output of ``u_reset_sync_link``, a second synchronizer of ``rst_n`` placed by the link pins, so they fall as soon as ``rst_n`` falls. The synchronized core reset itself reaches every register of the spine through a buffer tree, and through it the link outputs missed their budget in the hierarchy timed flat. The second synchronizer may release a cycle before or after the first, but each of the three registers is held low by the synchronized core reset until it releases, so no output rises while the logic behind it is in reset. ``cmd_ready`` and ``iommu_resp_ready`` are loaded high at the first edge after the synchronized reset rises, the third edge after ``rst_n`` rises.
 
-A core reset alone clears the request registers, valid bits, flush count and pending fills of the translation cache, every descriptor and list of the queue, the sequencer's slots, and the flush state. The status copy's held data has no reset and only its request falls, so the ring side goes on returning the last values taken before the reset until the core sends a fresh copy after the release. The core loads no copy during the reset and for 24 ``clk`` cycles (four ring cycles) after the synchronized release. A request raised just before the reset can still be captured by the ring side up to three ring cycles after it rose, and its acknowledge can be up at the core until about three and a half ring cycles after the reset, so without the wait a short reset could change the held data while the ring side captures it, or let a late acknowledge end the first request after the release. The first copy after the release reaches the ring side within about eight ring cycles of the rise of ``rst_n``, within the 16 ring cycles that the Dunnage-WDMA interface allows. The ring side drops a flush request while the core-up level is 0, so a ``FLUSH`` write that had not been taken before the reset is lost, and ``FLUSH`` writes leave with ``ack`` 0 until about two ring cycles after the release. The level reaches the ring side two ring cycles after the reset is asserted. A write acknowledged in that time, or before a reset shorter than that, can still be carried out after the release.
+A core reset alone clears the request registers, valid bits, flush count and pending fills of the translation cache, every descriptor and list of the queue, the sequencer's slots, and the flush state. The status copy's held data has no reset and only its request falls, so the ring side goes on returning the last values taken before the reset until the core sends a fresh copy after the release. The core loads no copy during the reset and for 24 ``clk`` cycles (four ring cycles at the rated clocks) after the synchronized release. A request raised just before the reset can still be captured by the ring side up to three ring cycles after it rose, and its acknowledge can be up at the core until about three and a half ring cycles after the reset, so without the wait a short reset could change the held data while the ring side captures it, or let a late acknowledge end the first request after the release. The wait is long enough only for the clock ratio that the Dunnage-WDMA integration notes, section Clocks, require. The first copy after the release reaches the ring side within about eight ring cycles of the rise of ``rst_n``, within the 16 ring cycles that the Dunnage-WDMA interface allows. The ring side drops a flush request while the core-up level is 0, so a ``FLUSH`` write that had not been taken before the reset is lost, and ``FLUSH`` writes leave with ``ack`` 0 until about two ring cycles after the release. The level reaches the ring side two ring cycles after the reset is asserted. A write acknowledged in that time is dropped in the same way, unless the reset is shorter than about two ring cycles, in which case it can still be carried out after the release.
 
-A ring reset alone clears the node's frame register, its copy of the core values and its request and acknowledge registers. The core keeps its state. A flush request not yet seen by the core is lost, and one already seen is carried out. The core finds the status copy's acknowledge down and sends a fresh copy, which the ring side takes within about five ring cycles of the release.
+A ring reset alone clears the node's frame register, its copy of the core values and its request and acknowledge registers. The core keeps its state. A flush request not yet seen by the core is lost, and one already seen is carried out. The core keeps a raised request, with the copy loaded before or during the ring reset, until the ring side acknowledges it after the release, and otherwise finds the acknowledge down and sends a fresh copy. The ring side takes the first copy within about five ring cycles of the release, so it can be old.
 
 Crossings between spine and partitions
 --------------------------------------

@@ -294,7 +294,7 @@ Not covered
 * The commit bound for tiles of a stopped channel: they are only checked to commit before the resume.
 * That a later write to a line address waits for OKAY on every byte of the earlier one after an error response: the bench checks only that the two are never in flight together and that no byte overlaps.
 * ``streamN_ready`` rising as soon as a channel has an open tile: it is checked only to stay low before the channel's first descriptor.
-* A register write lost in a ring reset. A write whose frame has not reached its node when ``ring_rst_n`` falls is dropped with the frame, and one that has reached its node is taken by the core within three ``clk`` cycles, before the node's synchronous reset acts. Whether a channel's ring node was reset by a later ring reset shows only in reads during the 16 ring cycles after the release, which may return the node's cleared copy or the core's value. That every node is cleared by the initial reset is checked by the first reads of ``ring_reset``.
+* A register write lost in a ring reset. A write whose frame has not reached its node when ``ring_rst_n`` falls is dropped with the frame, and one that has reached its node is taken by the core within three ``clk`` cycles, before the node's synchronous reset acts. Whether a channel's ring node was reset by a later ring reset shows only in reads during the 16 ring cycles after the release, which may return 0 or a value older than 16 ring cycles (Dunnage-WDMA interface, section Clocks and resets). That every node is cleared by the initial reset is checked by the first reads of ``ring_reset``.
 
 Failing checks
 --------------
