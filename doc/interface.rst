@@ -199,7 +199,7 @@ Commit flags
 
 When every byte of a tile has been acknowledged with OKAY, and every earlier tile of the same channel has had its commit flag acknowledged, the channel writes the tile's commit flag. It is one write with ID 127, at the line of the flag's physical address, with the 8-byte lane ``flag[2:0]`` (address bits 5 to 3) enabled. The value is the tile's sequence number within its channel, starting at 1 for the first descriptor after a core reset, zero-extended to 64 bits and little-endian.
 
-The flag's virtual address is translated before the tile drains, like the tile's own lines. A flush (see Translation flush) translates it again. A commit waits while its translation is missing. A fault on the flag's page stops the channel like any translation fault, with the flag's address in ``FAULT_VA``, and resume translates it again.
+The flag's virtual address is translated before the tile drains, like the tile's own lines. A flush (see Translation flush) translates it again, except while its commit write is in flight: that flag is translated again only if the write gets an error, before it is written again. A commit waits while its translation is missing. A fault on the flag's page stops the channel like any translation fault, with the flag's address in ``FAULT_VA``, and resume translates it again.
 
 A commit write that gets an error response stops the channel. Its address and data are kept, and resume writes it again. Later commits of the channel wait until it has been acknowledged with OKAY. Each channel has at most one commit write in flight.
 
@@ -241,7 +241,7 @@ Pages are 4 KB. A translation maps (address space identifier, virtual page numbe
      - in
      - the page has no valid translation (``iommu_resp_ppn`` is ignored)
 
-At most four requests are outstanding, each with its own tag, and responses may return in any order. A response whose tag has no request outstanding is ignored. Successful translations are kept in the shared translation cache (256 entries, four ways, 64 sets indexed by address bits 17 to 12) and in each channel's micro-TLB (16 entries). Faults are never cached: each retry asks the IOMMU again.
+At most four requests are outstanding, each with its own tag, and responses may return in any order. A request is outstanding from the cycle after its handshake (``iommu_req_valid`` and ``iommu_req_ready`` high), so a response answers it only if the response's handshake comes in a later cycle than the request's. A response whose tag has no request outstanding is ignored, also one presented while its tag's request waits for ``iommu_req_ready`` or in the cycle of that request's handshake. Successful translations are kept in the shared translation cache (256 entries, four ways, 64 sets indexed by address bits 17 to 12) and in each channel's micro-TLB (16 entries). Faults are never cached: each retry asks the IOMMU again.
 
 When two channels miss on two pages of one set, both translations are kept. When two channels miss on the same page, the cache may send one request or two, and holds one entry for the page in either case.
 
