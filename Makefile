@@ -89,6 +89,15 @@ flat: $(HANDOFF)/wdma_func.sdc $(HANDOFF)/wdma_shift.sdc
 	  grep -E '^flat ' $(BUILD)/flat_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
+# the core reset through the synchronizers' clear to the handshake outputs, which sign-off's timer leaves out
+.PHONY: reset-outputs
+reset-outputs:
+	status=0; for level in $(LEVELS); do \
+	  LEVEL=$$level BUILD=$(BUILD) $(ROUTER) -exit -no_splash scripts/reset_outputs.tcl \
+	    > $(BUILD)/$$level/reset_outputs.log 2>&1 || status=1; \
+	  grep -E '^reset_outputs: ' $(BUILD)/$$level/reset_outputs.log || { echo "reset-outputs: $$level gave no result"; status=1; }; \
+	done; exit $$status
+
 # placed instances of each level's final layout by the step that placed them, against the estimates
 # The target has no prerequisites, so that it reads the layouts in the build folder as they stand and
 # never starts a build; the script fails when a layout or netlist is missing.
@@ -233,5 +242,5 @@ signoff: all
 	status=0; \
 	signoff run signoff/wdma_channel.toml -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/wdma_channel || status=1; \
 	signoff run signoff/wdma.toml -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/wdma || status=1; \
-	$(MAKE) --no-print-directory -k checks flat ir ir-selftest xcheck scanshift || status=1; \
+	$(MAKE) --no-print-directory -k checks flat ir ir-selftest xcheck scanshift reset-outputs || status=1; \
 	exit $$status

@@ -75,9 +75,16 @@ set link_outputs [get_ports -filter "direction == output" {cmd_* iommu_*}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 
-# the top's own registers, where the reset bounds end; the partitions bound the resets inside them
+# link handshake outputs, which the core reset drops directly
+set reset_outputs [get_ports {cmd_ready iommu_req_valid iommu_resp_ready}]
+
+# the top's own registers, where the reset bounds end in shift; the partitions bound the resets inside them
 set top_registers [lmap cell [all_registers] {
   expr {[get_property $cell ref_name] eq "wdma_channel" ? [continue] : $cell}
+}]
+# the core reset's synchronizers, where its functional bound ends
+set core_synchronizers [lmap cell $top_registers {
+  expr {[regexp {^u_reset_sync_(core|link)\.} [get_full_name $cell]] ? $cell : [continue]}
 }]
 
 if {$sdc_mode eq "shift"} {
@@ -94,7 +101,7 @@ if {$sdc_mode eq "shift"} {
   # The tester holds both resets high while it shifts, so they have no hold or removal check here, and
   # as in functional operation only their wires are bounded, from the port's own edge: the tester's 4 ns.
   set_max_delay 4000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] \
-    -to [concat $top_registers [get_pins u_channel*/rst_n] [get_pins u_channel*/ring_rst_n]]
+    -to [concat $top_registers [get_pins u_channel*/rst_n] [get_pins u_channel*/ring_rst_n] $reset_outputs]
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
   # The synchronizers are left out of the chains and nothing captures their state during shift, so
   # the crossings into their first stages have no hold check, as in functional operation. The
@@ -138,10 +145,13 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core -min 0 $test_outputs
 
   # The resets assert asynchronously and are released through the reset synchronizers, so they have no
-  # input delay and only their wires are bounded, from the port's own edge. The bounds end at the top's
-  # registers and the partitions' pins, since the partitions bound the resets inside them.
-  # rst_n: one core period
-  set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n] -to [concat $top_registers [get_pins u_channel*/rst_n]]
+  # input delay and only their wires are bounded, from the port's own edge. The bounds end at the
+  # synchronizers, the link handshake outputs and the partitions' pins, since the partitions bound the
+  # resets inside them. Through a synchronizer's clear, the core reset also reaches the synchronous
+  # resets of every register, which take it at a clock edge and need no bound.
+  # rst_n: one core period, also through the link synchronizer's clear to the handshake outputs
+  set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n] \
+    -to [concat $core_synchronizers [get_pins u_channel*/rst_n] $reset_outputs]
   # ring_rst_n: one core period beyond its ring budget
   set_max_delay 2833 -ignore_clock_latency -from [get_ports ring_rst_n] \
     -to [concat $top_registers [get_pins u_channel*/ring_rst_n]]

@@ -112,6 +112,11 @@ Flat timing
 
 ``make flat`` times the whole hierarchy as one design at the slow and fast corners (``scripts/flat_timing.tcl``): the top's and the partition's routed netlists, linked under ``wdma``, the top's parasitics, and the partition's parasitics read once for each of the four copies. The top's hand-off constraints of each mode are read (``make handoff`` writes them), so the port budgets count from the reference register that they name, as the chip will time the block, and the loads are set before the parasitics are read. The check fails when setup or hold is negative at either corner, and writes the five worst paths of each group under ``build/flat/``. It failed on its first run, on the routed design: setup at SS on the ring reset and the fabric outputs, and hold at both corners on the command link. Until release 1.1 it read the top's source constraints, whose reference it chose over every register of the hierarchy, and in release 1.0 it failed on two link outputs and on six shift crossings (Dunnage-WDMA design review, findings IM-6 and IM-10). It was seen failing on purpose with ``PERIOD_SCALE=0.9``.
 
+Reset to the handshake outputs
+------------------------------
+
+``make reset-outputs`` times ``rst_n`` to the handshake outputs that the core reset drops directly, at each level on its routed database at SS with its own functional constraints and extracted parasitics (``scripts/reset_outputs.tcl``): ``cmd_ready``, ``iommu_req_valid`` and ``iommu_resp_ready`` at the top, ``stream_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` in the partition. Each of these paths passes through the asynchronous clear of a reset synchronizer, and the timer follows preset and clear arcs only when told (``sta_preset_clear_arcs_enabled``), which the script and the layout's own timing do and the sign-off command's timing does not show. Each path is held to the constraints' bound on ``rst_n`` (one core period, less the output's budget). The check fails on a negative slack and on an output that no timed path from ``rst_n`` reaches. It was seen failing with ``BOUND_SCALE=0.2``, and on the partition's layouts before the layout timed these arcs (up to 112 ps short at ``stream_ready``).
+
 Flow gate
 ---------
 

@@ -51,6 +51,9 @@ proc read_timing {} {
   set ::sdc_mode func
   set ::sdc_flow 1
   read_sdc constraints/${level}_func.sdc
+  # The core reset drops the handshake outputs through its synchronizers' asynchronous clear, whose arcs
+  # the timer leaves out by default, so the reset bounds would not reach those outputs.
+  set ::sta_preset_clear_arcs_enabled 1
   source $platform/setRC.tcl
   # the platform prices clock wires at 51 ohm/um, and the tree is routed on M5 and above
   set_wire_rc -clock -layer $::clock_estimate_layer
