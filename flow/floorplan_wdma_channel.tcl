@@ -33,6 +33,13 @@ set macro_height [microns [$macro_master getHeight]]
 set pairs [expr {[llength $macro_row_order] / 2}]
 set macro_row_width [expr {$pairs * (2 * $macro_width + $pair_channel) + ($pairs - 1) * $pair_gap + 8.0}]
 set core_width [expr {ceil(max($core_width, $macro_row_width) / $site_width) * $site_width}]
+if {[info exists core_sites]} {
+  puts [format "outline: this synthesis would size a core %.2f um wide" $core_width]
+  if {$core_sites * $site_width < $macro_row_width} {
+    error "the frozen core of $core_sites sites is narrower than the macro row"
+  }
+  set core_width [expr {$core_sites * $site_width}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.0f um2 (placed %.0f with growth %.2f), macros %.0f um2, core %.2f x %.2f, die %.2f x %.2f" \
@@ -93,6 +100,24 @@ foreach inst [dict values $lanes] {
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {$inst_x + $shift}] $inst_y
   $inst setPlacementStatus FIRM
+}
+
+# Each register file has a few hundred pins on one edge, and the wires into them turn in the strip in
+# front of it, so the placer may fill that strip only in part.
+if {$pin_strip_density > 0} {
+  foreach inst [dict values $lanes] {
+    set box [$inst getBBox]
+    set low [microns [$box yMin]]
+    set high [microns [$box yMax]]
+    # beyond the halo and the end caps that the taps put against it
+    set clearance [expr {$macro_halo + 0.5}]
+    if {[$inst getOrient] eq "MY"} {
+      set from [expr {[microns [$box xMax]] + $clearance}]
+    } else {
+      set from [expr {[microns [$box xMin]] - $clearance - $pin_strip_width}]
+    }
+    create_blockage -region [list $from $low [expr {$from + $pin_strip_width}] $high] -max_density $pin_strip_density
+  }
 }
 
 # north pins: each stream byte lane above the data macro that takes it, control above the masks

@@ -16,6 +16,9 @@ set core_height 158.49
 # layout of the chains stitched by leaf (1.224); the outline is sized for 62%, since at 63.3% detailed
 # routing left shorts in a crowded spot of the tile walker's logic
 set placed_growth 1.25
+# The outline is frozen with the RTL: the release 1.3 sizing (13,116 um2 synthesized) gave 3,562 sites
+# of width. A later synthesis only reports the width that it would size.
+set core_sites 3562
 set core_margin 0.54
 set tap_distance 20
 set macro_halo 1.0
@@ -28,6 +31,9 @@ set macro_patterns {
   data         {u_data_?([0-7])\M}
 }
 set pair_channel 10.0
+# strip in front of each register file's pins, with its highest cell density in percent (0: none)
+set pin_strip_width 2.0
+set pin_strip_density 50
 set pair_gap 2.0
 set macro_north_margin 1.5
 
