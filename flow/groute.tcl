@@ -8,6 +8,17 @@ set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-[lindex 
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# No cell pin lies over a memory, so the layers above it need no room kept for pin access.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![info exists over_macro_layers] || [[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  set region [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  foreach layer $over_macro_layers {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $over_macro_adjustment
+  }
+}
 global_route -congestion_report_file $reports/7_groute_congestion.rpt -verbose
 
 # repair on the routed estimate, then the touched nets are routed again

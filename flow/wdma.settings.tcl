@@ -105,9 +105,14 @@ set hold_margin 5
 
 # global and detailed routing
 set route_adjustment 0.25
+# capacity kept back on the layers over the spine's memories
+set over_macro_layers {M5 M6 M7}
+set over_macro_adjustment 0.05
 # The far streams cross the north partitions on M7 alone, in straight runs with no via, at up to
-# three nets a gcell beside the straps, so M7 keeps a smaller reserve.
-set route_layer_adjustments {M7 0.10}
+# three nets a gcell beside the straps, so M7 keeps a smaller reserve. Cell pins are reached on M1 to
+# M4, and the 18 um between the translation cache's pins and the east partitions carries some 1,600
+# nets, so M5 and M6 keep a smaller reserve too.
+set route_layer_adjustments {M7 0.10 M6 0.15 M5 0.15}
 set route_setup_margin 10
 # The port budgets count from a reference register that each analysis chooses again (this flow in a
 # session of two corners, sign-off at each corner, the hand-off constraints at SS), and the choices lie
