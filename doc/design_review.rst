@@ -319,6 +319,26 @@ freeze. One of them, IM-10, changed the top's RTL. Runs are named as in the runs
      - minor
      - The top's command and IOMMU inputs are repaired against -10 ps. Flat hold at FF then read +7.5 ps.
      - ``make flat`` (func and shift, FF); runs/closure_1.3.rst
+   * - IM-17
+     - The IOMMU presents a response with the tag of channel 3's request while that request waits for ``iommu_req_ready`` (or in the cycle of its handshake). The translation cache took it as the answer, so the channel stopped on a fault that no translation gave, or wrote the tile to the response's page number, and dropped the real answer.
+     - minor
+     - A slot waits in an offer state until its request's handshake, and a response answers only a request accepted in an earlier cycle.
+     - bench run ``iommu_early`` (failed on the release 1.3 RTL)
+   * - IM-18
+     - A flush while a tile's commit write is in flight marked its flag untranslated, and the miss engine looked it up. The OKAY freed the slot, the next tile took it, and the late result gave that tile the old flag's page, or a fault on a page no longer used stopped a channel with nothing left to write.
+     - serious
+     - A flag whose commit write is in flight is not looked up (it is translated again only if the write gets an error), and a result whose lookahead entry or tile slot has gone is dropped with its fault.
+     - bench run ``flag_flush`` (failed on the release 1.3 RTL)
+   * - IM-19
+     - The scan shift ran on the chains of detailed placement, while the partition's chains are stitched again by clock leaf in the clock tree stage, so the delivered chains had never been shifted.
+     - minor
+     - ``make scanshift`` reads the final netlists of both levels.
+     - ``make scanshift``
+   * - IM-20
+     - The paths from ``rst_n`` through a synchronizer's clear to the handshake outputs were not timed: the top's bound ended at its registers, and the timer leaves preset and clear arcs out. On the first release 1.4 layout the partition's ``stream_ready`` read 112 ps short of the bound.
+     - minor
+     - The top's bound reaches its three link handshake outputs, the layout times the clear arcs at both levels, and an own check times the outputs.
+     - ``make reset-outputs``; runs/release_1.4.rst
 
 Outline review, release 1.3
 ---------------------------

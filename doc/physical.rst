@@ -99,6 +99,10 @@ The routed layout with the chains stitched by leaf grew 1.224 times over synthes
 outline came to 63.3%, and detailed routing left shorts in a crowded spot of the tile walker's logic,
 so the settings take 1.25, which sizes the core for 62%.
 
+The outline is frozen with the RTL at the width that this sizing gave, 3,562 sites (``core_sites``).
+A later synthesis reports the width it would size, and the flow stops if the frozen core is narrower
+than the macro row. The release 1.4 RTL synthesizes to 13,005 um2 and would size a core 191.00 um wide.
+
 .. list-table:: Partition outline
    :header-rows: 1
 
@@ -204,6 +208,13 @@ Half of a register file's pins lie level with its M4 supply stripes, 0.024 um fr
 M5 track runs over such a pin, the router reaches it from M5, and the via's M4 cover then breaks the
 spacing to the stripe. Each macro is therefore moved east, by less than one M5 pitch (0.048 um), until
 its pins lie midway between two M5 tracks.
+
+The wires into a register file's pins turn in the strip in front of them, while the hold and repair
+buffers of those pins are drawn to the same strip. A partial placement blockage 2 um wide, beyond the
+halo and the end caps (1.5 um from the pin edge), lets cells fill at most half of it
+(``pin_strip_width``, ``pin_strip_density``). Without it the layout of the release 1.4 RTL left 313
+router violations at the pins of three register files and in the logic below them
+(``runs/release_1.4.rst``).
 
 Top floorplan
 -------------
