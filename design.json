@@ -47,9 +47,7 @@
       "+test=sets +seed=1",
       "+test=core_reset +seed=1",
       "+test=ring_reset +seed=1",
-      "+test=clock_ratio +seed=1",
-      "+test=iommu_early +seed=1",
-      "+test=flag_flush +seed=1"
+      "+test=clock_ratio +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

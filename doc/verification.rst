@@ -88,13 +88,13 @@ Checks
    * - a page that faulted is not requested again before its channel is resumed
      - every IOMMU request
    * - a response whose handshake does not come after its request's handshake is ignored, so the request is answered by its later response, no channel stops and every line is written at its own page
-     - ``iommu_early``, at least two answers of each kind: a fault or a wrong page, 20 cycles before the request is taken, one cycle before it or in the same cycle
+     - ``shared``, at least two answers of each kind: a fault or a wrong page, 20 cycles before the request is taken, one cycle before it or in the same cycle
    * - a commit goes to the line that the page table gives for its own flag
-     - every commit write in ``flag_flush``
+     - every commit write in the last part of ``flush``
    * - a flag whose commit write is in flight is not translated again by a flush, so a flag page that no longer translates after the last commit was issued is not requested and stops no channel
-     - ``flag_flush``, every channel, with the commit answered 40 to 80 cycles after its AW handshake
+     - the last part of ``flush``, every channel, with the commit answered 40 to 80 cycles after its AW handshake
    * - a flush reaches the channel while its commit is in flight (the ``FLUSH`` frame enters the ring after the commit's AW handshake and at least 30 cycles before its response), and the next tile waits for the commit's tile slot
-     - ``flag_flush``, at least two commits on every channel
+     - the last part of ``flush``, at least two commits on every channel
    * - a fault that comes while the core still sees a resume written to the running channel stops the channel until the next resume
      - ``faults``, a fault eight cycles after the write reaches the node
    * - a stopped channel's descriptors fill the queue (``QUEUE_STATUS`` 32) and hold the command link, and a descriptor for another channel is taken only after the resume
@@ -189,21 +189,18 @@ Each run is selected by ``+test=NAME``, and ``+seed=N`` changes the random choic
    * - ``rewrite``
      - 150 half lines that overflow the buffer, then bytes 32 to 47, then whole lines, in two tiles; one line written 24 times; rows rewritten by a later tile. Round trip 60 to 120 cycles with back-pressure.
    * - ``shared``
-     - Lines shared by two and by three tiles, a line rewritten by a later tile, half lines over a full buffer. Responses out of order and in bursts of consecutive cycles to different lines (at least 16 required), back-pressure on AW and W, gaps in commands and streams, responses to IDs with no write in flight (also to the ID of a waiting AW request) and to IOMMU tags with nothing outstanding.
+     - Lines shared by two and by three tiles, a line rewritten by a later tile, half lines over a full buffer. Responses out of order and in bursts of consecutive cycles to different lines (at least 16 required), back-pressure on AW and W, gaps in commands and streams, responses to IDs with no write in flight (also to the ID of a waiting AW request) and to IOMMU tags with nothing outstanding. Last, after that traffic: each channel runs three tiles over three pages each, so every channel misses on ten pages. The IOMMU holds ``iommu_req_ready`` low while a request waits and answers the request's tag first, with a fault or with a page that the bench never mapped, in turn 20 cycles before it takes the request, one cycle before or in the same cycle. It then takes the request and answers it with the page table. Every channel is supervised. Checks at least two answers of each of the six kinds at the intended cycle, no fault or error stop, and memory and commits as in every run.
    * - ``errors``
      - SLVERR, DECERR and EXOKAY on data writes by address and by count, SLVERR and EXOKAY on commit writes, a tile whose lines split into two writes after every buffer line had a full earlier use with errors on the upper halves, an error on a tile's last write. On channel 3 the round trip is 12 cycles and commit responses are held back 200 cycles, so an error on the first write of its fourth tile stops the channel while its second and third tiles are acknowledged and wait for their commits, which must be written during the stop. Each stop is resumed over the ring. Channels 0, 1 and 3 are held to the buffer rule. Then on every channel: the first write of each of 160 consecutive lines fails; errors on the last 16 lines of tiles of 128, 112, ... 16 lines, each started from an idle channel with a round trip of 140 cycles, so the lines take the buffer lines in order and every buffer line gets an error while the line 16 above it holds nothing unacknowledged; and, 900 cycles after the last resume, an error on a commit write, which must not be written again before the resume.
    * - ``faults``
      - A tile whose last line alone is in a faulting page, a page that faults again after the first resume, a faulting page inside a long tile, a faulting flag page (which must stop the channel with the flag's line in ``FAULT_VA``), a resume to a running channel. Meanwhile channel 0 runs one 1,024-line tile, channel 1 sixteen 64-line tiles and channel 3 four 256-line tiles. Checks five fault stops, the buffer rule, that the faulted channel takes at least 48 beats after a fault, and that channel 1 commits while channel 2 is stopped. At the end, channel 0 gets a resume while it runs and a fault eight cycles after the write reaches its node, and must not ask for the page again until it is resumed. Then channel 1 is stopped by a fault and sent 40 one-line tiles, and channel 2 one tile after them.
    * - ``flush``
-     - Two data pages and the flag page of channel 0 and two pages of channel 1 are remapped, then ``FLUSH`` is written during traffic, with IOMMU latencies of 30 to 70 cycles so that requests are outstanding. Channel 3 is stopped by a fault and is resumed only after the flush has completed. Then two more remaps and two ``FLUSH`` writes in consecutive ring cycles, so the second is refused and sent again, while a commit of channel 3 is in flight. Commit responses come 120 cycles late and channel 2 moves to a new page with every row, so commits and translations are outstanding at each flush. Then one flush for each channel while that channel's commit (answered after 400 cycles) is the only write in flight, and one while the only thing outstanding is an IOMMU request answered after 600 cycles. Then twenty flushes, each while every channel has a single data write in flight, answered 500 cycles after its AW handshake, with write ID 0 to 19 in turn (the tile of round j has j + 1 lines, the others answered after 100 cycles, so that no ID is freed before the round's last write takes the next). Last, channel 1 writes the lower halves of 112 lines and its stream is held while both pages are remapped and flushed, and the upper halves must merge into the open lines and reach the new pages, one write per line. Checks that every channel had a commit in flight at some ``FLUSH`` write and that 80 data writes were watched in the ID rounds.
+     - Two data pages and the flag page of channel 0 and two pages of channel 1 are remapped, then ``FLUSH`` is written during traffic, with IOMMU latencies of 30 to 70 cycles so that requests are outstanding. Channel 3 is stopped by a fault and is resumed only after the flush has completed. Then two more remaps and two ``FLUSH`` writes in consecutive ring cycles, so the second is refused and sent again, while a commit of channel 3 is in flight. Commit responses come 120 cycles late and channel 2 moves to a new page with every row, so commits and translations are outstanding at each flush. Then one flush for each channel while that channel's commit (answered after 400 cycles) is the only write in flight, and one while the only thing outstanding is an IOMMU request answered after 600 cycles. Then twenty flushes, each while every channel has a single data write in flight, answered 500 cycles after its AW handshake, with write ID 0 to 19 in turn (the tile of round j has j + 1 lines, the others answered after 100 cycles, so that no ID is freed before the round's last write takes the next). Last, channel 1 writes the lower halves of 112 lines and its stream is held while both pages are remapped and flushed, and the upper halves must merge into the open lines and reach the new pages, one write per line. Checks that every channel had a commit in flight at some ``FLUSH`` write and that 80 data writes were watched in the ID rounds. Last, after that traffic: two rounds on all channels: the first tile's flag is alone in one page and the flags of the next four tiles are in another. The second tile's stream is held until the first tile has committed, so each channel holds four tiles and the fifth waits for the first one's slot. ``FLUSH`` is written after the first commits' AW handshakes, the commits are answered 70 to 110 cycles after them, and the IOMMU holds the answer for the first flag page until 40 cycles after the channel's commit response. Then twelve tiles on every channel with flags over three pages, commits answered after 40 to 70 cycles and four flushes during the traffic. Last, four tiles on every channel with all flags in one page. While the last commits are in flight (answered after 40 to 80 cycles), every flag page is made to fault and ``FLUSH`` is written. Checks every commit's address against the page table, that no flag page is requested after that flush, that ``STATUS`` shows no fault or error after each part (with ``FAULT_VA`` reported if it does), and at least two commits on each channel that a flush reached in flight while the next tile waited for the slot.
    * - ``sets``
      - Channels 0 and 1 miss on two pages of one set, all four channels on four pages of another, and channels 2 and 3 (one address space) on one page, at the same time. Twenty more pages in other sets evict the micro-TLBs, then the first pages are written again. Checks one IOMMU request for each page, and one or two for the shared page. Then, after a flush, every channel writes one page in each of the 64 sets twice, the second time after its micro-TLB has been evicted, and each page must be requested once. All 256 pages are remapped and flushed, and a third pass must write to the new pages, each requested once more.
    * - ``core_reset``
      - ``rst_n`` alone for 60 cycles in mid-traffic, in the cycle after beat 0 of a descriptor was taken, with writes outstanding. Descriptors are offered from the first cycle after the release. The address space identifiers are written while the core is in reset, and those writes must be refused until the release. ``TILES_COMMITTED`` of every channel is read during the reset and after it. After the traffic, eight short core resets follow at offsets of 1 to 50 cycles from the last ``ASID`` report, so one of them meets each phase of the status copy, and every ``ASID`` read during them must return the value reported before the reset. Last, every channel writes one page in each of the 64 sets, the core is reset while all 256 pages are remapped, and the same lines written after the release must go to the new pages, each requested once. Memory and commits of the new traffic and of the tiles committed before are then checked.
-   * - ``iommu_early``
-     - Each channel runs three tiles over three pages each, so every channel misses on ten pages. The IOMMU holds ``iommu_req_ready`` low while a request waits and answers the request's tag first, with a fault or with a page that the bench never mapped, in turn 20 cycles before it takes the request, one cycle before or in the same cycle. It then takes the request and answers it with the page table. Every channel is supervised. Checks at least two answers of each of the six kinds at the intended cycle, no fault or error stop, and memory and commits as in every run.
-   * - ``flag_flush``
-     - Two rounds on all channels: the first tile's flag is alone in one page and the flags of the next four tiles are in another. The second tile's stream is held until the first tile has committed, so each channel holds four tiles and the fifth waits for the first one's slot. ``FLUSH`` is written after the first commits' AW handshakes, the commits are answered 70 to 110 cycles after them, and the IOMMU holds the answer for the first flag page until 40 cycles after the channel's commit response. Then twelve tiles on every channel with flags over three pages, commits answered after 40 to 70 cycles and four flushes during the traffic. Last, four tiles on every channel with all flags in one page. While the last commits are in flight (answered after 40 to 80 cycles), every flag page is made to fault and ``FLUSH`` is written. Checks every commit's address against the page table, that no flag page is requested after that flush, that ``STATUS`` shows no fault or error after each part (with ``FAULT_VA`` reported if it does), and at least two commits on each channel that a flush reached in flight while the next tile waited for the slot.
+
    * - ``ring_reset``
      - The first four frames after the initial reset read ``ASID`` of every channel. Then ``ring_rst_n`` alone for three ring cycles with frames in the ring and traffic on all channels. A probe frame enters at the second ``ring_clk`` edge after the release (it may be dropped), and an ``IDENT`` read enters at the third and must be carried. Also checks an unlisted address, a write to a read-only register, frames with hop 5, 6 and 7, and core writes to one node in consecutive ring cycles, which must be refused and return with the hop above. After the reset the address space identifiers and ``TILES_COMMITTED`` are read.
 
@@ -251,9 +248,9 @@ Findings are named as in the Dunnage-WDMA design review, the cases of the second
    * - second review, case 5 (commit write with an error response)
      - ``errors``
    * - IOMMU response before its request's handshake
-     - ``iommu_early``
+     - ``shared`` (last part)
    * - flag translation across a flush with its commit in flight
-     - ``flag_flush``
+     - ``flush`` (last part)
 
 Running
 -------
@@ -269,7 +266,7 @@ From the project root, with ``$FLOW_HOME`` set, build with the files of ``design
      tb/wdma_model_pkg.sv tb/wdma_tb.sv
    build/tb/obj/Vwdma_tb +test=workload +seed=1
 
-The kit's cell models supply ``ICGx1_ASAP7_75t_R`` and the ``AO21x1_ASAP7_75t_R`` of the reset synchronizers' bypass. The simulator takes the same files and plusargs (see tools/). The fourteen runs take about 82 s together in Verilator at seed 1 (``errors`` 13 s, ``flush`` 15 s, ``iommu_early`` and ``flag_flush`` 3 s each), and about 43 s in the simulator. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
+The kit's cell models supply ``ICGx1_ASAP7_75t_R`` and the ``AO21x1_ASAP7_75t_R`` of the reset synchronizers' bypass. The simulator takes the same files and plusargs (see tools/). The twelve runs take about 84 s of processor time together in Verilator at seed 1 (``flush`` 20 s, ``errors`` 13 s, ``faults`` 11 s). Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
 
 Interpretations
 ---------------
@@ -299,7 +296,7 @@ Not covered
 Failing checks
 --------------
 
-On the release 1.3 RTL, ``iommu_early`` and ``flag_flush`` fail. Every other check passes.
+On the release 1.3 RTL, ``shared`` and ``flush`` fail in their last parts. Every other check passes.
 
 Mutation
 --------

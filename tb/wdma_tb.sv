@@ -2138,6 +2138,7 @@ module wdma_tb;
     rule(longest_b_burst >= 16, "the run gave no burst of 16 responses in consecutive cycles");
     rule(spurious_b_sent > 0 && spurious_b_offered_id > 0 && spurious_iommu_sent > 0,
          "the run sent no response without a request, or none naming a waiting AW request");
+    iommu_early_phase();
     finish_run();
   endtask
 
@@ -2727,6 +2728,7 @@ module wdma_tb;
       flush_end_cycle = cycle;
     end
     wait_idle();
+    flag_flush_phase();
     finish_run();
   endtask
 
@@ -3226,25 +3228,35 @@ module wdma_tb;
   endtask
 
   // answers to the tag of a request before the request is taken, each followed by the real answer
-  task automatic run_iommu_early();
+  // IOMMU answers presented with a waiting request's tag, after the shared run's traffic
+  task automatic iommu_early_phase();
+    for (int c = 0; c < CHANNELS; c++) begin
+      round_trip_min[c] = 20;
+      round_trip_max[c] = 40;
+      aw_ready_pct[c] = 100;
+      w_ready_pct[c] = 100;
+      batch_responses[c] = 0;
+      stream_gap_pct[c] = 0;
+    end
+    command_gap_pct = 0;
+    spurious_pct = 0;
+    iommu_ready_pct = 100;
     for (int c = 0; c < CHANNELS; c++) supervise[c] = 1;
     iommu_latency_min = 8;
     iommu_latency_max = 16;
     resume_delay = 20;
-    cycle_limit = 8000;
+    cycle_limit = cycle + 8000;
     wait_cycles(2);
-    default_asids();
     early_wrong_ppn = fresh_ppn();
     for (int c = 0; c < CHANNELS; c++) begin
-      map_pages(c, flag_va(c, 0), 4096);
-      map_pages(c, region(c), 9 * 4096);
+      map_pages(c, region(c) + 64'h40_0000, 9 * 4096);
     end
 
     // each tile covers three pages, so every channel misses on ten
     early_answers = 1;
     for (int k = 0; k < 3; k++)
       for (int c = 0; c < CHANNELS; c++)
-        send(c, make_descriptor(region(c) + k * 3 * 4096, 1024, 3, 4096, 1, 0, 1, 0, flag_va(c, k)));
+        send(c, make_descriptor(region(c) + 64'h40_0000 + k * 3 * 4096, 1024, 3, 4096, 1, 0, 1, 0, flag_va(c, 16 + k)));
     wait_idle();
     early_answers = 0;
 
@@ -3256,7 +3268,6 @@ module wdma_tb;
       rule(fault_stops[c] == 0 && error_stops[c] == 0,
            $sformatf("channel %0d: %0d fault stops, %0d error stops, although every real answer was a translation",
                      c, fault_stops[c], error_stops[c]));
-    finish_run();
   endtask
 
   // every channel that a fault or an error has stopped is reported with its FAULT_VA, and resumed
@@ -3412,20 +3423,26 @@ module wdma_tb;
   endtask
 
   // flag translations across flushes that come while commits are in flight
-  task automatic run_flag_flush();
+  // flushes with commit writes in flight, after the flush run's traffic
+  task automatic flag_flush_phase();
     int first_waits [CHANNELS] = '{70, 80, 90, 110};
     int second_waits [CHANNELS] = '{110, 100, 90, 80};
     int last_waits [CHANNELS] = '{80, 65, 50, 40};
     for (int c = 0; c < CHANNELS; c++) begin
       round_trip_min[c] = 20;
       round_trip_max[c] = 20;
+      commit_delay[c] = 0;
+      slow_id[c] = -1;
+      aw_ready_pct[c] = 100;
+      w_ready_pct[c] = 100;
+      batch_responses[c] = 0;
+      stream_gap_pct[c] = 0;
     end
     iommu_latency_min = 8;
     iommu_latency_max = 12;
     check_flag_address = 1;
-    cycle_limit = 8000;
+    cycle_limit = cycle + 8000;
     wait_cycles(2);
-    default_asids();
 
     flag_slot_reuse(0, first_waits, 0);
     flag_slot_reuse(1, second_waits, 8);
@@ -3443,7 +3460,6 @@ module wdma_tb;
     for (int c = 0; c < CHANNELS; c++)
       rule(flush_slot_reuses[c] >= 2, $sformatf("channel %0d: %0d commits answered after a flush in flight with the next tile waiting for the slot, expected at least 2",
                                                c, flush_slot_reuses[c]));
-    finish_run();
   endtask
 
   // state at a hang
@@ -3504,8 +3520,6 @@ module wdma_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "clock_ratio": run_clock_ratio();
-      "iommu_early": run_iommu_early();
-      "flag_flush": run_flag_flush();
       default: begin
         fail($sformatf("no run named %s", test_name));
         $finish(0);
