@@ -3,6 +3,14 @@ source flow/setup.tcl
 load_stage 8_eco $repair_corners
 set reports $build/reports
 
+# The strips before the register files' pins are kept half free for placement only. The filler skips
+# such a blockage, and rows left open there would cut the n-wells off from their taps.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # fill every row; the fillers' supply pins join the rails
 filler_placement $fill_cells
 global_connect
