@@ -899,3 +899,80 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      - 24,895
      - 3,309
      - first run stopped in ir on stale feed points; after bcf2175 SIGNOFF PASS, 29 checks; power 487.11 mW; make flat +11.3 ps, make ir 15.53 / 16.37 mV (record: release_1.3)
+   * - 1.4-first
+     - wdma_channel
+     - detailed route
+     - -26.9
+     - -64.6
+     - +6.3 FF
+     - 3,862 tracks
+     - 81
+     -
+     -
+     - repaired RTL, outline sized from its synthesis (1.35 um narrower); violations at three register files' M4 pins; reset outputs 47 to 112 ps short once timed (record: release_1.4)
+   * - 1.4-frozen
+     - wdma_channel
+     - detailed route
+     - -17.2
+     - -29.3
+     - +7.1 FF
+     - 3,862 tracks
+     - 313
+     -
+     -
+     - outline frozen at release 1.3's 3,562 sites; violations at the same pins and in the logic at (70-80, 60-80) um (record: release_1.4)
+   * - 1.4-density
+     - wdma_channel
+     - detailed route
+     - -31.4
+     - -101.6
+     -
+     - 2,944 tracks
+     - 0
+     -
+     -
+     - placement density 0.62 with the layout timing the reset clear arcs (record: release_1.4)
+   * - 1.4-strips
+     - wdma_channel
+     - final
+     - -19.3
+     - -20.6
+     - +4.5 FF
+     - 2,094 tracks
+     - 0
+     -
+     -
+     - pin strips at 50% density, kept; the miss is the stream inputs' flow-only 40 ps (pending row); reset outputs +53.4 ps (record: release_1.4)
+   * - 1.4-both
+     - wdma_channel
+     - detailed route
+     - -58.9
+     - -126.4
+     -
+     - 1,206 tracks
+     - 0
+     -
+     -
+     - pin strips and density 0.62; stream_valid's fanout 40 ps slower (record: release_1.4)
+   * - 1.4-top-reserve
+     - wdma
+     - global route
+     -
+     -
+     -
+     - GRT-0116
+     -
+     -
+     -
+     - 5% reserve over the spine's memories on M5 to M7; the tightest gcell 106%, global route stopped (record: release_1.4)
+   * - 1.4-top-layers
+     - wdma
+     - final
+     - +17.0
+     - 0
+     - +6.1 FF
+     - 298 congested cells
+     - 0
+     -
+     -
+     - M5 and M6 at 15% reserve as well, kept (record: release_1.4)

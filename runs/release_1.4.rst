@@ -1,0 +1,87 @@
+Release 1.4 runs
+================
+
+Release 1.4 repairs two faults of the release 1.3 RTL and two checks. The translation cache took an
+IOMMU response as the answer of a request that the IOMMU had not yet accepted, and the micro-TLB looked
+up a flag whose commit write was in flight after a flush, so that a late result could land in a tile
+slot that the next tile had taken (design review IM-17 and IM-18). Each fault has a bench run that
+failed on the release 1.3 RTL and passes on the repaired one (``iommu_early``, ``flag_flush``). The scan
+shift now runs on the delivered netlists (IM-19), and the core reset's way through the synchronizers'
+clear to the handshake outputs is bounded, laid out and checked (IM-20). The changed design was laid
+out again from synthesis, not patched into the release 1.3 databases.
+
+Bench runs on the repaired RTL
+------------------------------
+
+Verilator, seed 1 for the twelve earlier runs and seeds 1 to 6 for the two new ones, all ``BENCH PASS``
+(``shared``, ``flush``, ``faults``, ``errors``, ``core_reset``, ``sets`` and ``partial`` also at seeds 2
+to 4). On the release 1.3 RTL the new runs failed:
+
+.. code-block:: text
+
+   iommu_early: ERROR cycle 345: port 1: write to physical line 00000110148ca940, a page the bench never mapped
+   flag_flush:  ERROR cycle 585: port 1: commit of tile 5 written at 0000cd673a0f9100, but its flag
+                0000020000508120 translates to line 00006f2e80556100
+   flag_flush:  channel N: STATUS reads 00000003 with FAULT_VA 0N0000605000 after the flag page was
+                unmapped and flushed with the last commit in flight
+
+Layout of the repaired RTL
+--------------------------
+
+The partition's RTL synthesized to 13,005 um2, 111 um2 below release 1.3, so its outline, sized from
+synthesis, came out 1.35 um narrower, and the top's die, bumps and feed points with it. Its detailed
+route left 81 violations, all on M4 at the pins of three register files (``u_data0``, ``u_data1``,
+``u_data5``): wires ending on the memories' supply stripes beside the pins, in a 10 um pin channel that
+held some 2,700 cells, most of them hold and delay cells of the memories' inputs. The layout's own
+timing also showed that the partition's ``stream_ready`` and AXI valid outputs missed the reset bound by
+47 to 112 ps once the synchronizers' clear arcs were timed.
+
+The outline was then frozen at release 1.3's width (3,562 sites). That layout left 313 violations at
+the same pins and in a congested spot of logic at (70-80, 60-80) um, with 3,862 tracks of global-route
+overflow. Three placements were tried side by side from that floorplan, each with the clear arcs timed:
+
+.. list-table:: Partition placements on the frozen outline
+   :header-rows: 1
+
+   * - placement
+     - global-route overflow (tracks)
+     - router violations
+     - setup at SS after routing (ps)
+   * - as release 1.3 (density 0.70)
+     - 3,862
+     - 313
+     - -17.2
+   * - density 0.62
+     - 2,944
+     - 0
+     - -31.4
+   * - pin strips half free (density 0.70)
+     - 2,094
+     - 0
+     - -19.2
+   * - both
+     - 1,206
+     - 0
+     - -58.9
+
+The pin strips were kept: a partial placement blockage 2 um wide in front of each register file's pins,
+beyond the halo and the end caps, which cells may fill to 50%. The lower density lengthened the paths
+from ``stream_valid`` to its clock gates and registers. The remaining setup miss is on ``stream_valid``
+into ``u_stream_input.u_gate_main``, on the 40 ps that the layout holds back from the stream inputs'
+budget (pending row ``wdma_channel_flow_setup``, as in releases 1.0 to 1.2). The partition's reset
+outputs read +53.4 to +102.0 ps.
+
+On the new partition the top's first global route stopped on congestion (GRT-0116): the tightest gcells
+lay over the east part of the translation cache memories, whose pins face the 18 um to the east
+partitions, where 1,269 of the cache's 1,550 cells and some 1,600 crossing nets stand. The reserve over
+the spine's memories alone (5% on M5 to M7) brought the tightest spot from 113% to 106% of what detailed
+routing can fill and still stopped. With M5 and M6 also at a 15% reserve, since cell pins are reached
+on M1 to M4, global route finished with 298 congested cells over the reserve, detailed routing ended
+with no violation, and the top read +17.0 ps of setup at SS and +6.1 ps of hold at FF. A reserve of 20%
+on every layer also finished global route; its detailed route and a lower placement density (0.55) were
+stopped once the first had passed.
+
+Release run
+-----------
+
+To be recorded: ``make signoff JOBS=10 SIGNOFF_ARGS=--record`` from a clean checkout of commit 17b92cd.

@@ -4,7 +4,7 @@ Dunnage-WDMA is the four-channel write-back tensor DMA of one compute cluster in
 
 ![Floorplan of the routed top: partitions, spine macros, keep-out and bumps](doc/wdma_layout.png)
 
-**Status: release 1.3 sources signed off at both levels, release bars passed; one clean `make signoff` run and the tag pending.** Release 1.3 keeps the RTL and recovers area: the partition's scan chains are stitched again by clock leaf once the tree stands, hold is repaired with 5 ps at every end with the port paths' own margins in the layout's constraints, and the partition's outline is sized again for the new placed area. The figures below come from `make signoff JOBS=10 SIGNOFF_ARGS=--record` from an empty build folder on commit e32342f (run `release-1.3` in [runs/runs.rst](runs/runs.rst), recorded in [runs/release_1.3.rst](runs/release_1.3.rst)): the partition gave SIGNOFF PASS and every own check passed, while the top's sign-off stopped on stale bump feed points in its configuration. Commit bcf2175 renewed them, with a check in `make checks`, and the top's sign-off on the same databases then gave SIGNOFF PASS. `--release` on the same databases gave SIGNOFF PASS at both levels (29 checks at the partition, 30 at the top, `record` included). A whole `make signoff` that exits 0 in one run on bcf2175 or later is still to be recorded, so release 1.3 is not tagged; release 1.2 (tag `v1.2`, [doc/release_1.2.rst](doc/release_1.2.rst)) is the last signed-off release. Sign-off excerpts are in [runs/signoff_excerpts/](runs/signoff_excerpts).
+**Status: release 1.4 in progress: the repaired RTL is laid out at both levels with no router violation; its `make signoff` run is under way, so the table below still gives release 1.3's figures (commit e32342f).** Release 1.4 repairs two faults of the RTL: an IOMMU response is taken only as the answer of a request accepted in an earlier cycle, and a flag whose commit write is in flight is not translated again after a flush, so a late result can no longer land in a tile slot that the next tile has taken. The bench's `shared` and `flush` runs each end with a part that failed on the release 1.3 RTL. The scan shift now runs on the delivered netlists, and the core reset's paths through the synchronizers' clear to the handshake outputs are bounded and timed by the layout and by `make reset-outputs`. The partition's outline is frozen at release 1.3's, the strips before the register files' pins are kept half free in placement, and the top's global route keeps a smaller reserve on M5 and M6 ([runs/release_1.4.rst](runs/release_1.4.rst)). Release 1.3's figures come from `make signoff JOBS=10 SIGNOFF_ARGS=--record` from an empty build folder on commit e32342f, recorded in [runs/release_1.3.rst](runs/release_1.3.rst); release 1.3 was not tagged, and release 1.2 (tag `v1.2`, [doc/release_1.2.rst](doc/release_1.2.rst)) is the last tagged release. Sign-off excerpts are in [runs/signoff_excerpts/](runs/signoff_excerpts).
 
 | target | limit | measured | check |
 |---|---|---|---|
