@@ -81,7 +81,25 @@ with no violation, and the top read +17.0 ps of setup at SS and +6.1 ps of hold 
 on every layer also finished global route; its detailed route and a lower placement density (0.55) were
 stopped once the first had passed.
 
-Release run
------------
+Release runs
+------------
 
-To be recorded: ``make signoff JOBS=10 SIGNOFF_ARGS=--record`` from a clean checkout of commit 17b92cd.
+``make signoff JOBS=10 SIGNOFF_ARGS=--record`` from a clean checkout of commit 17b92cd rebuilt both
+levels (the layouts equal the runs above byte for byte) and was stopped during the partition's
+sign-off, after two failures that the rest of the run could not mend:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed
+           fail bench/runs: 14 runs (at most 12)
+   FAIL  lvs          6 of 7 items passed
+           fail wells: 310 n-wells reach no tap (fill every row): 75.357,131.49 um, 75.357,132.03 um, ...
+
+The two new bench runs became the last parts of ``shared`` and ``flush``, which keep their checks and
+fail on the release 1.3 RTL as the separate runs did. The filler had left the rows of the pin strips
+open, since it skips a partial placement blockage, so the middle of each register file pair's pin
+channel had no tap; the final stage now drops those blockages before fill. ``signoff run --only lvs``
+on the partition rebuilt with that stage passed (7 of 7). Before the stop, ``bench`` (18 of 18), ``equiv``,
+``coverage``, ``crossings``, ``grid``, ``placement``, ``structure`` and ``macros`` had passed.
+
+``make signoff JOBS=12 SIGNOFF_ARGS=--record`` then started from a clean checkout of commit c1630a7.
