@@ -101,7 +101,7 @@ if {$sdc_mode eq "shift"} {
   # The tester holds both resets high while it shifts, so they have no hold or removal check here, and
   # as in functional operation only their wires are bounded, from the port's own edge: the tester's 4 ns.
   set_max_delay 4000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] \
-    -to [concat $top_registers [get_pins u_channel*/rst_n] [get_pins u_channel*/ring_rst_n] $reset_outputs]
+    -to [concat $top_registers [get_pins u_channel*/rst_n] [get_pins u_channel*/ring_rst_n]]
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
   # The synchronizers are left out of the chains and nothing captures their state during shift, so
   # the crossings into their first stages have no hold check, as in functional operation. The
