@@ -343,7 +343,7 @@ The release 1.3 sources pass sign-off at both levels, and every one of the proje
 * The memories' timing and power views are typical only and carry a 10% derate in timing, so every
   figure that rests on them is an estimate.
 * The static IR drop meets the specification's 21 mV in total at 2.5 mW for each SRAM and 1.25 times
-  the virus (``make ir``: 15.53 mV on VDD and 16.37 mV on VSS), with the top's own share at 15.53 mV
+  the virus (``make ir``: 15.83 mV on VDD and 15.29 mV on VSS), with the top's own share at 15.83 mV
   against 16.62 mV, at the far streams' port buffers in the north strip. The sign-off command,
   with the memories at their Liberty power, reads the top at 1.24% and the partition at 0.39% at the
   virus, against 1.9% and 0.5%. With every memory at 9.2 mW the project's check read 33.6 mV in total
@@ -359,17 +359,18 @@ The release 1.3 sources pass sign-off at both levels, and every one of the proje
   No tile length keeps the full rate.
 * The 32 rows of the descriptor queue are shared, so descriptors for a stopped channel can fill it and
   hold the command link for every channel until resume.
-* Timed flat under the hand-off constraints on the router's extraction, the hierarchy keeps 7.4 ps of
-  setup at SS (inside ``u_channel2``) and 15.1 ps of hold at FF. The fabric inputs into a partition,
-  which missed by 0.3 ps in release 1.1, keep 9.7 ps (``runs/closure_1.2.rst``).
+* Timed flat under the hand-off constraints on the router's extraction, the hierarchy keeps 10.0 ps of
+  setup at SS and 4.8 ps of hold at FF (shift), 7.4 ps in functional operation.
 * No scan description or test patterns are delivered, and only the functional and shift modes are
   constrained.
-* The layouts hold 454,437 placed instances, fill apart, against the estimate of 315,000
-  (``make size`` on the release 1.3 sources; the classes are in ``runs/size_breakdown.rst``), which a
+* The layouts hold 453,159 placed instances, fill apart, against the estimate of 315,000
+  (``make size`` on the release 1.4 sources; the classes of release 1.3 are in ``runs/size_breakdown.rst``), which a
   flat timing or power run of the cluster carries.
 * Hold at FF is about 9 ps at both levels and timed flat, from a repair margin of 5 ps at every end.
 
 Open items, from ``signoff/pending`` after the release run:
 
-* ``wdma_channel_flow_overflow`` and ``wdma_flow_overflow``: global routing leaves cells over its 25%
+* ``wdma_channel_flow_overflow`` and ``wdma_flow_overflow``: global routing leaves cells over its
   reserve at both levels, which detailed routing clears with no violation.
+* ``wdma_channel_flow_setup``: the partition's layout holds back 40 ps of the stream inputs' budget,
+  and reads -19.3 ps against it at SS; sign-off reads the specified budget.

@@ -103,3 +103,27 @@ on the partition rebuilt with that stage passed (7 of 7). Before the stop, ``ben
 ``coverage``, ``crossings``, ``grid``, ``placement``, ``structure`` and ``macros`` had passed.
 
 ``make signoff JOBS=12 SIGNOFF_ARGS=--record`` then started from a clean checkout of commit c1630a7.
+Its layouts equal those of the runs above. The partition's sign-off passed every check that had
+finished: 26 checks, with setup +23.0 ps at SS and hold +7.2 ps at FF in both modes, IR 0.31% (2.15 mV)
+at the virus, power 109.5 mW (sum of the power report's instances), DRC and LVS clean, mutants above
+the bars with three survivors (16 and 20 of all, 99 of the control set). Its four constraint audits
+(``constrained``, ``exceptions``, ``clocks``, ``sdc``), which took 88 minutes in all in release 1.3,
+had not finished after more than two hours. To gain time, ``make`` was stopped once the partition's
+run was under way alone, the top's sign-off was started by hand with ``--record`` on the same databases,
+and the own checks ran beside them:
+
+.. code-block:: text
+
+   power-sources: PASS, signoff/wdma.toml's feed points equal the grid stage's
+   flow gate: passed (OPEN wdma_channel setup -19.3 ps at SS, listed; overflow rows listed)
+   ir total VDD: 15.83 mV ... against 21.00 mV: PASS; VSS 15.29 mV: PASS
+   ir partition VDD 2.39 mV, VSS 2.73 mV against 4.38 mV; top 15.83 / 15.29 mV against 16.62 mV: PASS
+   xcheck: PASS; scanshift: PASS, 8 chains (partition) and 33 chains (top) of the final netlists
+   reset_outputs: wdma_channel PASS (+53.4 to +102.0 ps); wdma PASS (+128.8 to +174.9 ps)
+   flat shift SS: setup wns -187.6 ps  (rst_n through the link synchronizer's bypass to iommu_resp_ready)
+
+The flat miss came from the top's shift constraints: the link outputs had joined the reset's 4 ns bound
+in shift, where the tester's own 4 ns output delay left them nothing. Commit 4c056c5 takes them out of
+that bound (the layouts read only the functional constraints and are unchanged), and ``make flat`` on
+the same databases then passed: func SS +10.0 ps setup, func FF +7.4 ps hold, shift FF +4.8 ps hold.
+

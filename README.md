@@ -4,32 +4,33 @@ Dunnage-WDMA is the four-channel write-back tensor DMA of one compute cluster in
 
 ![Floorplan of the routed top: partitions, spine macros, keep-out and bumps](doc/wdma_layout.png)
 
-**Status: release 1.4 in progress: the repaired RTL is laid out at both levels with no router violation; its `make signoff` run is under way, so the table below still gives release 1.3's figures (commit e32342f).** Release 1.4 repairs two faults of the RTL: an IOMMU response is taken only as the answer of a request accepted in an earlier cycle, and a flag whose commit write is in flight is not translated again after a flush, so a late result can no longer land in a tile slot that the next tile has taken. The bench's `shared` and `flush` runs each end with a part that failed on the release 1.3 RTL. The scan shift now runs on the delivered netlists, and the core reset's paths through the synchronizers' clear to the handshake outputs are bounded and timed by the layout and by `make reset-outputs`. The partition's outline is frozen at release 1.3's, the strips before the register files' pins are kept half free in placement, and the top's global route keeps a smaller reserve on M5 and M6 ([runs/release_1.4.rst](runs/release_1.4.rst)). Release 1.3's figures come from `make signoff JOBS=10 SIGNOFF_ARGS=--record` from an empty build folder on commit e32342f, recorded in [runs/release_1.3.rst](runs/release_1.3.rst); release 1.3 was not tagged, and release 1.2 (tag `v1.2`, [doc/release_1.2.rst](doc/release_1.2.rst)) is the last tagged release. Sign-off excerpts are in [runs/signoff_excerpts/](runs/signoff_excerpts).
+**Status: release 1.4 sources: laid out with no router violation at either level; its sign-off run from a clean checkout was not complete at the time of this commit, so release 1.4 is not signed off yet.**** Release 1.4 repairs two faults of the RTL: an IOMMU response is taken only as the answer of a request accepted in an earlier cycle, and a flag whose commit write is in flight is not translated again after a flush, so a late result can no longer land in a tile slot that the next tile has taken. The bench's `shared` and `flush` runs each end with a part that failed on the release 1.3 RTL. The scan shift now runs on the delivered netlists, and the core reset's paths through the synchronizers' clear to the handshake outputs are bounded and timed by the layout and by `make reset-outputs`. The partition's outline is frozen at release 1.3's, the strips before the register files' pins are kept half free in placement, and the top's global route keeps a smaller reserve on M5 and M6. The figures below come from `make signoff JOBS=12 SIGNOFF_ARGS=--record` from an empty build folder on commit c1630a7 (run `release-1.4` in [runs/runs.rst](runs/runs.rst), recorded in [runs/release_1.4.rst](runs/release_1.4.rst)): the layouts and the partition's sign-off ran in it, the top's sign-off and the own checks were run on the same databases beside it, and `make flat` again on 4c056c5, whose only change is the top's shift constraints. At the partition every check of the sign-off command that had finished passed, while its four constraint audits were still running after more than two hours; the top's sign-off was still running. Every own check passed. Sign-off excerpts are in [runs/signoff_excerpts/](runs/signoff_excerpts); release 1.2 (tag `v1.2`, [doc/release_1.2.rst](doc/release_1.2.rst)) is the last tagged release, and release 1.3 was not tagged.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup at SS (0.63 V, 100 C), 5% OCV, extracted, both modes | ≥ 0 | partition +17.8 ps, top +13.2 ps, flat +11.3 ps | sign-off `slack`; `make flat` |
-| hold at SS and FF, both modes | ≥ 0 | partition +9.2 ps, top +9.2 ps, flat +9.6 ps | sign-off `slack`; `make flat` |
-| port budgets: streams 330 ps, fabric 375 ps, command and IOMMU 450 ps, ring 2 ns | met | met at both levels | sign-off `constrained`, `slack` |
-| SLVT share | ≤ 28% of cells | partition 15.5%, top 16.1% | `make checks` |
-| partition utilization | 63% | 62.2% | sign-off `placement`, `make checks` |
+| setup at SS (0.63 V, 100 C), 5% OCV, extracted, both modes | ≥ 0 | partition +23.0 ps, top (run not finished), flat +10.0 ps | sign-off `slack`; `make flat` |
+| hold at SS and FF, both modes | ≥ 0 | partition +7.2 ps, top (run not finished), flat +4.8 ps | sign-off `slack`; `make flat` |
+| port budgets: streams 330 ps, fabric 375 ps, command and IOMMU 450 ps, ring 2 ns | met | met in the partition's `slack`; its `constrained` audit and the top's run not finished | sign-off `constrained`, `slack` |
+| core reset to the handshake outputs, within one core period less the output budget | met | partition +53.4 ps, top +128.8 ps | `make reset-outputs` |
+| SLVT share | ≤ 28% of cells | partition 15.5%, top 15.7% | `make checks` |
+| partition utilization | 63% | 61.7% | sign-off `placement`, `make checks` |
 | channels between partitions | ≤ 12 um | 10.35 um | `make checks` |
 | outline | partition ≤ 31,540 um², top ≤ 162,200 um² | 30,865 um², 159,328 um² (467.96 x 340.47 um, 1.37:1) | sign-off `size` |
-| scan chains balanced | within 5% | 33 chains of 2,922 to 2,949 flops (0.9%); every chain shifts | `make checks`, `make scanshift` |
-| static IR drop, 1.25 x virus, from the bumps, per rail | ≤ 21 mV in total | 15.53 mV (VDD), 16.37 mV (VSS); partition 3.40 / 3.80 against its 4.38; top 15.53 / 15.18 against its 16.62 | `make ir` |
-| static IR drop at the virus, sign-off | top 1.9%, partition 0.5% | top 1.24% (8.68 mV), partition 0.39% (2.74 mV) | sign-off `ir` |
+| scan chains balanced | within 5% | 33 chains of 2,923 to 2,949 flops (0.9%); every chain of the delivered netlists shifts | `make checks`, `make scanshift` |
+| static IR drop, 1.25 x virus, from the bumps, per rail | ≤ 21 mV in total | 15.83 mV (VDD), 15.29 mV (VSS); partition 2.39 / 2.73 against its 4.38; top 15.83 / 15.29 against its 16.62 | `make ir` |
+| static IR drop at the virus, sign-off | top 1.9%, partition 0.5% | top (run not finished), partition 0.31% (2.15 mV) | sign-off `ir` |
 | line rate at a round trip of `TRACKER_DEPTH` − 1 | ≥ 99.5% | 100% | sign-off `bench` (workload) |
-| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
-| mutants killed | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 at each level | sign-off `mutants` |
-| coverage | the command's bars | partition 99.60% of lines and 99.13% of branches; top 99.59% and 98.73% | sign-off `coverage` |
+| DRC and LVS | clean | clean in the partition; the top's run not finished | sign-off `drc`, `lvs` |
+| mutants killed | 85% of 30, 70% of 20 in control | partition: the bars met, 3 survivors (16, 20, 99); the top's run not finished | sign-off `mutants` |
+| coverage | the command's bars | partition: the bars met; the top's run not finished | sign-off `coverage` |
 
-The memories' timing and power views are typical only, so every figure that rests on them is an estimate. Placed instances, fill apart, are 104,918 in each partition and 34,765 at the top, 454,437 in all against the estimate of about 315,000 (1.44 times; release 1.2 had 525,680), from `make size`. The partition's scan links carry 985 hold delay cells, against 17,735 in release 1.2 (`make scan-links`). Power at the virus window is 109.2 mW a partition and 487.1 mW for the block (release 1.2: 108.6 and 485.4 mW).
+The memories' timing and power views are typical only, so every figure that rests on them is an estimate. Placed instances, fill apart, are 103,962 in each partition and 37,311 at the top, 453,159 in all against the estimate of about 315,000 (1.44 times), from `make size`. Power at the virus window is 109.5 mW a partition and (the top's run not finished) for the block.
 
 ## What is signed off and what is open
 
-Signed off by the sign-off command on the release 1.3 databases: both levels, `wdma_channel` and `wdma`, each with its timing in both modes at every corner, its IR share, DRC, LVS, equivalence, crossings, mutants and coverage (the top in a second run after its configuration's feed points were renewed). Passed besides, in the same `make signoff` run: the hierarchy timed flat at both corners, the own IR check at 1.25 times the virus power (total and each level's share), the floorplan and scan targets, the scan shift through all 33 chains, the four-state reset check and the IR check's self-test; `make handoff` and `make handoff-check` pass on the same databases.
+Not signed off yet. Passed by the sign-off command on the release 1.4 databases: the partition's lock, size, structure, design, placement, crossings, bench, grid, coverage, equivalence, LVS, RTL, macros, electrical, parasitics, slack (both modes, every corner), corners, DRC, gate simulation, routing, mutants, power and IR. Passed besides on the same databases: the floorplan and scan check, the flow gate, the feed point comparison, the hierarchy timed flat at both corners in both modes, the own IR check at 1.25 times the virus power (total and each level's share) and its self-test, the four-state reset check, the scan shift through all 33 chains of the delivered netlists, and the reset check of the handshake outputs.
 
-Open: a whole `make signoff` run that exits 0 on the current sources, and the `v1.3` tag. The power at the virus window stays 0.6% above release 1.2's in the partition and 0.3% at the top: the cells removed drew little there, and three attempts did not bring it below ([runs/closure_1.3.rst](runs/closure_1.3.rst)). In `signoff/pending`: only the flow's own gate, global-route overflow at both levels, which detailed routing clears with no violation.
+Open: the partition's constraint audits (`constrained`, `exceptions`, `clocks`, `sdc`) and the top's sign-off run, which were still running; then one whole `make signoff` that exits 0 on the final sources. The three surviving mutants of the partition (a constant bit in the micro-TLB's flag state write, and the tracker's drain pick with `slot_open` stuck at 1 and a slot index bit stuck at 0) have no better test yet. The power at the virus window stays above release 1.2's (runs/closure_1.3.rst). In `signoff/pending`: only the flow's own gate, global-route overflow at both levels, which detailed routing clears with no violation, and the partition's flow setup on the stream inputs, against the 40 ps that the layout holds back from their budget.
 
 The IR margin at 21 mV holds only for memories that draw the specification's 2.5 mW (the integration notes, section Known limits and open items). The sign-off command takes each memory at its Liberty power (6.6 to 6.9 mW a register file, 3.35 mW a spine macro), above the specification's 2.5 mW, which `make ir` keeps. How the two IR models differ, part by part, is in [runs/ir/compare/](runs/ir/compare). Findings of the design review and of the implementation, with the test or run for each, are in [doc/design_review.rst](doc/design_review.rst); the chip team's view of the block, with its limits, is in [doc/integration.rst](doc/integration.rst).
 
@@ -39,9 +40,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design description, testbench, coverage, mutants) on both levels beside the layout, builds both levels from synthesis to GDS, then runs the sign-off command's early checks on each placed level, the project's floorplan and scan check, the flow's gate, equivalence of each level's last netlist with the RTL, and the four-state reset check. `.ci/run` installs what it needs and calls it; from a fresh clone with an empty HOME it passed in 29 minutes on this machine at commit 0a143bc (release 1.2 sources), with other runs sharing the machine; on the release 1.3 sources its parts (early checks, floorplan and scan check, flow gate, equivalence of both levels) passed one by one, and the whole command has not been run again since.
+It runs the sign-off command's function checks (lock, design description, testbench, coverage, mutants) on both levels beside the layout, builds both levels from synthesis to GDS, then runs the sign-off command's early checks on each placed level, the project's floorplan and scan check, the flow's gate, equivalence of each level's last netlist with the RTL, and the four-state reset check. `.ci/run` installs what it needs and calls it; from a fresh clone with an empty HOME it passed in 29 minutes on this machine at commit 0a143bc (release 1.2 sources), with other runs sharing the machine. On the release 1.4 sources it has not been run whole here: the layouts that it builds and its flow gate passed in the sign-off run below, while its early checks and its equivalence step were not run.
 
-`make signoff` rebuilds every level from an empty build folder to GDS and runs the sign-off command on the partition, then on the top, then the project's own checks (`checks`, `flat`, `ir`, `ir-selftest`, `xcheck`, `scanshift`). About 131 to 169 minutes at `JOBS=10` to 12, most of it in the partition's two single-threaded constraint audits ([runs/timing/audit_time.rst](runs/timing/audit_time.rst)). Other targets: `make scan-links` and `make hold-compare` (what the scan links and the hold margins rest on), `make handoff` (GDS, LEF, Liberty per corner, netlists, SPEF and resolved SDC per mode of both levels under `build/handoff/`, then `handoff-check`), `make timing-reports` and `make timing-excerpts` (reports of both levels and of the flat hierarchy, excerpts in [runs/timing/](runs/timing)), `make ir-record` (IR maps and worst windows), `make size`, `make picture`, and `make model` (the protocol models, outside CI).
+`make signoff` rebuilds every level from an empty build folder to GDS and runs the sign-off command on the partition, then on the top, then the project's own checks (`checks`, `flat`, `ir`, `ir-selftest`, `xcheck`, `scanshift` on the delivered netlists, `reset-outputs`). About 131 to 169 minutes at `JOBS=10` to 12, most of it in the partition's two single-threaded constraint audits ([runs/timing/audit_time.rst](runs/timing/audit_time.rst)). Other targets: `make reset-outputs` (the core reset through the synchronizers' clear to the handshake outputs), `make scan-links` and `make hold-compare` (what the scan links and the hold margins rest on), `make handoff` (GDS, LEF, Liberty per corner, netlists, SPEF and resolved SDC per mode of both levels under `build/handoff/`, then `handoff-check`), `make timing-reports` and `make timing-excerpts` (reports of both levels and of the flat hierarchy, excerpts in [runs/timing/](runs/timing)), `make ir-record` (IR maps and worst windows), `make size`, `make picture`, and `make model` (the protocol models, outside CI).
 
 Required on the machine: the sign-off command `signoff` (version 1.6d here), which is the project's sign-off; OpenROAD and KLayout, with KLayout's Python module for the GDS merge; Python with matplotlib for `make ir-record` and `make picture`; Verilator; Debian's `rumur` for the models; and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also gives their versions and which step each runs. `build/` may be a link to a folder elsewhere; every result is rebuilt from the repository.
 
