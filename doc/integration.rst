@@ -337,8 +337,9 @@ Software programs each channel's ``ASID`` over the ring, then sends descriptors 
 Known limits and open items
 ---------------------------
 
-The release 1.3 sources pass sign-off at both levels, and every one of the project's own checks passes
-(runs/release_1.3.rst). These limits hold for every copy:
+The release 1.4 sources are not signed off: the top's sign-off fails its slew check on three stream
+input pins of ``u_channel3`` by up to 8.3 ps, and its run and the partition's had not ended
+(runs/release_1.4.rst). Every one of the project's own checks passes. These limits hold for every copy:
 
 * The memories' timing and power views are typical only and carry a 10% derate in timing, so every
   figure that rests on them is an estimate.
@@ -366,7 +367,7 @@ The release 1.3 sources pass sign-off at both levels, and every one of the proje
 * The layouts hold 453,159 placed instances, fill apart, against the estimate of 315,000
   (``make size`` on the release 1.4 sources; the classes of release 1.3 are in ``runs/size_breakdown.rst``), which a
   flat timing or power run of the cluster carries.
-* Hold at FF is about 9 ps at both levels and timed flat, from a repair margin of 5 ps at every end.
+* Hold at FF is about 7 ps at both levels and 4.8 ps timed flat (shift), from a repair margin of 5 ps at every end.
 
 Open items, from ``signoff/pending`` after the release run:
 
@@ -374,3 +375,5 @@ Open items, from ``signoff/pending`` after the release run:
   reserve at both levels, which detailed routing clears with no violation.
 * ``wdma_channel_flow_setup``: the partition's layout holds back 40 ps of the stream inputs' budget,
   and reads -19.3 ps against it at SS; sign-off reads the specified budget.
+* ``wdma:electrical``: three stream input pins of ``u_channel3`` see up to 0.3147 ns of slew against the
+  partition view's 0.3064 ns.

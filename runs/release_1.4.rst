@@ -127,3 +127,21 @@ in shift, where the tester's own 4 ns output delay left them nothing. Commit 4c0
 that bound (the layouts read only the functional constraints and are unchanged), and ``make flat`` on
 the same databases then passed: func SS +10.0 ps setup, func FF +7.4 ps hold, shift FF +4.8 ps hold.
 
+The top's sign-off, run by hand on the same databases, passed lock, size, structure, design,
+crossings, equivalence, RTL, bench, placement, grid, parasitics, slack (setup +20.1 ps at SS, hold
++6.8 ps at FF), corners, coverage, gate simulation, macros, power (51.9 mW of its own, the sum of its
+power report's instances), LVS, IR (0.98%, 6.84 mV) and routing, and failed ``electrical``:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1153 s
+           fail slew/func/SS: 3 pins over; worst u_channel3/stream_data[211] 0.3147 ns (at most 0.3064),
+                u_channel3/stream_data[324] 0.305 ns (at most 0.2989)
+
+The three pins lie at the end of the far streams' repeater chains into ``u_channel3``, whose views give
+each stream pin its own slew limit. Release 1.3's layout met them; this one misses by up to 8.3 ps. They
+are listed in ``signoff/pending`` with their figure, and a scripted ECO on those repeaters is the next
+work. When this record was written the partition's four constraint audits and the top's DRC, mutants,
+audits, ``levels`` and ``record`` had not finished, so neither level has a verdict, ``runs/signoff.csv``
+and the sign-off excerpts still hold release 1.3's, and release 1.4 is not signed off.
+

@@ -976,3 +976,25 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      -
      -
      - M5 and M6 at 15% reserve as well, kept (record: release_1.4)
+   * - release-1.4
+     - wdma_channel
+     - sign-off (audits unfinished)
+     - +23.0
+     - 0
+     - +7.2 FF
+     - 1,761 congested cells
+     - 0
+     - 103,962
+     -
+     - make signoff from a clean checkout of c1630a7; every finished check passed (26), the four constraint audits still running after two hours; power 109.5 mW, IR 0.31% (record: release_1.4)
+   * - release-1.4
+     - wdma
+     - sign-off (unfinished)
+     - +20.1
+     - 0
+     - +6.8 FF
+     - 298 congested cells
+     - 0
+     - 37,311
+     -
+     - top sign-off by hand on the same databases: electrical fails on three u_channel3 stream pins (0.3147 ns against 0.3064 ns); DRC, mutants, audits unfinished; IR 0.98%; make flat +10.0 ps, hold +4.8 ps (record: release_1.4)
