@@ -231,8 +231,15 @@ The far partitions' streams run over the north partitions on M7, where no cell c
 167 um run straight into the partition's pin. An output gets a second ``BUFx12f`` in the channel row,
 which drives the run up to the port's buffer. The buffers are placed when the floorplan is made and
 held there (``stream_repeaters.tcl``). Left to the placer, they drifted into the side strips, whose
-tracks the fabric ports need. A repeater in the channel on the input side cost 57 ps, since the run
-leaves it a slow edge, and gained nothing.
+tracks the fabric ports need.
+
+The run's edge at the pin is set by the wire's resistance and the load at its end. A pin above a
+register file has its own port buffer beyond the macro row, 30 to 45 um away, so the partition view
+gives it 5 to 12.5 fF of load against 2 to 4 fF for the others, and sign-off read up to 0.315 ns of
+edge there against the view's limit of 0.306 ns. An input whose pin load exceeds 5 fF
+(``stream_repeat_load``) therefore gets a ``BUFx4`` (SLVT) in the channel row, which takes that load
+off the run, 94 of the 1,154 inputs in release 1.4. A repeater on every input cost 57 ps, since the
+run leaves it a slow edge, so the lightly loaded pins keep the direct run.
 
 Every other port that switches gets a held ``BUFx4_ASAP7_75t_L`` after global placement, about 4,000
 at the top, and the partition gives each of its 1,629 such ports a held ``BUFx4_ASAP7_75t_SL``. The

@@ -3,6 +3,10 @@
 # repeater in the channel row, which drives the run up to its port buffer. Both stand at the pin's x and
 # are held there, so that the placer cannot take them into the side strips, whose tracks belong to the
 # fabric ports.
+# A partition pin above a register file has its own port buffer beyond the macro row, 30 to 45 um away,
+# and that wire loads the end of the run. Sign-off's extraction gave such pins up to 0.315 ns of edge
+# against the view's 0.306 ns, so an input whose pin load exceeds stream_repeat_load gets a second
+# repeater in the channel row, which takes that load off the run.
 proc rows_between {block low high} {
   set rows {}
   foreach row [$block getRows] {
@@ -77,6 +81,7 @@ set strip_cells {}
 set channel_cells {}
 set repeated {}
 set repeated_nets {}
+set input_repeaters 0
 dict for {name place} $partitions {
   if {[string index [lindex $place 0] 0] ne "S"} continue
   set channel [string index $name end]
@@ -90,10 +95,23 @@ dict for {name place} $partitions {
     set long [odb::dbNet_create $block ${base}_over]
     set pin [lindex [lmap iterm [$port_net getITerms] {expr {[[$iterm getInst] getName] eq $name ? $iterm : [continue]}}] 0]
     $pin disconnect
-    if {[$term getIoType] eq "INPUT"} {
+    set pin_load [get_property [get_lib_pins [[[$pin getInst] getMaster] getName]/[[$pin getMTerm] getName]] capacitance]
+    if {[$term getIoType] eq "INPUT" && $pin_load <= $stream_repeat_load} {
       [$port_buffer findITerm A] connect $port_net
       [$port_buffer findITerm Y] connect $long
       $pin connect $long
+    } elseif {[$term getIoType] eq "INPUT"} {
+      set repeater [odb::dbInst_create $block [$db findMaster $stream_input_repeater] ${base}_repeater]
+      set short [odb::dbNet_create $block ${base}_channel]
+      [$port_buffer findITerm A] connect $port_net
+      [$port_buffer findITerm Y] connect $long
+      [$repeater findITerm A] connect $long
+      [$repeater findITerm Y] connect $short
+      $pin connect $short
+      lappend channel_cells [list $repeater $x]
+      lappend repeated [$repeater getName]
+      lappend repeated_nets [$short getName]
+      incr input_repeaters
     } else {
       set repeater [odb::dbInst_create $block [$db findMaster $stream_buffer] ${base}_repeater]
       set short [odb::dbNet_create $block ${base}_channel]
@@ -115,4 +133,4 @@ pack_cells $strip_cells $strip_rows [row_obstacles $block $strip_rows]
 pack_cells $channel_cells $channel_rows [row_obstacles $block $channel_rows]
 set_dont_touch [get_cells $repeated]
 set_dont_touch [get_nets $repeated_nets]
-puts "stream repeaters: [llength $strip_cells] port buffers in the north strip, [llength $channel_cells] repeaters in the channel row"
+puts "stream repeaters: [llength $strip_cells] port buffers in the north strip, [llength $channel_cells] repeaters in the channel row, $input_repeaters of them on inputs"

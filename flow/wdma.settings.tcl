@@ -45,6 +45,9 @@ set south_reach 60.0
 # in SLVT, since sign-off's extraction gives the runs over the north partition a slow edge that the
 # partition's setup at its pins pays for; SLVT gained 15 ps against RVT
 set stream_buffer BUFx12f_ASAP7_75t_SL
+# far inputs whose partition pin loads the run with more than this (fF) are repeated in the channel
+set stream_repeat_load 5.0
+set stream_input_repeater BUFx4_ASAP7_75t_SL
 
 # power grid
 # The strips' port buffers and the spine's memories draw most of the top's own current, so the rails and
