@@ -234,13 +234,16 @@ handoff-check:
 	done; done; done; exit $$status
 
 # every level from its sources to GDS, then the sign-off command and the project's own checks
-# The partition runs first, since the top's levels check reads its report. Every check runs, and any
-# failure fails the target.
+# The partition runs first, since the top's levels check reads its report. The own checks run beside
+# the sign-off runs, with their output in $(BUILD)/own_checks.log. Every check runs, and any failure
+# fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 signoff: all
 	status=0; \
+	$(MAKE) --no-print-directory -k checks flat ir ir-selftest xcheck scanshift reset-outputs > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/wdma_channel.toml -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/wdma_channel || status=1; \
 	signoff run signoff/wdma.toml -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/wdma || status=1; \
-	$(MAKE) --no-print-directory -k checks flat ir ir-selftest xcheck scanshift reset-outputs || status=1; \
+	wait $$own || { echo "own checks failed, see $(BUILD)/own_checks.log"; status=1; }; \
+	tail -30 $(BUILD)/own_checks.log; \
 	exit $$status
