@@ -266,7 +266,7 @@ From the project root, with ``$FLOW_HOME`` set, build with the files of ``design
      tb/wdma_model_pkg.sv tb/wdma_tb.sv
    build/tb/obj/Vwdma_tb +test=workload +seed=1
 
-The kit's cell models supply ``ICGx1_ASAP7_75t_R`` and the ``AO21x1_ASAP7_75t_R`` of the reset synchronizers' bypass. The simulator takes the same files and plusargs (see tools/). The twelve runs take about 84 s of processor time together in Verilator at seed 1 (``flush`` 20 s, ``errors`` 13 s, ``faults`` 11 s). Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
+The kit's cell models supply ``ICGx1_ASAP7_75t_R`` and the ``AO21x1_ASAP7_75t_R`` of the reset synchronizers' bypass. The simulator takes the same files and plusargs (see tools/). The twelve runs take about 84 s of processor time together in Verilator at seed 1 (``flush`` 20 s, ``errors`` 13 s, ``faults`` 11 s). That is over twice the 40 s that the sign-off command's guide sets for all runs together, because its gate simulations and mutants repeat them, and the runs have not been shortened to it. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
 
 Interpretations
 ---------------
