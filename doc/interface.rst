@@ -74,7 +74,7 @@ A channel accepts one beat in every cycle while its buffer has room, its transla
 
    rate = min(L/(R + 6), L/(L + 1), 20/(R + 5))
 
-The last term is the tracker's limit, which applies from a round trip of ``TRACKER_DEPTH`` cycles (Dunnage-WDMA specification, section Sizing). No tile length gives one line per cycle. Where two terms nearly meet, the four tile slots fill while the lines that the commits held back are issued, and the rate can be below the formula. For R from 4 to 15 it is up to 6.4 points below the formula for tiles of R + 5 to R + 7 lines, and elsewhere between 0.5 points below and 0.6 points above it. For R from 16 to 28 it is between 5.8 points below and 0.4 points above the formula. These margins were measured on one channel with a fixed round trip, AW and W always ready and every translation hitting, at every R from 4 to 28 and L from 4 to 64, from the first beat of tile 150 to that of tile 250. The first tiles after an idle period can run faster or slower, because the buffer takes up to one held-back line for each tile until the tile slots fill. Tiles of 48 lines at R = 15 run at 99.4% from the 20th to the 140th tile against 98.0% later, and tiles of 11 lines at R = 8 at 76.0% against 78.6%.
+The last term is the tracker's limit, which applies from a round trip of ``TRACKER_DEPTH`` cycles (Dunnage-WDMA specification, section Sizing). No tile length gives one line per cycle. Where two terms nearly meet, the four tile slots fill while the lines that the commits held back are issued, and the rate can be below the formula. For R from 4 to 15 it is up to 8.3 points below the formula for tiles of R + 5 to R + 7 lines, and elsewhere between 1.4 points below and 0.6 points above it. For R from 16 to 28 it is between 5.8 points below and 0.4 points above the formula. These margins were measured on one channel with a fixed round trip, AW and W always ready and every translation hitting, at every R from 4 to 28 and L from 4 to 64, from the first beat of tile 150 to that of tile 250. Below R = 16 they cover several placements of the tiles and flags in memory and, in the band, IOMMU latencies of 2 to 8 cycles (run record Tile rate in the commit band). The rate in the band depends on both, although no translation is requested in the window. The first tiles after an idle period can run faster or slower, because the buffer takes up to one held-back line for each tile until the tile slots fill. Tiles of 48 lines at R = 15 run at 99.4% from the 20th to the 140th tile against 98.0% later, and tiles of 11 lines at R = 8 at 76.0% against 78.6%.
 
 After a translation fault or an error response, the channel goes on accepting beats until its buffer is full.
 
