@@ -339,6 +339,11 @@ freeze. One of them, IM-10, changed the top's RTL. Runs are named as in the runs
      - minor
      - The top's bound reaches its three link handshake outputs, the layout times the clear arcs at both levels, and an own check times the outputs.
      - ``make reset-outputs``; runs/release_1.4.rst
+   * - IM-21
+     - The micro-TLB's miss engine takes pending commit flags by slot number, not by age. With tiles of 10 lines at the starts of eight new pages, a round trip of 4 cycles and an IOMMU answering in 4, the fourth tile's flag (slot 3) was passed over by the younger tiles' flags in slots 0 to 2 and by six lookahead misses, although its page had been in the micro-TLB for 100 cycles. Its commit's ``awvalid`` rose 14 cycles after its last acknowledgment once the AW cycles of data writes are taken off, against the 12 that the interface gives.
+     - minor
+     - None in release 1.4. Taking the oldest tile's flag first, from the slot after the last committed one, held the commit within 7 cycles in every run of the case.
+     - runs/tile_rate_band.rst (72 of 2,461 rate runs)
 
 Outline review, release 1.3
 ---------------------------

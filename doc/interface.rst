@@ -199,7 +199,7 @@ Commit flags
 
 When every byte of a tile has been acknowledged with OKAY, and every earlier tile of the same channel has had its commit flag acknowledged, the channel writes the tile's commit flag. It is one write with ID 127, at the line of the flag's physical address, with the 8-byte lane ``flag[2:0]`` (address bits 5 to 3) enabled. The value is the tile's sequence number within its channel, starting at 1 for the first descriptor after a core reset, zero-extended to 64 bits and little-endian.
 
-The flag's virtual address is translated before the tile drains, like the tile's own lines. A flush (see Translation flush) translates it again, except while its commit write is in flight: that flag is translated again only if the write gets an error, before it is written again. A commit waits while its translation is missing. A fault on the flag's page stops the channel like any translation fault, with the flag's address in ``FAULT_VA``, and resume translates it again.
+The flag's virtual address is looked up once the tile has been taken, by the same miss engine as the tile's own lines. A flush (see Translation flush) translates it again, except while its commit write is in flight: that flag is translated again only if the write gets an error, before it is written again. A commit waits while its translation is missing. A fault on the flag's page stops the channel like any translation fault, with the flag's address in ``FAULT_VA``, and resume translates it again.
 
 A commit write that gets an error response stops the channel. Its address and data are kept, and resume writes it again. Later commits of the channel wait until it has been acknowledged with OKAY. Each channel has at most one commit write in flight.
 

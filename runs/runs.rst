@@ -998,3 +998,25 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      - 37,311
      -
      - top sign-off by hand on the same databases: electrical fails on three u_channel3 stream pins (0.3147 ns against 0.3064 ns); DRC, mutants, audits unfinished; IR 0.98%; make flat +10.0 ps, hold +4.8 ps (record: release_1.4)
+   * - 1.4-top-spacing
+     - wdma
+     - detailed route
+     - +7.7
+     - 0
+     - +1.5 FF
+     - 129 (global route's total)
+     - 0
+     -
+     -
+     - from release-1.4's clock tree stage, twice the M7 spacing on the 1,156 far stream runs; detours on M4 to M6, worst far pin edge 0.261 ns in the flow's extraction against 0.219 ns before; not kept (record: release_1.4)
+   * - 1.4-top-repeat
+     - wdma
+     - final
+     - +17.6
+     - 0
+     - +5.9 FF
+     - 230 congested cells
+     - 0
+     -
+     -
+     - channel repeaters on the 94 far inputs with more than 5 fF of pin load, on release-1.4's partition; sign-off electrical passes, worst far pin 0.2704 ns against 0.3167 ns; kept (record: release_1.4)

@@ -122,4 +122,4 @@ Outside the band, below R = 16, placements a to c were run at every L from 4 to 
 
 Not measured: R from 16 to 28, where the interface keeps the margin of the earlier sweep with placement a and an IOMMU latency of 6 cycles, and L from 33 to 64 other than every fourth. Outside the band only tiles of R + 4 and R + 8 lines were run at IOMMU latencies other than 2 cycles. Every run used one channel, no back-pressure and one fixed round trip, and no placement was tried beyond the four above.
 
-The copy's check of the commit latency (Dunnage-WDMA interface, section Commit flags, 12 cycles) failed in 72 of the 2,461 runs, each time on the fourth tile and before cycle 425, all with placement c, R from 4 to 8 and L from 4 to 13. The check counts only a busy AW channel and a missing flag translation as contention, while with placement c each of the first tiles asks for a new page. It was not investigated further. The rates of these runs are kept, because their window starts at tile 150.
+The copy's check of the commit latency (Dunnage-WDMA interface, section Commit flags, 12 cycles) failed in 72 of the 2,461 runs, each time on the fourth tile and before cycle 425, all with placement c, R from 4 to 8 and L from 4 to 13. The rates of these runs are kept, because their window starts at tile 150. Traced in one of them (R = 4, L = 10, IOMMU at 4 cycles), the fourth tile's flag page had been in the micro-TLB since cycle 273, but the miss engine took pending flags by slot number, and the tile's slot (3) was passed over by the flags of the younger tiles in slots 0 to 2 and by six lookahead misses. Its flag lookup ran at cycles 390 to 393, 19 cycles after the tile's last acknowledgment, and the commit's ``awvalid`` rose at 396, 24 cycles after it and 14 once the 10 cycles of data writes on AW are taken off. All 72 failures show the same order of events. This is a fault of the micro-TLB's flag pick (design review IM-21), not of the check.
