@@ -109,23 +109,26 @@ block has no metal, and ``make handoff`` checks that in the merged GDS before it
 block's own M8 and M9 straps cross the keep-out, so the monitor's supply keeps only the two 20 um
 squares on M8 and M9.
 
-.. list-table:: Power and current at the virus window, sign-off's power check (TT, 0.7 V), release 1.3 sources
+.. list-table:: Power and current at the virus window, sign-off's power check (TT, 0.7 V), release 1.4 sources
    :header-rows: 1
 
    * - level
      - power
      - current
-   * - ``wdma``, its four partitions included
-     - 487.1 mW
-     - 696 mA
+   * - ``wdma``, its own cells
+     - 52.1 mW
+     - 74 mA
    * - one ``wdma_channel``
-     - 109.2 mW
+     - 109.5 mW
      - 156 mA
+   * - the block, the top and four partitions
+     - 490.1 mW
+     - 700 mA
 
-The figures are the sign-off command's ``power_mw`` of each level, over the workload's steady
+The figures are the sign-off command's power of each level (the block's is their sum), over the workload's steady
 four-channel window (``FIGURE virus_from_ns`` to ``virus_to_ns``, 975 to 4,391 ns of the ``workload``
 run), divided by 0.7 V. They take each memory at its typical-only Liberty power, 6.6 to 6.9 mW for a
-register file and 3.35 mW for a spine macro, so both figures are estimates. With each memory at the
+register file and 3.35 mW for a spine macro, so every figure is an estimate. With each memory at the
 specification's 2.5 mW, the project's IR model draws 73.4 to 73.9 mW in a partition and 340 mW in the
 whole block at the virus, and its IR figures are taken at 1.25 times that.
 
@@ -337,16 +340,16 @@ Software programs each channel's ``ASID`` over the ring, then sends descriptors 
 Known limits and open items
 ---------------------------
 
-The release 1.4 sources are not signed off: the top's sign-off fails its slew check on three stream
-input pins of ``u_channel3`` by up to 8.3 ps, and its run and the partition's had not ended
-(runs/release_1.4.rst). Every one of the project's own checks passes. These limits hold for every copy:
+The release 1.4 sources are not signed off. On the databases of one sign-off run the partition passed
+every check of the sign-off command, the top every check but the comparison with recorded figures, and
+every one of the project's own checks passed (runs/release_1.4.rst). These limits hold for every copy:
 
 * The memories' timing and power views are typical only and carry a 10% derate in timing, so every
   figure that rests on them is an estimate.
 * The static IR drop meets the specification's 21 mV in total at 2.5 mW for each SRAM and 1.25 times
-  the virus (``make ir``: 15.83 mV on VDD and 15.29 mV on VSS), with the top's own share at 15.83 mV
+  the virus (``make ir``: 15.65 mV on VDD and 15.16 mV on VSS), with the top's own share at 15.65 mV
   against 16.62 mV, at the far streams' port buffers in the north strip. The sign-off command,
-  with the memories at their Liberty power, reads the top at 1.24% and the partition at 0.39% at the
+  with the memories at their Liberty power, reads the top at 0.98% and the partition at 0.31% at the
   virus, against 1.9% and 0.5%. With every memory at 9.2 mW the project's check read 33.6 mV in total
   on the release 1.0 layout, so the cluster must hold the memories to the specified power.
 * The IR analysis is static and at TT. It leaves out the bumps, the package, dynamic drop and
@@ -361,13 +364,16 @@ input pins of ``u_channel3`` by up to 8.3 ps, and its run and the partition's ha
 * The 32 rows of the descriptor queue are shared, so descriptors for a stopped channel can fill it and
   hold the command link for every channel until resume.
 * Timed flat under the hand-off constraints on the router's extraction, the hierarchy keeps 10.0 ps of
-  setup at SS and 4.8 ps of hold at FF (shift), 7.4 ps in functional operation.
+  setup at SS and 5.9 ps of hold at FF in both modes.
 * No scan description or test patterns are delivered, and only the functional and shift modes are
   constrained.
-* The layouts hold 453,159 placed instances, fill apart, against the estimate of 315,000
+* The layouts hold 452,599 placed instances, fill apart, against the estimate of 315,000
   (``make size`` on the release 1.4 sources; the classes of release 1.3 are in ``runs/size_breakdown.rst``), which a
   flat timing or power run of the cluster carries.
-* Hold at FF is about 7 ps at both levels and 4.8 ps timed flat (shift), from a repair margin of 5 ps at every end.
+* Hold at FF is about 6 to 7 ps at both levels and 5.9 ps timed flat, from a repair margin of 5 ps at every end.
+* A tile's commit can leave more than 12 cycles after its last acknowledgment without contention when
+  its flag lookup waits behind younger tiles' flags, which the micro-TLB picks by slot number (design
+  review IM-21). Seen at start-up with tiles at the starts of new pages, up to 14 uncontended cycles.
 
 Open items, from ``signoff/pending`` after the release run:
 
@@ -375,5 +381,3 @@ Open items, from ``signoff/pending`` after the release run:
   reserve at both levels, which detailed routing clears with no violation.
 * ``wdma_channel_flow_setup``: the partition's layout holds back 40 ps of the stream inputs' budget,
   and reads -19.3 ps against it at SS; sign-off reads the specified budget.
-* ``wdma:electrical``: three stream input pins of ``u_channel3`` see up to 0.3147 ns of slew against the
-  partition view's 0.3064 ns.

@@ -218,3 +218,78 @@ and its wire off the run. A trial layout of the top on the release partition, ti
 
 The pending rows for the slew were removed.
 
+
+Release run
+-----------
+
+``make signoff JOBS=11 SIGNOFF_ARGS=--record`` ran from a clean checkout of commit 65b72f3 into an empty
+build folder, with the own checks beside the sign-off runs. The partition's layout equals the earlier
+release 1.4 runs byte for byte, and the top's equals the trial above. The layouts and the own checks took about 20 minutes
+each. The partition's sign-off took 204 minutes (12,257 s), most of them in its four constraint audits,
+which now trace 1,619 inputs twice with one thread each (runs/timing/audit_time.rst gives the cause),
+against 88 minutes in release 1.3. To fit the session, the top's sign-off was also started by hand on
+the same databases (``--out build/signoff/wdma.parallel``, without ``--record``) while the partition's
+audits ran. The partition gave SIGNOFF PASS, and the top's run by hand passed every check but two:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 292 s
+   PASS  equiv        6 of 6 items passed, 591 s
+   PASS  lvs          7 of 7 items passed, 1051 s
+   PASS  electrical   13 of 13 items passed, 1143 s
+   PASS  slack        42 of 42 items passed, 1156 s
+   PASS  drc          3 of 3 items passed, 2683 s
+   PASS  gatesim      24 of 24 items passed, 2873 s
+   PASS  power        4 of 4 items passed, 2946 s
+   PASS  routing      5 of 5 items passed, 2985 s
+   PASS  mutants      2 of 2 items passed, 3153 s
+   PASS  ir           2 of 2 items passed, 3314 s
+   PASS  constrained  19 of 19 items passed, 12254 s
+   PASS  sdc          21 of 21 items passed, 12257 s
+   SIGNOFF PASS wdma_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   (the top, by hand)
+   PASS  equiv        6 of 6 items passed, 296 s
+   PASS  bench        16 of 16 items passed, 1025 s
+   PASS  electrical   13 of 13 items passed, 1147 s
+   PASS  slack        42 of 42 items passed, 1148 s
+   PASS  gatesim      24 of 24 items passed, 1314 s
+   PASS  power        4 of 4 items passed, 1518 s
+   PASS  lvs          7 of 7 items passed, 1823 s
+   PASS  ir           2 of 2 items passed, 2353 s
+   PASS  routing      6 of 6 items passed, 2644 s
+   PASS  constrained  19 of 19 items passed, 2934 s
+   PASS  sdc          21 of 21 items passed, 2952 s
+   PASS  mutants      2 of 2 items passed, 3838 s
+   PASS  drc          3 of 3 items passed, 5220 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail wdma_channel: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       17 of 20 items passed, 0 s
+           fail cell_area_um2: 3486.2, recorded as 3309.3 (within 66.2)
+           fail power_mw: 52.05, recorded as 487.11 (within 9.74)
+           fail wire_length_um: 5.4376e+05, recorded as 5.215e+05 (within 1.04e+04)
+   SIGNOFF FAIL wdma (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Own checks, from the same run:
+
+.. code-block:: text
+
+   flow gate: passed (OPEN wdma_channel setup -19.3 ps at SS, listed; overflow rows listed)
+   flat func SS: setup wns 10.0 ps, hold wns 19.5 ps; func FF: hold wns 5.9 ps
+   flat shift SS: hold wns 19.5 ps; shift FF: hold wns 5.9 ps
+   ir total VDD: 15.65 mV, VSS: 15.16 mV, against 21.00 mV: PASS
+   ir partition VDD 2.39 mV, VSS 2.73 mV against 4.38 mV; top 15.65 / 15.16 mV against 16.62 mV: PASS
+   ir-selftest: PASS (four planted faults caught)
+   xcheck: PASS; scanshift: PASS, 8 chains (partition) and 33 chains (top) of the final netlists
+   reset_outputs: wdma_channel PASS (+53.4 to +102.0 ps); wdma PASS (+104.6 to +173.5 ps)
+
+The top's ``levels`` check failed only because it ran before the partition's run had ended. Run again
+alone once it had (``signoff run signoff/wdma.toml --only levels``), it passed (1 of 1). The ``record``
+check compares the figures with those recorded for release 1.3, since the run by hand did not record,
+and the three that moved are the top's cell area (+5%, the channel repeaters and their repair), its
+wire length (+4%) and ``power_mw``, whose recorded 487.11 mW was the whole block's and is now read as
+the top's own 52.05 mW. ``make signoff`` went on to the top's own run with ``--record`` after the
+partition; it had not ended when this record was written.
+
+Release 1.4 is therefore not signed off: the partition has SIGNOFF PASS, but the top has no run with
+SIGNOFF PASS, and no ``make signoff`` has ended with exit status 0 on these sources. It is not tagged.

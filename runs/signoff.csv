@@ -22,16 +22,16 @@ wdma_channel,bench_deep_line_rate_pct,60.6
 wdma_channel,bench_line_rate_pct,100
 wdma_channel,bench_virus_from_ns,975.363
 wdma_channel,bench_virus_to_ns,4391.43
-wdma_channel,cell_area_um2,16002.9
+wdma_channel,cell_area_um2,15863.4
 wdma_channel,core_area_um2,30485.2
 wdma_channel,die_area_um2,30865.3
-wdma_channel,excepted_endpoints,7029
+wdma_channel,excepted_endpoints,7031
 wdma_channel,exceptions,14
-wdma_channel,hold_slack_ns,0.009173
+wdma_channel,hold_slack_ns,0.00718
 wdma_channel,max_delays_ns,7.966
 wdma_channel,period_ns,0.833
-wdma_channel,power_mw,109.237
-wdma_channel,setup_slack_ns,0.017762
-wdma_channel,synth_cells,86217
-wdma_channel,timed_endpoints,99388
-wdma_channel,wire_length_um,768264
+wdma_channel,power_mw,109.507
+wdma_channel,setup_slack_ns,0.02303
+wdma_channel,synth_cells,84964
+wdma_channel,timed_endpoints,99392
+wdma_channel,wire_length_um,770934
