@@ -1857,6 +1857,30 @@ module wdma_tb;
     end
   endtask
 
+  // One-row tiles of 10 lines on channel 0 at a round trip of 4 cycles, tile k at the start of page
+  // k mod 8 of a region that the micro-TLB does not hold, and every flag in one line of a new page.
+  // The misses keep the translation engine busy while up to four tiles are open, so the oldest tile's
+  // flag must be translated before the younger tiles' flags for its commit to keep the bound.
+  task automatic oldest_flag_first();
+    localparam int LINES = 10;
+    longint base = region(0) + 64'h10_0000;
+    longint flag_base = flag_va(0, 512);
+    int timed;
+
+    wait_idle();
+    round_trip_min[0] = 4;
+    round_trip_max[0] = 4;
+    iommu_latency_min = 4;
+    iommu_latency_max = 4;
+    map_pages(0, base, 8 * 4096);
+    map_pages(0, flag_base, 4096);
+    timed = commits_timed;
+    for (int k = 0; k < 24; k++)
+      send(0, make_descriptor(base + longint'(k % 8) * 4096, LINES * 64, 1, 0, 1, 0, 1, 0, flag_base + (k % 8) * 8));
+    wait_idle();
+    rule(commits_timed - timed == 24, $sformatf("channel 0: %0d of 24 commits timed against the bound", commits_timed - timed));
+  endtask
+
   // round trip above the tracker depth
   task automatic run_deep();
     real pct;
@@ -1890,6 +1914,7 @@ module wdma_tb;
     rule(pct >= predicted - 1.0 && pct <= predicted + 1.0,
          $sformatf("line rate %0.2f%% at a round trip of %0d cycles, the specification predicts %0.2f%%", pct, round_trip_min[0], predicted));
     short_tiles();
+    oldest_flag_first();
     finish_run();
   endtask
 
