@@ -244,17 +244,23 @@ module micro_tlb
   logic              flag_pick_valid;
   logic [TILE_SLOT_W-1:0] flag_pick_index;
   logic [TILE_SLOTS-1:0] flag_writing;
+  logic [TILE_SLOT_W-1:0] flag_candidate_slot;
 
   // A flag whose commit write is in flight is translated again only if that write ends in an error,
   // because on OKAY its slot is freed and the next tile takes it.
+  // Flags are picked from the oldest open slot onward, so the next commit's flag goes ahead of younger ones.
   always_comb begin
     flag_pick_valid = 1'b0;
     flag_pick_index = '0;
-    for (int slot = TILE_SLOTS - 1; slot >= 0; slot--) begin
+    for (int slot = 0; slot < TILE_SLOTS; slot++) begin
       flag_writing[slot] = commit_in_flight && (commit_slot == TILE_SLOT_W'(slot));
-      if (slot_open[slot] && !flag_writing[slot] && (flag_state_q[slot] == STATE_PENDING)) begin
+    end
+    for (int offset = TILE_SLOTS - 1; offset >= 0; offset--) begin
+      flag_candidate_slot = commit_slot + TILE_SLOT_W'(offset);
+      if (slot_open[flag_candidate_slot] && !flag_writing[flag_candidate_slot]
+          && (flag_state_q[flag_candidate_slot] == STATE_PENDING)) begin
         flag_pick_valid = 1'b1;
-        flag_pick_index = TILE_SLOT_W'(slot);
+        flag_pick_index = flag_candidate_slot;
       end
     end
   end
