@@ -342,8 +342,8 @@ freeze. One of them, IM-10, changed the top's RTL. Runs are named as in the runs
    * - IM-21
      - The micro-TLB's miss engine takes pending commit flags by slot number, not by age. With tiles of 10 lines at the starts of eight new pages, a round trip of 4 cycles and an IOMMU answering in 4, the fourth tile's flag (slot 3) was passed over by the younger tiles' flags in slots 0 to 2 and by six lookahead misses, although its page had been in the micro-TLB for 100 cycles. Its commit's ``awvalid`` rose 14 cycles after its last acknowledgment once the AW cycles of data writes are taken off, against the 12 that the interface gives.
      - minor
-     - None in release 1.4. Taking the oldest tile's flag first, from the slot after the last committed one, held the commit within 7 cycles in every run of the case.
-     - runs/tile_rate_band.rst (72 of 2,461 rate runs)
+     - After release 1.4, the flag pick starts from the slot of the next commit, as the drain does. In every run of the case the commit then rose within 7 cycles.
+     - run ``deep``, last phase (24 tiles at the starts of new pages, each commit timed against the bound); runs/tile_rate_band.rst
 
 Outline review, release 1.3
 ---------------------------
