@@ -371,13 +371,14 @@ every one of the project's own checks passed (runs/release_1.4.rst). These limit
   (``make size`` on the release 1.4 sources; the classes of release 1.3 are in ``runs/size_breakdown.rst``), which a
   flat timing or power run of the cluster carries.
 * Hold at FF is about 6 to 7 ps at both levels and 5.9 ps timed flat, from a repair margin of 5 ps at every end.
-* A tile's commit can leave more than 12 cycles after its last acknowledgment without contention when
-  its flag lookup waits behind younger tiles' flags, which the micro-TLB picks by slot number (design
-  review IM-21). Seen at start-up with tiles at the starts of new pages, up to 14 uncontended cycles.
+* In release 1.4 a tile's commit can leave more than 12 cycles after its last acknowledgment without
+  contention when its flag lookup waits behind younger tiles' flags, which that micro-TLB picks by slot
+  number (design review IM-21, up to 14 uncontended cycles at start-up). The sources after it take the
+  oldest tile's flag first, and are laid out but not signed off.
 
 Open items, from ``signoff/pending`` after the release run:
 
 * ``wdma_channel_flow_overflow`` and ``wdma_flow_overflow``: global routing leaves cells over its
   reserve at both levels, which detailed routing clears with no violation.
 * ``wdma_channel_flow_setup``: the partition's layout holds back 40 ps of the stream inputs' budget,
-  and reads -19.3 ps against it at SS; sign-off reads the specified budget.
+  and reads -8.4 ps against it at SS (-19.3 ps in release 1.4); sign-off reads the specified budget.

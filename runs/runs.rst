@@ -1041,3 +1041,25 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      - 0
      - 36,751
      - top by hand on the same databases: 28 checks pass, levels (before the partition had ended; passes alone) and record (no --record) fail; IR 0.98%, own power 52.05 mW; make flat +10.0 / +5.9 ps (record: release_1.4)
+   * - flag-order
+     - wdma_channel
+     - final
+     - -8.4
+     - -16.6
+     - +5.3 FF
+     - 1,380 congested cells
+     - 0
+     -
+     -
+     - sources after release 1.4 (flag pick from the oldest tile, b2d003d), make ci-layout from an empty build folder; flow gate passes with the pending rows; equivalence and the reset check pass; not signed off
+   * - flag-order
+     - wdma
+     - final
+     - +16.4
+     - 0
+     - +3.7 FF
+     - 148 congested cells
+     - 0
+     -
+     -
+     - the same run; sign-off function checks (bench, coverage, mutants) pass at both levels, survivors 16, 20 and 99 as before
