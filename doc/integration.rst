@@ -340,9 +340,8 @@ Software programs each channel's ``ASID`` over the ring, then sends descriptors 
 Known limits and open items
 ---------------------------
 
-The release 1.4 sources are not signed off. On the databases of one sign-off run the partition passed
-every check of the sign-off command, the top every check but the comparison with recorded figures, and
-every one of the project's own checks passed (runs/release_1.4.rst). These limits hold for every copy:
+Release 1.4 (tag ``v1.4``) is signed off: one sign-off run gave SIGNOFF PASS at both levels and every
+one of the project's own checks passed (runs/release_1.4.rst). The sources after it are not signed off. These limits hold for every copy:
 
 * The memories' timing and power views are typical only and carry a 10% derate in timing, so every
   figure that rests on them is an estimate.

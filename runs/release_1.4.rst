@@ -287,9 +287,9 @@ The top's ``levels`` check failed only because it ran before the partition's run
 alone once it had (``signoff run signoff/wdma.toml --only levels``), it passed (1 of 1). The ``record``
 check compares the figures with those recorded for release 1.3, since the run by hand did not record,
 and the three that moved are the top's cell area (+5%, the channel repeaters and their repair), its
-wire length (+4%) and ``power_mw``, whose recorded 487.11 mW was the whole block's and is now read as
-the top's own 52.05 mW. ``make signoff`` went on to the top's own run with ``--record`` after the
-partition; it had not ended when this record was written.
+wire length (+4%) and ``power_mw``, which that run gave as 52.05 mW, the top's own cells, where the
+run below, after the partition's had ended, gave 490.08 mW for the block with its four partitions
+against the recorded 487.11 mW. ``make signoff`` went on to the top's own run with ``--record`` after the
+partition, and gave ``SIGNOFF PASS wdma: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``. The run took 280 minutes in all and exited 0.
 
-Release 1.4 is therefore not signed off: the partition has SIGNOFF PASS, but the top has no run with
-SIGNOFF PASS, and no ``make signoff`` has ended with exit status 0 on these sources. It is not tagged.
+Release 1.4 is signed off and tagged ``v1.4`` on commit 65b72f3.

@@ -1033,14 +1033,14 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      - make signoff from a clean checkout of 65b72f3: SIGNOFF PASS, 28 checks, in 204 minutes (audits most of it); power 109.5 mW, IR 0.31%; every own check passed (record: release_1.4)
    * - release-1.4b
      - wdma
-     - sign-off (by hand, then the run's own unfinished)
+     - sign-off
      - +19.4
      - 0
      - +6.0 FF
      - 230 congested cells
      - 0
      - 36,751
-     - top by hand on the same databases: 28 checks pass, levels (before the partition had ended; passes alone) and record (no --record) fail; IR 0.98%, own power 52.05 mW; make flat +10.0 / +5.9 ps (record: release_1.4)
+     - the run's own top sign-off: SIGNOFF PASS; by hand beside the partition, 28 checks passed, levels and record failed as recorded; IR 0.98%, own power 52.05 mW; make flat +10.0 / +5.9 ps (record: release_1.4)
    * - flag-order
      - wdma_channel
      - final

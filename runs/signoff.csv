@@ -4,19 +4,19 @@ wdma,bench_deep_line_rate_pct,60.6
 wdma,bench_line_rate_pct,100
 wdma,bench_virus_from_ns,975.363
 wdma,bench_virus_to_ns,4391.43
-wdma,cell_area_um2,3309.27
+wdma,cell_area_um2,3486.19
 wdma,core_area_um2,158456
 wdma,die_area_um2,159328
 wdma,excepted_endpoints,1495
 wdma,exceptions,17
-wdma,hold_slack_ns,0.009208
+wdma,hold_slack_ns,0.005984
 wdma,max_delays_ns,7.666
 wdma,period_ns,0.833
-wdma,power_mw,487.111
-wdma,setup_slack_ns,0.01323
-wdma,synth_cells,12883
-wdma,timed_endpoints,25571
-wdma,wire_length_um,521498
+wdma,power_mw,490.078
+wdma,setup_slack_ns,0.019449
+wdma,synth_cells,13019
+wdma,timed_endpoints,25575
+wdma,wire_length_um,543757
 wdma_channel,bench_cycles,7168
 wdma_channel,bench_deep_line_rate_pct,60.6
 wdma_channel,bench_line_rate_pct,100

@@ -4,7 +4,7 @@ Dunnage-WDMA is the four-channel write-back tensor DMA of one compute cluster in
 
 ![Floorplan of the routed top: partitions, spine macros, keep-out and bumps](doc/wdma_layout.png)
 
-**Status: release 1.4 is not signed off, and not tagged. The sources after it repair one more fault (IM-21, below) and are laid out and function-checked, but not signed off.** On the databases of one `make signoff JOBS=11 SIGNOFF_ARGS=--record` from an empty build folder on commit 65b72f3 (run `release-1.4b` in [runs/runs.rst](runs/runs.rst), recorded in [runs/release_1.4.rst](runs/release_1.4.rst)), the partition gave SIGNOFF PASS (28 checks) and every own check passed. The top's sign-off, run by hand on the same databases beside the partition's to fit the session, passed 28 checks and failed two: `levels`, which ran before the partition's run had ended and passed when run again alone, and `record`, which compared with release 1.3's recorded figures because that run did not record. The run's own top sign-off with `--record` had not ended when this was written. Release 1.4 repairs two faults of the RTL: an IOMMU response is taken only as the answer of a request accepted in an earlier cycle, and a flag whose commit write is in flight is not translated again after a flush, so a late result can no longer land in a tile slot that the next tile has taken. The bench's `shared` and `flush` runs each end with a part that failed on the release 1.3 RTL. The scan shift runs on the delivered netlists, and the core reset's paths through the synchronizers' clear to the handshake outputs are bounded and timed by the layout and by `make reset-outputs`. The top's floorplan gives the far stream inputs with the most loaded partition pins a second repeater in the channel row, which cleared sign-off's slew check on those pins.
+**Status: release 1.4 is signed off (tag `v1.4`, commit 65b72f3): one `make signoff` gave SIGNOFF PASS at both levels, every own check passed and the run exited 0. The sources after it repair one more fault (IM-21, below) and are laid out and function-checked, but not signed off.** On the databases of one `make signoff JOBS=11 SIGNOFF_ARGS=--record` from an empty build folder on commit 65b72f3 (run `release-1.4b` in [runs/runs.rst](runs/runs.rst), recorded in [runs/release_1.4.rst](runs/release_1.4.rst)), the partition gave SIGNOFF PASS (28 checks) and every own check passed. The top's sign-off, run by hand on the same databases beside the partition's to fit the session, passed 28 checks and failed two: `levels`, which ran before the partition's run had ended and passed when run again alone, and `record`, which compared with release 1.3's recorded figures because that run did not record. The run's own top sign-off with `--record`, after the partition's, then gave SIGNOFF PASS (29 passed). Release 1.4 repairs two faults of the RTL: an IOMMU response is taken only as the answer of a request accepted in an earlier cycle, and a flag whose commit write is in flight is not translated again after a flush, so a late result can no longer land in a tile slot that the next tile has taken. The bench's `shared` and `flush` runs each end with a part that failed on the release 1.3 RTL. The scan shift runs on the delivered netlists, and the core reset's paths through the synchronizers' clear to the handshake outputs are bounded and timed by the layout and by `make reset-outputs`. The top's floorplan gives the far stream inputs with the most loaded partition pins a second repeater in the channel row, which cleared sign-off's slew check on those pins.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -28,7 +28,7 @@ The memories' timing and power views are typical only, so every figure that rest
 
 ## What is signed off and what is open
 
-Passed on the release 1.4 databases: every check of the sign-off command at the partition; at the top every check but `record` (with `levels` passed when run alone after the partition's run); and the project's own checks: the floorplan and scan check, the flow gate, the feed point comparison, the hierarchy timed flat at both corners in both modes, the own IR check at 1.25 times the virus power (total and each level's share) and its self-test, the four-state reset check, the scan shift through all 33 chains of the delivered netlists, and the reset check of the handshake outputs. Still to do: the top's sign-off with `--record` and one `make signoff` that exits 0, then the tag. `signoff run --release` was not run. `runs/signoff.csv` holds the partition's recorded figures of this run and the top's of release 1.3; the top's excerpt is from its run by hand.
+Signed off: release 1.4 at both levels, by every check of the sign-off command at `wdma_channel` and `wdma` and by the project's own checks on the same databases: the floorplan and scan check, the flow gate, the feed point comparison, the hierarchy timed flat at both corners in both modes, the own IR check at 1.25 times the virus power (total and each level's share) and its self-test, the four-state reset check, the scan shift through all 33 chains of the delivered netlists, and the reset check of the handshake outputs. `signoff run --release` was not run. `runs/signoff.csv` and the sign-off excerpts hold this run's figures.
 
 Open: the repair of a fault found after the release run (design review IM-21) is not signed off. The micro-TLB looked up pending commit flags by slot number, so at start-up with tiles at the starts of new pages the oldest tile's flag could wait behind younger tiles' flags, and its commit left up to 14 uncontended cycles after the last acknowledgment against the interface's 12 (runs/tile_rate_band.rst). The flag pick now starts from the oldest open tile (commit b2d003d), and the last phase of the bench's `deep` run, which failed on release 1.4, passes. On these sources the layouts of both levels end with no router violation and the flow gate passes (partition flow setup -8.4 ps against its tightened stream budgets, top +16.4 ps setup and +3.7 ps hold at FF), the sign-off command's function checks (lock, design, bench, coverage, mutants) pass at both levels, and equivalence and the four-state reset check pass; the sign-off command's layout checks and the own layout checks have not been run on them. The power at the virus window stays above release 1.2's ([runs/closure_1.3.rst](runs/closure_1.3.rst)). The bench's twelve runs take about 84 s together, above the sign-off command's guide of 40 s. `signoff/pending` lists only the flow's own gate: global-route overflow at both levels, which detailed routing clears with no violation, and the partition's flow setup on the stream inputs, against the 40 ps that the layout holds back from their budget.
 
