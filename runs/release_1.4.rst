@@ -140,7 +140,7 @@ power report's instances), LVS, IR (0.98%, 6.84 mV) and routing, and failed ``el
 
 The three pins lie at the end of the far streams' repeater chains into ``u_channel3``, whose views give
 each stream pin its own slew limit. Release 1.3's layout met them; this one misses by up to 8.3 ps. They
-were listed in ``signoff/pending`` with their figure. The run ended with the session before the
+were listed in ``signoff/pending`` with their figure. The run was stopped before the
 partition's four constraint audits and the top's DRC, mutants, audits, ``levels`` and ``record`` had
 finished, so it gave neither level a verdict.
 
@@ -227,7 +227,7 @@ build folder, with the own checks beside the sign-off runs. The partition's layo
 release 1.4 runs byte for byte, and the top's equals the trial above. The layouts and the own checks took about 20 minutes
 each. The partition's sign-off took 204 minutes (12,257 s), most of them in its four constraint audits,
 which now trace 1,619 inputs twice with one thread each (runs/timing/audit_time.rst gives the cause),
-against 88 minutes in release 1.3. To fit the session, the top's sign-off was also started by hand on
+against 88 minutes in release 1.3. To save time, the top's sign-off was also started by hand on
 the same databases (``--out build/signoff/wdma.parallel``, without ``--record``) while the partition's
 audits ran. The partition gave SIGNOFF PASS, and the top's run by hand passed every check but two:
 

@@ -4,7 +4,7 @@ Dunnage-WDMA is the four-channel write-back tensor DMA of one compute cluster in
 
 ![Floorplan of the routed top: partitions, spine macros, keep-out and bumps](doc/wdma_layout.png)
 
-**Status: release 1.4 is signed off (tag `v1.4`, commit 65b72f3): one `make signoff` gave SIGNOFF PASS at both levels, every own check passed and the run exited 0. The sources after it repair one more fault (IM-21, below) and are laid out and function-checked, but not signed off.** On the databases of one `make signoff JOBS=11 SIGNOFF_ARGS=--record` from an empty build folder on commit 65b72f3 (run `release-1.4b` in [runs/runs.rst](runs/runs.rst), recorded in [runs/release_1.4.rst](runs/release_1.4.rst)), the partition gave SIGNOFF PASS (28 checks) and every own check passed. The top's sign-off, run by hand on the same databases beside the partition's to fit the session, passed 28 checks and failed two: `levels`, which ran before the partition's run had ended and passed when run again alone, and `record`, which compared with release 1.3's recorded figures because that run did not record. The run's own top sign-off with `--record`, after the partition's, then gave SIGNOFF PASS (29 passed). Release 1.4 repairs two faults of the RTL: an IOMMU response is taken only as the answer of a request accepted in an earlier cycle, and a flag whose commit write is in flight is not translated again after a flush, so a late result can no longer land in a tile slot that the next tile has taken. The bench's `shared` and `flush` runs each end with a part that failed on the release 1.3 RTL. The scan shift runs on the delivered netlists, and the core reset's paths through the synchronizers' clear to the handshake outputs are bounded and timed by the layout and by `make reset-outputs`. The top's floorplan gives the far stream inputs with the most loaded partition pins a second repeater in the channel row, which cleared sign-off's slew check on those pins.
+**Status: release 1.4 is signed off (tag `v1.4`, commit 65b72f3): one `make signoff` gave SIGNOFF PASS at both levels, every own check passed and the run exited 0. The sources after it repair one more fault (IM-21, below) and are laid out and function-checked, but not signed off.** On the databases of one `make signoff JOBS=11 SIGNOFF_ARGS=--record` from an empty build folder on commit 65b72f3 (run `release-1.4b` in [runs/runs.rst](runs/runs.rst), recorded in [runs/release_1.4.rst](runs/release_1.4.rst)), the partition gave SIGNOFF PASS (28 checks) and every own check passed. The top's sign-off, run by hand on the same databases beside the partition's to save time, passed 28 checks and failed two: `levels`, which ran before the partition's run had ended and passed when run again alone, and `record`, which compared with release 1.3's recorded figures because that run did not record. The run's own top sign-off with `--record`, after the partition's, then gave SIGNOFF PASS (29 passed). Release 1.4 repairs two faults of the RTL: an IOMMU response is taken only as the answer of a request accepted in an earlier cycle, and a flag whose commit write is in flight is not translated again after a flush, so a late result can no longer land in a tile slot that the next tile has taken. The bench's `shared` and `flush` runs each end with a part that failed on the release 1.3 RTL. The scan shift runs on the delivered netlists, and the core reset's paths through the synchronizers' clear to the handshake outputs are bounded and timed by the layout and by `make reset-outputs`. The top's floorplan gives the far stream inputs with the most loaded partition pins a second repeater in the channel row, which cleared sign-off's slew check on those pins.
 
 | target | limit | measured | check |
 |---|---|---|---|
