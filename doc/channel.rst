@@ -216,7 +216,7 @@ One line per cycle needs R+5 IDs. At R = ``TRACKER_DEPTH`` - 1 this is ``TRACKER
 Translation
 -----------
 
-The walker runs ahead of the stream by up to 16 lines. Each emitted line address is looked up in the micro-TLB (first port) in the cycle after it is emitted and written into the lookahead queue as translated or pending. The miss engine takes one target at a time: the oldest pending lookahead entry, or a pending commit flag whose commit write is not in flight, or a buffer line that needs translation, in that order of preference among the last two. When both a lookahead entry and another target are waiting, the engine alternates between the lookahead and the others, so continuous lookahead misses hold back the other targets by one page lookup at a time. Among pending flags it takes the oldest tile's first, starting from the slot of the next commit, so that flag never waits behind a younger tile's flag. It reads the target's address in the cycle after the choice (a buffer line through the shared tag read port), looks the page up in the second port in the next cycle and finishes a hit in the cycle after that, and on a miss sends one request on ``xlat_req`` (at most one outstanding) and waits. A response with the channel's flush count fills the micro-TLB (round-robin replacement, one clock gate per entry), translates the target and every pending lookahead entry of the same page. A response with another count is dropped and the page is looked up and requested again.
+The walker runs ahead of the stream by up to 16 lines. Each emitted line address is looked up in the micro-TLB (first port) in the cycle after it is emitted and written into the lookahead queue as translated or pending. The miss engine takes one target at a time: a pending commit flag whose commit write is not in flight, the oldest pending lookahead entry, or a buffer line that needs translation. Pending flags go first, the oldest tile's first, starting from the slot of the next commit, so an open tile's commit never waits behind a younger tile's flag or line; as there are at most four flags, a lookahead entry waits for at most four flag lookups. When no flag is pending and both a lookahead entry and a buffer line are waiting, the engine alternates between them, so continuous lookahead misses hold back a buffer line by one page lookup at a time. It reads the target's address in the cycle after the choice (a buffer line through the shared tag read port), looks the page up in the second port in the next cycle and finishes a hit in the cycle after that, and on a miss sends one request on ``xlat_req`` (at most one outstanding) and waits. A response with the channel's flush count fills the micro-TLB (round-robin replacement, one clock gate per entry), translates the target and every pending lookahead entry of the same page. A response with another count is dropped and the page is looked up and requested again.
 
 An ``ASID`` write clears the micro-TLB and, in the cycle in which the core takes it, ends every lookup of the old contents as a flush does: a walker line is written as pending, a second-port lookup is aborted and a response is dropped. A miss whose request is waiting for ``xlat_req_ready`` or for its response is marked stale, its response is dropped, and the page is looked up and requested again with the new identifier. Translations already held in the lookahead queue, in buffer lines and for flags are kept, so lines of tiles that are open at the write may still use the old address space. ``ASID`` is therefore written while the channel is idle.
 

@@ -211,7 +211,7 @@ The design departs from the plan in four places: a line closes when it is chosen
    * - RV-16
      - Flag and line translations starved behind continuous lookahead misses.
      - minor
-     - The miss engine alternates between lookahead misses and other targets.
+     - Pending flags take the miss engine first (at most four); lookahead misses and buffer lines alternate.
      - channel test (one line per page with a flush)
    * - RV-17
      - The channel and top parts of the specification differed by one cycle on the commit path.
@@ -344,6 +344,11 @@ freeze. One of them, IM-10, changed the top's RTL. Runs are named as in the runs
      - minor
      - After release 1.4, the flag pick starts from the slot of the next commit, as the drain does. In every run of the case the commit then rose within 7 cycles.
      - run ``deep``, last phase (24 tiles at the starts of new pages, each commit timed against the bound); runs/tile_rate_band.rst
+   * - IM-22
+     - The micro-TLB's miss engine alternated between lookahead misses and the other targets, flags among them. With an IOMMU answering in 48 cycles and B responses after 6, tile A's flag on a new page, tile B's line and flag on pages the micro-TLB held and tile C's line on a new page, C's line took the turn after A's flag and B's flag was looked up only after C's answer: B's commit ``awvalid`` rose 58 cycles after A's commit was acknowledged, against the 12 that the interface gives.
+     - minor
+     - Pending flags take the engine ahead of lookahead misses and buffer lines; lookahead misses and buffer lines alternate between themselves.
+     - run ``deep``, phase after the 24 tiles (three one-line tiles on channel 2 at an IOMMU latency of 48, each commit timed against the bound)
 
 Outline review, release 1.3
 ---------------------------

@@ -183,7 +183,7 @@ Each run is selected by ``+test=NAME``, and ``+seed=N`` changes the random choic
    * - ``workload``
      - All four channels at full line rate, each with one tile of 5,040 beats. Each beat goes to the next of 16 pages, which share one set of the translation cache, so the micro-TLB is looked up every cycle and must hold all 16 pages. Data alternate between two complementary patterns with full enables, so every data bit toggles with every beat. The round trip is fixed at ``TRACKER_DEPTH`` - 1 (15 cycles). The window of 4,096 cycles from the 600th beat holds no tile end, so no commit takes an AW slot, and every buffer macro is read and written in every cycle. This is the power virus. The run prints ``FIGURE line_rate_pct`` over the window and its start and end as ``FIGURE virus_from_ns`` and ``FIGURE virus_to_ns``, which both levels' sign-off configurations take as the power window. Then channel 0 streams one more tile over eight of the pages while the flag page of the tile after it is translated with an IOMMU latency of 300 cycles, and must take a beat in each of 200 cycles.
    * - ``deep``
-     - Tiles of 512 beats over eight pages with a round trip of 28 cycles. Prints ``FIGURE deep_line_rate_pct`` over 2,048 cycles and checks it within one point of the rate that the Dunnage-WDMA specification, section Sizing, gives: 20 entries for R + 5 cycles, 20/33 (60.6%). Then, once those tiles have finished, every channel runs at a round trip of 15 cycles 48 one-row tiles of 11 lines and then 48 of 16 lines, all in pages that its micro-TLB holds, and over the middle 36 tiles of each the rate must be within one point of L/(R + 6). Last, channel 0 runs 24 one-row tiles of 10 lines at a round trip of 4 cycles with the IOMMU answering in 4 cycles, tile k at the start of page k mod 8 of eight pages that its micro-TLB does not hold, and every flag in one line of a new page. All 24 commits are timed and must meet the 12-cycle commit bound, which needs the oldest tile's flag to be translated ahead of the younger tiles' flags.
+     - Tiles of 512 beats over eight pages with a round trip of 28 cycles. Prints ``FIGURE deep_line_rate_pct`` over 2,048 cycles and checks it within one point of the rate that the Dunnage-WDMA specification, section Sizing, gives: 20 entries for R + 5 cycles, 20/33 (60.6%). Then, once those tiles have finished, every channel runs at a round trip of 15 cycles 48 one-row tiles of 11 lines and then 48 of 16 lines, all in pages that its micro-TLB holds, and over the middle 36 tiles of each the rate must be within one point of L/(R + 6). Then channel 0 runs 24 one-row tiles of 10 lines at a round trip of 4 cycles with the IOMMU answering in 4 cycles, tile k at the start of page k mod 8 of eight pages that its micro-TLB does not hold, and every flag in one line of a new page. All 24 commits are timed and must meet the 12-cycle commit bound, which needs the oldest tile's flag to be translated ahead of the younger tiles' flags. Last, channel 2, at a round trip of 6 cycles with the IOMMU answering in 48, runs a one-line tile and then three one-line tiles back to back: A with its flag on a new page, B with its line and flag on the first tile's pages, C with its line on a new page. All four commits are timed and must meet the bound, which needs B's flag to be translated ahead of C's line.
    * - ``partial``
      - First, from channels that have been idle since reset: on channel 3 eight whole lines and then 48 half lines, whose issue order is checked, and on channel 2 a tile of 40 lines each written as a lower half, an empty beat and an upper half. Then 48-byte rows at a 48-byte stride, the same at an offset over two planes, 16-byte rows filling a line in four beats (each checked for exactly one AW per line), zero strides, strides shorter than a row, random enables with one empty beat, 80-byte and 16-byte rows over three dimensions, a row across the top of the address space. Then, from an idle buffer, every channel writes the lower halves of 112 lines and then their upper halves, which must merge into the open lines (one AW per line). Then, with a round trip of 40 cycles, each channel runs twenty pairs of tiles from an idle buffer: a tile of n lines (n = 1 to 20) and a one-line tile that rewrites its last line, so the newer, linked line takes each buffer line from the start of the buffer. Next every channel writes one tile of two planes over 101 lines: the lower halves and a whole last line, then the upper halves and an empty last beat. Each of the 100 partial lines must take its upper half and leave as one write. Last, six descriptors per channel whose base (address bits 38 to 4), row length, counts and three strides are drawn over their fields, with two blocks each, so the walk of every dimension is checked against the model.
    * - ``rewrite``

@@ -338,20 +338,21 @@ module micro_tlb
   assign fill = response_current & !resp_fault_q;
   assign fill_vpn = target_vpn;
 
-  // lookahead misses alternate with flags and buffer lines, so neither side waits for the other
+  // Pending flags go first, so an open tile's commit never waits behind a younger tile's line; there
+  // are at most four. Lookahead misses and buffer lines then alternate, so neither waits for the other.
   logic              engine_start;
   logic              pick_lookahead;
-  logic              other_turn_q;
+  logic              line_turn_q;
 
   assign engine_start = (engine_state_q == ENGINE_IDLE) & !tlb_clear
                         & (la_pick_valid | flag_pick_valid | retranslate_valid);
-  assign pick_lookahead = la_pick_valid & !(other_turn_q & (flag_pick_valid | retranslate_valid));
+  assign pick_lookahead = !flag_pick_valid & la_pick_valid & !(line_turn_q & retranslate_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      other_turn_q <= 1'b0;
-    end else if (engine_start) begin
-      other_turn_q <= pick_lookahead;
+      line_turn_q <= 1'b0;
+    end else if (engine_start && !flag_pick_valid) begin
+      line_turn_q <= pick_lookahead;
     end
   end
 
@@ -414,12 +415,12 @@ module micro_tlb
 
   always_ff @(posedge clk) begin
     if (engine_start) begin
-      if (pick_lookahead) begin
-        target_kind_q <= TARGET_LOOKAHEAD;
-        target_index_q <= LINE_INDEX_W'(la_pick_index);
-      end else if (flag_pick_valid) begin
+      if (flag_pick_valid) begin
         target_kind_q <= TARGET_FLAG;
         target_index_q <= LINE_INDEX_W'(flag_pick_index);
+      end else if (pick_lookahead) begin
+        target_kind_q <= TARGET_LOOKAHEAD;
+        target_index_q <= LINE_INDEX_W'(la_pick_index);
       end else if (retranslate_valid) begin
         target_kind_q <= TARGET_LINE;
         target_index_q <= retranslate_index;

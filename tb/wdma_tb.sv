@@ -1881,6 +1881,37 @@ module wdma_tb;
     rule(commits_timed - timed == 24, $sformatf("channel 0: %0d of 24 commits timed against the bound", commits_timed - timed));
   endtask
 
+  // Channel 2 at a round trip of 6 cycles and an IOMMU latency of 48. A first one-line tile leaves its
+  // line's page and its flag's page in the micro-TLB. Then three one-line tiles: A with its flag on a
+  // new page, B with its line and flag on those held pages, C with its line on a new page. While A's
+  // flag page is requested, C's line waits in the lookahead queue and B's flag behind it; B's commit
+  // has all it needs once A is committed, so its flag must be translated before C's line for the
+  // commit to keep the bound.
+  task automatic flag_before_lookahead();
+    localparam int C = 2;
+    longint base = region(C) + 64'h30_0000_0000;
+    longint flag_base = region(C) + 64'h50_0000_0000;
+    int timed;
+
+    wait_idle();
+    round_trip_min[C] = 6;
+    round_trip_max[C] = 6;
+    iommu_latency_min = 48;
+    iommu_latency_max = 48;
+    map_pages(C, base, 4096);
+    map_pages(C, base + 64'h4_0000, 4096);
+    map_pages(C, flag_base, 4096);
+    map_pages(C, flag_base + 64'h4_0000, 4096);
+    timed = commits_timed;
+    send(C, make_descriptor(base, 64, 1, 0, 1, 0, 1, 0, flag_base));
+    wait_idle();
+    send(C, make_descriptor(base + 64'h40, 64, 1, 0, 1, 0, 1, 0, flag_base + 64'h4_0000));
+    send(C, make_descriptor(base + 64'h80, 64, 1, 0, 1, 0, 1, 0, flag_base + 64'h8));
+    send(C, make_descriptor(base + 64'h4_0000, 64, 1, 0, 1, 0, 1, 0, flag_base + 64'h10));
+    wait_idle();
+    rule(commits_timed - timed == 4, $sformatf("channel %0d: %0d of 4 commits timed against the bound", C, commits_timed - timed));
+  endtask
+
   // round trip above the tracker depth
   task automatic run_deep();
     real pct;
@@ -1915,6 +1946,7 @@ module wdma_tb;
          $sformatf("line rate %0.2f%% at a round trip of %0d cycles, the specification predicts %0.2f%%", pct, round_trip_min[0], predicted));
     short_tiles();
     oldest_flag_first();
+    flag_before_lookahead();
     finish_run();
   endtask
 
