@@ -108,7 +108,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_repair_args
 detailed_placement
 check_placement
 

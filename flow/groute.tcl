@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_repair_args
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_groute_congestion.rpt
 check_placement

@@ -105,6 +105,7 @@ set cts_setup_margin 10
 # Hold at every end; the fabric inputs, which sign-off reads further below the flow, carry their own
 # margin in the constraints.
 set hold_margin 5
+set hold_repair_args {}
 
 # global and detailed routing
 set route_adjustment 0.25

@@ -90,6 +90,12 @@ set cts_setup_margin 10
 # extraction, and the hierarchy timed flat moves no end inside the block by more than 1 ps. The port
 # paths that lose more carry their own margin in the constraints.
 set hold_margin 5
+# A stream pin's buffer drives both the main and the skid register's cell, and padding for the one that
+# misses hold can take the other's setup slack. Hold repair may take it: the stream inputs are the only
+# paths that miss setup in the layout, against the 40 ps that it holds back from their budget, which
+# sign-off does not (constraints, stream inputs). Without it, hold repair took back its padding of 252
+# such ends and the stream registers missed hold by 35 ps.
+set hold_repair_args {-allow_setup_violations}
 
 # global and detailed routing
 set route_adjustment 0.25
