@@ -109,21 +109,21 @@ block has no metal, and ``make handoff`` checks that in the merged GDS before it
 block's own M8 and M9 straps cross the keep-out, so the monitor's supply keeps only the two 20 um
 squares on M8 and M9.
 
-.. list-table:: Power and current at the virus window, sign-off's power check (TT, 0.7 V), release 1.4 sources
+.. list-table:: Power and current at the virus window, sign-off's power check (TT, 0.7 V), release 1.5
    :header-rows: 1
 
    * - level
      - power
      - current
    * - ``wdma``, its own cells
-     - 52.1 mW
+     - 51.8 mW
      - 74 mA
    * - one ``wdma_channel``
-     - 109.5 mW
-     - 156 mA
+     - 110.5 mW
+     - 158 mA
    * - the block, the top and four partitions
-     - 490.1 mW
-     - 700 mA
+     - 493.7 mW
+     - 705 mA
 
 The figures are the sign-off command's power of each level (the block's is their sum), over the workload's steady
 four-channel window (``FIGURE virus_from_ns`` to ``virus_to_ns``, 975 to 4,391 ns of the ``workload``
@@ -340,13 +340,13 @@ Software programs each channel's ``ASID`` over the ring, then sends descriptors 
 Known limits and open items
 ---------------------------
 
-Release 1.4 (tag ``v1.4``) is signed off: one sign-off run gave SIGNOFF PASS at both levels and every
-one of the project's own checks passed (runs/release_1.4.rst). The sources after it are not signed off. These limits hold for every copy:
+Release 1.5 (tag ``v1.5``) is signed off: one sign-off run gave SIGNOFF PASS at both levels and every
+one of the project's own checks passed (runs/release_1.5.rst). These limits hold for every copy:
 
 * The memories' timing and power views are typical only and carry a 10% derate in timing, so every
   figure that rests on them is an estimate.
 * The static IR drop meets the specification's 21 mV in total at 2.5 mW for each SRAM and 1.25 times
-  the virus (``make ir``: 15.65 mV on VDD and 15.16 mV on VSS), with the top's own share at 15.65 mV
+  the virus (``make ir``: 15.26 mV on VDD and 15.06 mV on VSS), with the top's own share at 15.26 mV
   against 16.62 mV, at the far streams' port buffers in the north strip. The sign-off command,
   with the memories at their Liberty power, reads the top at 0.98% and the partition at 0.31% at the
   virus, against 1.9% and 0.5%. With every memory at 9.2 mW the project's check read 33.6 mV in total
@@ -362,22 +362,24 @@ one of the project's own checks passed (runs/release_1.4.rst). The sources after
   No tile length keeps the full rate.
 * The 32 rows of the descriptor queue are shared, so descriptors for a stopped channel can fill it and
   hold the command link for every channel until resume.
-* Timed flat under the hand-off constraints on the router's extraction, the hierarchy keeps 10.0 ps of
-  setup at SS and 5.9 ps of hold at FF in both modes.
+* Timed flat under the hand-off constraints on the router's extraction, the hierarchy keeps 3.7 ps of
+  setup at SS and 6.6 ps of hold at FF in both modes.
 * No scan description or test patterns are delivered, and only the functional and shift modes are
   constrained.
-* The layouts hold 452,599 placed instances, fill apart, against the estimate of 315,000
-  (``make size`` on the release 1.4 sources; the classes of release 1.3 are in ``runs/size_breakdown.rst``), which a
+* The layouts hold 455,856 placed instances, fill apart, against the estimate of 315,000
+  (``make size`` on release 1.5; the classes of release 1.3 are in ``runs/size_breakdown.rst``), which a
   flat timing or power run of the cluster carries.
-* Hold at FF is about 6 to 7 ps at both levels and 5.9 ps timed flat, from a repair margin of 5 ps at every end.
-* In release 1.4 a tile's commit can leave more than 12 cycles after its last acknowledgment without
-  contention when its flag lookup waits behind younger tiles' flags, which that micro-TLB picks by slot
-  number (design review IM-21, up to 14 uncontended cycles at start-up). The sources after it take the
-  oldest tile's flag first, and are laid out but not signed off.
+* Hold at FF is about 7.5 to 8 ps at both levels and 6.6 ps timed flat, from a repair margin of 5 ps at every end.
+* Setup at SS is +11.1 ps in the partition, +5.4 ps at the top and +3.7 ps timed flat. The partition's
+  hold repair takes setup slack from the stream inputs, whose registers are clocked behind the stream
+  input's clock gate.
+* In releases up to 1.4 a tile's commit can leave more than 12 cycles after its last acknowledgment
+  without contention, when its flag lookup waits behind younger tiles' flags or lookahead misses
+  (design review IM-21 and IM-22). Release 1.5 looks up pending flags first, the oldest tile's first.
 
 Open items, from ``signoff/pending`` after the release run:
 
 * ``wdma_channel_flow_overflow`` and ``wdma_flow_overflow``: global routing leaves cells over its
   reserve at both levels, which detailed routing clears with no violation.
 * ``wdma_channel_flow_setup``: the partition's layout holds back 40 ps of the stream inputs' budget,
-  and reads -8.4 ps against it at SS (-19.3 ps in release 1.4); sign-off reads the specified budget.
+  and reads -16.9 ps against it at SS (-19.3 ps in release 1.4); sign-off reads the specified budget.

@@ -421,6 +421,14 @@ hold repair, which stops only at the budget, must not spend what the top needs o
 specification's budgets in the layout, hold repair put up to 72 ps (FF) of delay behind a far stream's
 port buffer for 49 ps of hold slack, and the top missed setup there.
 
+In the partition, hold repair at the clock tree and global route stages may take setup slack
+(``hold_repair_args``). Each stream pin's buffer drives the cells in front of both the main and the
+skid register of its bit, so padding after the buffer for the one that misses hold takes the other's
+setup slack, and without the option the repair takes such padding back whole when setup repair cannot
+win the slack back. The paths that then lose setup are the stream inputs, against the 40 ps that the
+layout holds back from their budget; sign-off reads the specification's budget. At the top the option
+is off.
+
 Every output has a minimum output delay of 0. The minimum input delays come from the routed hierarchy
 timed flat at FF: the earliest arrival at any copy's pins of each interface, counted from the
 partition's mean clock arrival as the port budgets are, less a few picoseconds. The stream pins are

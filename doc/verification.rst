@@ -266,7 +266,7 @@ From the project root, with ``$FLOW_HOME`` set, build with the files of ``design
      tb/wdma_model_pkg.sv tb/wdma_tb.sv
    build/tb/obj/Vwdma_tb +test=workload +seed=1
 
-The kit's cell models supply ``ICGx1_ASAP7_75t_R`` and the ``AO21x1_ASAP7_75t_R`` of the reset synchronizers' bypass. The simulator takes the same files and plusargs (see tools/). The twelve runs take about 84 s of processor time together in Verilator at seed 1 (``flush`` 20 s, ``errors`` 13 s, ``faults`` 11 s). That is over twice the 40 s that the sign-off command's guide sets for all runs together, because its gate simulations and mutants repeat them, and the runs have not been shortened to it. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
+The kit's cell models supply ``ICGx1_ASAP7_75t_R`` and the ``AO21x1_ASAP7_75t_R`` of the reset synchronizers' bypass. The simulator takes the same files and plusargs (see tools/). The twelve runs take about 58 s of processor time together in Verilator 5.046 at seed 1 on the release 1.5 sources (``flush`` 14 s, ``errors`` 10 s, ``faults`` 7 s). That is well over the 40 s that the sign-off command's guide sets for all runs together, because its gate simulations and mutants repeat them, and the runs have not been shortened to it. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``, or with an error summary and ``BENCH FAIL``. Errors are printed as they occur (the first twelve) and counted at the end. ``+trace_port=N`` and ``+trace_ring`` print the handshakes of one port or of the ring, and ``+no_spurious`` leaves out the responses without a request in the ``shared`` run, for diagnosis only.
 
 Interpretations
 ---------------
@@ -296,7 +296,7 @@ Not covered
 Failing checks
 --------------
 
-On the release 1.3 RTL, ``shared`` and ``flush`` fail in their last parts. Every other check passes.
+On the release 1.3 RTL, ``shared`` and ``flush`` fail in their last parts. On the release 1.4 RTL, ``deep`` fails in its last two phases (the 24 tiles at new page starts, and the three one-line tiles on channel 2), and on the sources between release 1.4 and 1.5 in its last phase. Every other check passes.
 
 Mutation
 --------
@@ -336,6 +336,25 @@ The sign-off's mutation check draws 30 mutants over all modules and 20 in contro
      - caught by
    * - second stage of a channel's ring reset synchronizer stuck at 1 (the node is never reset)
      - ``ring_reset``, the node's power-up copy in the first ``ASID`` read. From a start of zeros that copy equals the cleared one, so the mutant shows only from the all-ones and random starts that the sign-off's runs use, and later ring resets change no port.
+
+One survivor is not equivalent, and no run tells it apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run fails on it
+   * - the micro-TLB never marks a target gone while its lookup is out (top, control set, in releases
+       1.4 and 1.5)
+     - A lookahead target stays pending until its result, so it can be popped during its lookup only
+       when a fault on its page arrives just before the engine takes it: the engine then takes it, the
+       entry turns faulted and is popped, and the deferred result comes four cycles after the pick.
+       Only if the walker writes a line of another page into that slot within those cycles does the
+       mutant mark that line faulted. The line then waits for the resume, which data issue waits for
+       anyway, and is translated again after it, so memory, write order, ``STATUS`` and ``FAULT_VA``
+       stay the same, and only the time of that page's lookup moves, which the specification does not
+       fix. A flag target cannot go during its lookup, since its commit waits for the flag and a flag
+       whose commit is in flight is not looked up. This stays a listed weakness of the bench.
 
 These survivors are equivalent at the ports:
 

@@ -1063,3 +1063,46 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      -
      -
      - the same run; sign-off function checks (bench, coverage, mutants) pass at both levels, survivors 16, 20 and 99 as before
+   * - flags-first
+     - wdma_channel
+     - final
+     - -17.7
+     - -37.1
+     - -34.9 SS, -33.4 FF
+     - 2,754 overflow tracks after repair
+     - 0
+     -
+     -
+     - make signoff from a clean checkout of c27002a (flags ahead of lookahead misses), stopped after the layouts: hold repair took back its padding of 252 stream register ends (record: release_1.5)
+   * - hold-takes-setup
+     - wdma_channel
+     - final
+     - -16.9
+     - -33.5
+     - +5.3 FF
+     -
+     - 0
+     -
+     -
+     - from the flags-first placement, hold repair allowed to take setup slack at the clock tree and global route stages; kept (8d06d77). A delay cell in front of each port-fed end instead read -161.7 ps of setup at the clock tree stage and was stopped (record: release_1.5)
+   * - release-1.5
+     - wdma_channel
+     - sign-off
+     - +11.1
+     - 0
+     - +7.5 FF
+     - 2,460 congested cells
+     - 0
+     - 104,959
+     -
+     - make signoff from a clean checkout of 8d06d77: SIGNOFF PASS, 28 checks, in 192 minutes; power 110.5 mW, IR 0.31%; every own check passed (record: release_1.5)
+   * - release-1.5
+     - wdma
+     - sign-off
+     - +5.4
+     - 0
+     - +7.9 FF
+     - 201 congested cells
+     - 0
+     - 36,020
+     - the run's own top sign-off: SIGNOFF PASS, 29 checks; block power 493.7 mW, IR 0.98%; make flat +3.7 / +6.6 ps; make signoff exited 0 after 290 minutes (record: release_1.5)
