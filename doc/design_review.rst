@@ -187,7 +187,7 @@ The design departs from the plan in four places: a line closes when it is chosen
      - A stopped channel's descriptors can fill the shared queue and hold the command link for every channel.
      - minor
      - Not changed: the queue is shared; the interface states the outcome.
-     - run ``faults`` (a stopped channel's descriptors fill the queue and hold the command link for 600 cycles while another channel's descriptor waits)
+     - run ``faults`` (a stopped channel takes four descriptors and no fifth, its later descriptors fill the queue and hold the command link for 600 cycles while another channel's descriptor waits)
    * - RV-12
      - A commit flag and a later tile's data write can be in flight with common bytes.
      - minor

@@ -97,7 +97,7 @@ Checks
      - the last part of ``flush``, at least two commits on every channel
    * - a fault that comes while the core still sees a resume written to the running channel stops the channel until the next resume
      - ``faults``, a fault eight cycles after the write reaches the node
-   * - a stopped channel's descriptors fill the queue (``QUEUE_STATUS`` 32) and hold the command link, and a descriptor for another channel is taken only after the resume
+   * - a stopped channel takes four descriptors (``STATUS`` shows four open tiles) and no fifth; its later descriptors fill the queue (``QUEUE_STATUS`` 32) and hold the command link, which has then taken exactly 36 of them, and a descriptor for another channel is taken only after the resume
      - ``faults``, 600 cycles of a held link
    * - every channel reads ``ASID`` 0 in the first frames after reset, which reach their nodes before the core's first report
      - start of ``ring_reset``
@@ -328,6 +328,8 @@ The sign-off's mutation check draws 30 mutants over all modules and 20 in contro
      - ``faults``, a fault that comes while the core still sees a resume to the running channel, which the repeated take resumes at once
    * - the merge stage's streak registers updated in cycles without a write
      - ``partial``, no line split by an empty beat was issued before its tile ended
+   * - the tile walker's next count of open tiles, from which ``desc_ready`` is registered, leaving out the slot allocated in the cycle
+     - ``faults``, a stopped channel with four open tiles takes a fifth descriptor into its input register, and the command link takes 37 of its descriptors instead of 36
 
 .. list-table::
    :header-rows: 1

@@ -2441,9 +2441,9 @@ module wdma_tb;
     wait_idle();
   endtask
 
-  // a channel stopped by a fault takes descriptors until its tile slots are full, and its later
-  // descriptors then fill the shared queue, so the command link is held for every channel, and a
-  // descriptor for another channel waits, until the stopped channel is resumed.
+  // a channel stopped by a fault takes descriptors until its four tile slots are full and no more, and
+  // its later descriptors then fill the shared queue, so the command link is held for every channel, and
+  // a descriptor for another channel waits, until the stopped channel is resumed.
   task automatic queue_behind_stop(int c, int other);
     longint good = region(c) + 64'h7C_0000;
     longint bad = good + 4096;
@@ -2476,6 +2476,14 @@ module wdma_tb;
              c, descriptors_taken[c] - taken_before, held, value[5:0]);
     rule(held >= 600, $sformatf("channel %0d: the command link was not held behind the descriptors of the stopped channel", c));
     rule(value[5:0] === 6'(QUEUE_ENTRIES), $sformatf("QUEUE_STATUS reads %0d while the link is held, expected %0d", value[5:0], QUEUE_ENTRIES));
+    // the channel holds four tiles (the faulted one and three more) and no fifth descriptor, so the link
+    // has taken exactly its four tiles and the queue's rows
+    rule(descriptors_taken[c] - taken_before == TILE_SLOTS + QUEUE_ENTRIES,
+         $sformatf("channel %0d: the command link took %0d descriptors of the stopped channel, expected %0d (its %0d tile slots and the queue's %0d rows)",
+                   c, descriptors_taken[c] - taken_before, TILE_SLOTS + QUEUE_ENTRIES, TILE_SLOTS, QUEUE_ENTRIES));
+    ring_read(c + 1, REG_STATUS, value);
+    rule(value[10:8] === 3'(TILE_SLOTS),
+         $sformatf("channel %0d: STATUS shows %0d open tiles while the link is held, expected %0d", c, value[10:8], TILE_SLOTS));
     rule(descriptors_taken[other] == other_before,
          $sformatf("channel %0d: its descriptor was taken while the queue was full of a stopped channel's descriptors", other));
 
