@@ -301,7 +301,7 @@ On the release 1.3 RTL, ``shared`` and ``flush`` fail in their last parts. On th
 Mutation
 --------
 
-The sign-off's mutation check draws 30 mutants over all modules and 20 in control logic. At the top level the bench catches 29 of 30 and 19 of 20, and one more of the control draw is proved equivalent. The channel partition, which the same bench tests in place with every channel copy mutated, draws its own mutants, and of those it catches 28 of 30 and 19 of 20. Each mutant below that an earlier bench let through was made by hand in a copy of the RTL and seen to fail the run named.
+The sign-off's mutation check draws 30 mutants over all modules and 20 in control logic. At the top level the bench catches 28 of 30 and 18 of 20, and one more of the control draw is proved equivalent. The channel partition, which the same bench tests in place with every channel copy mutated, draws its own mutants, and of those it catches 28 of 30 and 19 of 20. These are the figures of ``make ci`` on commit e5d30cf (run ci-e5d30cf); release 1.5's sign-off had the same survivors. Each mutant below that an earlier bench let through was made by hand in a copy of the RTL and seen to fail the run named.
 
 .. list-table::
    :header-rows: 1

@@ -1106,3 +1106,14 @@ One row for each run that reached a result. Slack is at SS with 5% OCV and the s
      - 0
      - 36,020
      - the run's own top sign-off: SIGNOFF PASS, 29 checks; block power 493.7 mW, IR 0.98%; make flat +3.7 / +6.6 ps; make signoff exited 0 after 290 minutes (record: release_1.5)
+   * - ci-e5d30cf
+     - both
+     - make ci
+     - -16.9 / +20.8 (flow)
+     -
+     - +5.3 / +5.1 FF (flow)
+     - 2,460 / 201 congested cells
+     - 0
+     -
+     -
+     - .ci/run from a fresh clone of e5d30cf with an empty HOME, 22 minutes, exit 0: the sign-off command's function checks passed at both levels with the bench that checks the stopped channel's descriptor count (mutants partition 28 of 30 and 19 of 20, survivors 16, 20, 100; top 28 of 30 and 18 of 20 with one more proved equivalent, survivors 12, 28, 92, 94); the layout's flow figures, flow gate, early checks, equivalence and reset check equal release 1.5's, since RTL, constraints and flow are those of 8d06d77; not a sign-off

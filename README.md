@@ -6,6 +6,8 @@ Dunnage-WDMA is the four-channel write-back tensor DMA of one compute cluster in
 
 **Status: release 1.5 is signed off (tag `v1.5`, commit 8d06d77): one `make signoff` gave SIGNOFF PASS at both levels, every own check passed and the run exited 0.** On the databases of one `make signoff JOBS=11 SIGNOFF_ARGS=--record` from an empty build folder on commit 8d06d77 (run `release-1.5` in [runs/runs.rst](runs/runs.rst), recorded in [runs/release_1.5.rst](runs/release_1.5.rst)), the partition gave SIGNOFF PASS (28 checks), the top gave SIGNOFF PASS (29 checks), and every own check passed. The top's sign-off was also run by hand on the same databases beside the partition's, to see it early; that run passed 28 checks and failed `levels`, which ran before the partition's run had ended, and `record`, which it did not write. Release 1.5 repairs two faults of the micro-TLB's miss engine that could hold a tile's commit past the interface's 12-cycle bound while its flag's page and its last line were translated (design review IM-21 and IM-22): pending commit flags now take the engine ahead of lookahead misses and buffer lines, the oldest tile's first. The last two phases of the bench's `deep` run fail on release 1.4 and pass now. In the partition's layout, hold repair may take setup slack, since padding a stream register's way from its pin took the setup slack of the other register that the same pin buffer feeds.
 
+Since release 1.5 only the bench and the documents have changed: the `faults` run now also requires a channel stopped with four open tiles to take no fifth descriptor, so that the command link has taken exactly 36 of its descriptors (commit e5d30cf). The RTL, constraints and flow are those of 8d06d77, so the layout and every sign-off figure below are release 1.5's. On e5d30cf, `.ci/run` from a fresh clone passed, with the sign-off command's function checks (design, bench, coverage, mutants) at both levels on the new bench (run `ci-e5d30cf`); the whole sign-off has not been run again on it.
+
 | target | limit | measured | check |
 |---|---|---|---|
 | setup at SS (0.63 V, 100 C), 5% OCV, extracted, both modes | ≥ 0 | partition +11.1 ps, top +5.4 ps, flat +3.7 ps | sign-off `slack`; `make flat` |
@@ -40,7 +42,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design description, testbench, coverage, mutants) on both levels beside the layout, builds both levels from synthesis to GDS, then runs the sign-off command's early checks on each placed level, the project's floorplan and scan check, the flow's gate, equivalence of each level's last netlist with the RTL, and the four-state reset check. `.ci/run` installs what it needs and calls it; from a fresh clone with an empty HOME it passed in 36 minutes at commit 22b7dc4 (release 1.4 sources before the channel repeaters), in the landing's CI.
+It runs the sign-off command's function checks (lock, design description, testbench, coverage, mutants) on both levels beside the layout, builds both levels from synthesis to GDS, then runs the sign-off command's early checks on each placed level, the project's floorplan and scan check, the flow's gate, equivalence of each level's last netlist with the RTL, and the four-state reset check. `.ci/run` installs what it needs and calls it; from a fresh clone with an empty HOME it passed in 22 minutes at commit e5d30cf (run `ci-e5d30cf`), and in 35 minutes in the landing's CI at commit 8073e48.
 
 `make signoff` rebuilds every level from an empty build folder to GDS and runs the sign-off command on the partition, then on the top, with the project's own checks beside them (`checks`, `flat`, `ir`, `ir-selftest`, `xcheck`, `scanshift` on the delivered netlists, `reset-outputs`, output in `build/own_checks.log`). The partition's sign-off alone took 192 minutes at `JOBS=11` for release 1.5, most of it in the partition's two single-threaded constraint audits ([runs/timing/audit_time.rst](runs/timing/audit_time.rst)). Other targets: `make reset-outputs` (the core reset through the synchronizers' clear to the handshake outputs), `make scan-links` and `make hold-compare` (what the scan links and the hold margins rest on), `make handoff` (GDS, LEF, Liberty per corner, netlists, SPEF and resolved SDC per mode of both levels under `build/handoff/`, then `handoff-check`), `make timing-reports` and `make timing-excerpts` (reports of both levels and of the flat hierarchy, excerpts in [runs/timing/](runs/timing)), `make ir-record` (IR maps and worst windows), `make size`, `make picture`, and `make model` (the protocol models, outside CI).
 
